@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each case below was worked through the plan step by step and shown to fail. The table gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Runs named ``test=...`` are testbench runs (see ``tb/runs.txt``). Rows whose covering run belongs to a later stage say so, and their misses stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - At 7 taps a channel needs 5 accumulator words, so 10 accesses in an 8-cycle slot on one port; the slot stretches to 10 cycles and a block takes 128 cycles against 120.
+     - serious
+     - Rates are read-only in a normal slot, so the state memory uses 6 of 8 cycles; at 7 taps the fifth accumulator word moves to the state memory (8 of 8).
+     - assertion in every SRAM wrapper that a read and a write never meet in one cycle, in every run; ``FIGURE lane_block_cycles`` at most 120 in ``test=workload``
+   * - DR-2
+     - All lanes on one slot schedule send channel c's dump beats in the same cycles: 12 beats in 3 cycles at a single-port memory with no back-pressure.
+     - serious
+     - Lane k starts k x BEATS cycles after the block arrives; even channels dump in the last block and odd ones in the first block of the next epoch; a one-entry skid register.
+     - assertion in the dump writer that no beat is dropped or waits over one cycle; every epoch memory word against the model in ``test=workload``
+   * - DR-3
+     - Sent lane by lane, 12 rates reach one lane in 12 cycles while it has one free state-memory cycle per slot; paced to one per slot, lane 3's last rate arrives after the switch.
+     - serious
+     - Rates go out in global channel order with the lanes interleaved, one word every 2 cycles, into a one-entry holding register per lane; the switch is at block 3, 390 cycles after the epoch.
+     - assertion that the holding register never overflows; every dump against the model, which switches all channels at one sample
+   * - DR-4
+     - A host set-up word for a channel in flight is overwritten by its write-back; a set-up word after an epoch is replaced by stale pending rates; a channel's first epoch has no previous prompt, and the unknown value reaches all 48 channels.
+     - serious
+     - Set-up only while a channel is disabled; enables change at block boundaries; a disabled slot makes no memory access; set-up words for enabled channels are dropped and flagged; a new channel is held out of the sums for two dumps.
+     - ``test=setup``; four-state simulation after reset and set-up (planned with the netlist runs)
+   * - DR-5
+     - The host needs each channel's code phase at the epoch for pseudoranges, and no window reaches it.
+     - serious
+     - The last dump beat carries the code phase (10-bit chip, upper 22 bits of the fraction).
+     - code phase words against the model in ``test=workload``
+   * - DR-6
+     - The SPI reset releases on SCLK, which runs only in frames; CS_N clearing a held request loses a write in flight; a capture reset that clears a toggle at 1 creates a phantom block; a tracking reset can take a torn block.
+     - serious
+     - CS_N resets only the frame logic; crossing toggles and held data are reset by RST_N alone; receivers load their last-toggle register from the synchronizer during reset; the capture reset also clears the core-side receiver.
+     - ``test=reset_*`` runs: each reset alone, at its minimum length, at each cycle of a block crossing and of an SPI request, with an access in the first cycle after it
+   * - DR-7
+     - Reset synchronizer stages and soft-reset bits are scan flops, so shifting resets domains mid-shift; with SCAN_EN held at 1, no mode times capture.
+     - serious
+     - In TEST_MODE every reset synchronizer and soft reset is bypassed to RST_N; the shift mode holds TEST_MODE at 1 and leaves SCAN_EN free.
+     - scan-shift simulation through all four chains on the routed netlist; shift-mode setup and hold at both corners (planned, first full pass)
+   * - DR-8
+     - EPOCH_BLOCKS has no range; a write mid-epoch can run the counter past its new end; a host read of a bank crosses a swap in 37 to 49% of cases.
+     - serious
+     - EPOCH_BLOCKS is 8 to 1023 and is loaded at the epoch boundary; the swap follows the epoch's last write; each bank holds its epoch number in its first and last word; FREEZE holds the host bank.
+     - ``test=epochs`` (8, mid-epoch write), ``test=workload`` (1023), ``test=swap`` (read across a swap with and without FREEZE)
+   * - DR-9
+     - The west channel carries about 430 lane wires and had 374 usable tracks at 150 um; the lane's ports fitted only between its macros; the clock spine was on a horizontal layer.
+     - serious
+     - The channel is 250 um wide (about 620 tracks); lane macros sit 40 um from the lane's west edge; the spine runs on Metal4.
+     - chip global route with no overflow (planned, first full pass); the floorplan check in CI holds pin sides and macro positions
+   * - DR-10
+     - Four 250 um lanes and a 556 um top region need W of at least 1,586 um, while 31,000 cells give 1,547 to 1,690 um.
+     - serious
+     - The lane height follows from its area; the top region keeps at least 560 um; the plan holds from W = 1,500 um.
+     - the floorplan script derives W and the region heights from the synthesized area and stops when a region does not fit
+   * - DR-11
+     - The SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and every address, data and enable pin misses hold by 0.2 to 0.75 ns.
+     - serious
+     - SRAM clock pins lead their flops by about 0.4 ns within the skew target; hold repair at both corners; delay cells in the area estimate.
+     - sign-off hold at slow and fast in every mode; skew on flat timing (planned, first full pass)
+   * - DR-12
+     - A lane that overruns alone loses its block tags and misses its dump or its rate switch.
+     - serious
+     - A late block is dropped for all four lanes together and an overrun status raises IRQ.
+     - ``test=overrun``
+   * - DR-13
+     - The macros' Liberty has no arc on A_BIST_EN and times A_DOUT from A_CLK only, so BIST reads on a separate BIST clock are untimed.
+     - minor
+     - A_BIST_CLK shares A_CLK's net in every wrapper.
+     - sign-off timing in the bist mode (planned, first full pass)
+   * - DR-14
+     - A 10-bit chip index with a 22-bit fraction gives a code-rate step of 3.9 chip/s, larger than half the code Doppler range; a satellite at +1.9 chip/s rounds to zero offset and slips half a chip in 0.26 s.
+     - serious
+     - The code fraction and code rate have 32 bits (0.0038 chip/s a step); the chip index moves to the generator word; the dump carries the upper 22 fraction bits.
+     - ``test=workload`` with satellites at fractional code Doppler, compared with the model
+   * - DR-15
+     - A channel disabled in the last block of an epoch stops before its odd dump in the first block of the next, and one enabled there dumps old sums.
+     - serious
+     - An enable change that would take effect at the first block of an epoch waits one block; newly enabled channels clear their sums.
+     - ``test=epochs``
+   * - DR-16
+     - The apply block copies stale pending rates over a new channel's set-up rates, because only the engine holds the age.
+     - serious
+     - A set-up rate word is written to both the current and the pending rates; the engine sends no rates to disabled or held-out channels.
+     - ``test=setup``
+   * - DR-17
+     - During the rate broadcast the parameter memory is read every cycle for 96 cycles, and a host read that arrives then would return stale data on MISO.
+     - serious
+     - The engine has priority and a host request waits; a read frame has 32 dummy bits (1.28 us), more than the longest wait and both crossings.
+     - ``test=swap`` (a PARAM read timed into the broadcast)
+   * - DR-18
+     - Dropping the last block of an epoch puts the last and first tags on one block: even channels dump 16 samples, and 24 beats in 16 cycles overflow the skid register.
+     - serious
+     - The epoch timer counts accepted blocks only, so the next block takes the dropped block's tags in place of its own.
+     - ``test=overrun`` (a drop of an epoch's last block)

@@ -1,0 +1,235 @@
+osoyoos-corr interface
+======================
+
+This page gives what you see at the chip's pins and through its registers, fully enough to verify the chip from. The function behind it is in :doc:`specification`.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 16 60
+
+   * - pin
+     - dir
+     - clock
+     - function
+   * - CORE_CLK
+     - in
+     -
+     - core clock, 133 MHz; 25 MHz in scan shift
+   * - RST_N
+     - in
+     - async
+     - chip reset, active low
+   * - SAMPLE_CLK
+     - in
+     -
+     - sample clock forwarded by the front-end, 16.368 MHz
+   * - I[1:0], Q[1:0]
+     - in
+     - SAMPLE_CLK
+     - sample, sign (bit 1) and magnitude (bit 0), taken at the rising edge
+   * - SCLK
+     - in
+     -
+     - SPI clock, mode 0, at most 25 MHz
+   * - CS_N
+     - in
+     - SCLK
+     - SPI select, active low
+   * - MOSI
+     - in
+     - SCLK
+     - SPI data in, taken at the rising edge
+   * - MISO
+     - out
+     - SCLK
+     - SPI data out, changes at the falling edge; 0 when no read data is shifted
+   * - IRQ
+     - out
+     - CORE_CLK
+     - interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+   * - EPOCH
+     - out
+     - CORE_CLK
+     - high for 64 core cycles from the issue of block 0 of each epoch
+   * - TEST_MODE
+     - in
+     - static
+     - 1 in scan test; 0 in the application
+   * - SCAN_EN
+     - in
+     - CORE_CLK
+     - scan shift enable
+   * - SCAN_IN[3:0]
+     - in
+     - CORE_CLK
+     - scan chain inputs
+   * - SCAN_OUT[3:0]
+     - out
+     - CORE_CLK
+     - scan chain outputs
+   * - BIST_DONE
+     - out
+     - CORE_CLK
+     - high once memory BIST has ended, until the next start or RST_N
+
+SPI frames
+----------
+
+The port is an SPI mode 0 slave (SCLK low at rest, data taken at the rising edge and changed at the falling edge), most significant bit first. A frame starts when CS_N falls and ends when it rises. Every register and memory word is 64 bits wide and has a 16-bit word address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - write frame
+     - read frame
+   * - 1 to 8
+     - command 0x00
+     - command 0x80
+   * - 9 to 24
+     - address
+     - address
+   * - 25 to 56
+     - data bits 63 to 32
+     - 32 dummy bits (MOSI ignored, MISO 0)
+   * - 57 to 88
+     - data bits 31 to 0
+     - read data on MISO, bit 63 first
+
+A write takes effect when its 88th bit has been taken. A frame that ends earlier writes nothing. A frame with another command is ignored to its end. Bits after the 88th are ignored. In a read frame, MISO carries data bit 63 after the falling SCLK edge that follows the 56th rising edge, and the next bits after each following falling edge. The 32 dummy bits (1.28 us at 25 MHz) cover the longest wait for the parameter memory (about 100 core cycles during the rate broadcast) and both crossings.
+
+Registers
+---------
+
+Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4F53_4F59_0001_0000 plus NUM_TAPS in bits 3..0
+   * - 0x0001
+     - CONTROL
+     - RW
+     - bit 0 CAPTURE_EN, bit 1 FREEZE, bit 4 TRACK_RESET, bit 5 CAPTURE_RESET; reset 0
+   * - 0x0002
+     - CHAN_ENABLE
+     - RW
+     - bits 47..0, one per global channel; reset 0
+   * - 0x0003
+     - EPOCH_BLOCKS
+     - RW
+     - bits 9..0, reset 1023; a value below 8 is stored as 8
+   * - 0x0004
+     - LOOP_GAINS
+     - RW
+     - KC bits 7..0, KF bits 15..8 (signed); KCODE bits 31..16 (signed, reset 10894); KC and KF reset 0
+   * - 0x0005
+     - IRQ_STATUS
+     - R/W1C
+     - bit 0 RESULTS, bit 1 OVERRUN, bit 2 SETUP_DROPPED, bit 3 BIST_DONE, bit 4 EPOCH_MISSED
+   * - 0x0006
+     - IRQ_ENABLE
+     - RW
+     - same bits as IRQ_STATUS; reset 0
+   * - 0x0007
+     - STATUS
+     - RO
+     - bit 0 host bank (0: u_epoch_ram0), bit 1 BIST running, bit 2 tracking halted, bits 47..16 epoch number of the host bank
+   * - 0x0008
+     - OVERRUN
+     - RO
+     - bits 31..0 dropped blocks, bits 63..32 capture index of the last dropped block
+   * - 0x0009
+     - BIST
+     - RW
+     - write bit 0 = 1 to start; read: bit 0 running, bit 1 done, bit 2 pass, bits 26..16 fail map
+   * - 0x000A
+     - BLOCK_CYCLES
+     - RO, write clears
+     - bits 7..0, largest lane block time in core cycles since the last write or reset
+   * - 0x1000 + a
+     - PARAM
+     - RW
+     - parameter memory word ``a`` (0 to 255)
+   * - 0x2000 + a
+     - EPOCH
+     - RO
+     - word ``a`` of the host bank
+   * - 0x3000 + 4g + n
+     - SETUP
+     - WO
+     - set-up word ``n`` of channel ``g``: 1 phase word, 2 generator word, 3 rate word; ``n = 0`` is ignored
+
+The capture index counts the blocks that the capture has handed to the core since CAPTURE_RESET or RST_N, from 0. The set-up words have the formats of the state memory words in :doc:`specification`. A rate word is written to both the current and the pending rates, so that the next apply block keeps it.
+
+Normal operation
+----------------
+
+After RST_N you load the parameter memory, set up each channel through the SETUP window, write LOOP_GAINS and IRQ_ENABLE, enable the channels, and set CAPTURE_EN. The capture starts with the sample taken at the third rising SAMPLE_CLK edge after CAPTURE_EN has reached the register file, when SAMPLE_CLK is stopped during the write (with a running clock, the second or third edge). From then on, each epoch's results raise RESULTS. You then read the host bank through the EPOCH window, check that its words 0 and 255 hold the same epoch number, and clear RESULTS.
+
+An enable change takes effect at the first accepted block after the write, or at the block after it when that block is the first of an epoch. A write whose frame ends while a block is being captured, more than 1 us before its last sample, takes effect at the block after the one being captured, or the one after that at an epoch boundary.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - reset
+     - clears
+     - minimum length
+     - ports during and after
+   * - RST_N low
+     - the whole chip; register values return to their reset values
+     - 4 SAMPLE_CLK cycles (245 ns), with CORE_CLK and SAMPLE_CLK running
+     - MISO, IRQ, EPOCH and BIST_DONE low; frames are ignored until RST_N is high; the first frame after it works
+   * - CS_N high
+     - the SPI frame logic only
+     - one SCLK cycle (40 ns)
+     - an unfinished write is not done; a request already made completes
+   * - TRACK_RESET = 1
+     - lanes, vector engine, epoch timer, effective enables, ages, bank select; the tracking halt
+     - held until written to 0; any SPI frame is longer than the 4 core cycles needed
+     - blocks are discarded (not counted as overrun); SETUP words are dropped and flagged; registers and memories keep their contents; after release the next accepted block is block 0 of epoch 0
+   * - CAPTURE_RESET = 1
+     - sample capture, core-side block receiver, capture index
+     - held until written to 0; any SPI frame is longer than the 4 SAMPLE_CLK cycles needed
+     - no block reaches the core; after release the capture restarts as after CAPTURE_EN is set
+
+A reset that ends while a block or an SPI request is crossing never creates a transfer, so no phantom block or register write follows it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - host SETUP word and engine rate word
+     - The engine has priority on the rate bus; the SETUP word waits until the broadcast is idle. A SETUP word for a channel whose bit is set in CHAN_ENABLE or in the effective enables is dropped and sets SETUP_DROPPED. The engine never sends a rate word to a disabled or held-out channel.
+   * - host PARAM access and engine access
+     - The engine has priority; the host request waits (at most about 100 core cycles). A host write and an engine write of the same previous-prompt word in one epoch leave the later one, and the order is free while the channel is being dumped. A host write of a base rate or line of sight during the update (from block ``EPOCH_BLOCKS-1`` to block 2) may be used for part of that update; write them outside it.
+   * - host EPOCH read and bank swap
+     - The window always reads the bank that is the host bank at the moment of the access, so a read across a swap mixes two epochs, which words 0 and 255 show. With FREEZE set no swap happens: the engine writes the next epoch into the same active bank and sets EPOCH_MISSED instead of RESULTS.
+   * - BIST start while tracking
+     - BIST starts at once and halts tracking: from then on blocks are discarded, the engine stops, and functional accesses to the memories are blocked. The memory contents afterwards are undefined. Tracking stays halted until TRACK_RESET is pulsed, after which you must load the parameter memory and set up the channels again. A start while BIST runs or while TRACK_RESET is 1 is ignored.
+   * - block arrival while a lane holds a block (overrun)
+     - The block is dropped for all four lanes, OVERRUN counts it and records its capture index, and the OVERRUN interrupt is raised. The epoch timer does not count it.
+   * - EPOCH_BLOCKS write
+     - The new value takes effect at the next epoch boundary, and the epoch in progress keeps its length.
+   * - CHAN_ENABLE write
+     - Taken at block granularity as given under Normal operation.

@@ -1,0 +1,393 @@
+osoyoos-corr specification
+==========================
+
+osoyoos-corr is a standalone GPS L1 C/A baseband for timing and space receivers in IHP SG13G2. It takes 2-bit I and Q samples at 16.368 MS/s from an RF front-end, correlates 48 channels in four identical lanes, closes the 1 ms vector tracking loop on chip, and gives a host MCU its epoch sums over SPI. The core clock is 133 MHz. This page is the specification that the RTL, the reference model and the testbench are written from. The ports, registers and host-visible ordering rules are in :doc:`interface`, and the faults found in the plan and their fixes are in :doc:`design_review`.
+
+Function
+--------
+
+Samples are captured on SAMPLE_CLK and packed into blocks of 16. Each block crosses to the core clock and goes to all four lanes at once, with three tags from the epoch timer: first block of an epoch, last block of an epoch, and apply block. Each lane runs 12 channels one after another over the block. A channel removes the carrier with its carrier NCO, multiplies by its C/A code at ``NUM_TAPS`` code offsets and adds the products into 20-bit I and Q accumulators, one pair per tap. At the end of an epoch every channel's sums go to the epoch memory, and the vector engine forms new code and carrier rates for every tracked channel from them. The host reads the sums and loads the loop parameters over SPI.
+
+``NUM_TAPS`` is 5. The RTL accepts 3 to 7 (package ``corr_lane_pkg``), and every rule below is written for any value in that range.
+
+Channel numbering
+~~~~~~~~~~~~~~~~~
+
+Global channel ``g`` (0 to 47) runs in lane ``k = g mod 4`` as local channel ``c = g div 4`` (0 to 11). A channel is called even or odd after its local number ``c``, so global channels 0 to 3, 8 to 11 and so on are even.
+
+Sample format
+~~~~~~~~~~~~~
+
+I and Q are sign and magnitude. Bit 1 is the sign (1 is negative) and bit 0 the magnitude (1 is 3, 0 is 1), so each component takes the values -3, -1, +1 and +3. Sample ``n`` of a block (``n = 0`` is the earliest) occupies bits ``4n+3`` to ``4n`` of the 64-bit block word as ``{I[1], I[0], Q[1], Q[0]}``.
+
+Channel state
+~~~~~~~~~~~~~
+
+Each channel keeps the following state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - field
+     - bits
+     - meaning
+   * - ``carrier_phase``
+     - 32
+     - carrier NCO phase, one turn is 2^32
+   * - ``carrier_rate``
+     - 32
+     - carrier phase step per sample, modulo 2^32
+   * - ``code_chip``
+     - 10
+     - chip index of the prompt replica, 0 to 1022
+   * - ``code_fraction``
+     - 32
+     - fraction of a chip, one chip is 2^32
+   * - ``code_rate``
+     - 32
+     - code phase step per sample in units of 2^-32 chip; bit 31 is ignored (taken as 0)
+   * - ``g1``, ``g2``
+     - 10 each
+     - C/A generator registers, positioned at chip ``code_chip - 2``
+   * - ``pending_rate``
+     - 64
+     - rate word that the next apply block copies into the current rates
+   * - accumulators
+     - 20 each
+     - ``acc_i[t]`` and ``acc_q[t]`` for ``t = 0 .. NUM_TAPS-1``, two's complement, wrapping
+
+The nominal code rate is 2^28 (1/16 chip per sample, 1.023 Mchip/s at 16.368 MS/s). One code rate step is 16.368e6 / 2^32 = 0.0038 chip/s.
+
+Per-sample arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+For each sample of a block, in order, with sample values ``si`` and ``sq``:
+
+1. Look up ``cos`` and ``sin`` at index ``m = carrier_phase[31:28]`` in the table below.
+2. Remove the carrier: ``wi = si*cos + sq*sin`` and ``wq = sq*cos - si*sin`` (range -36 to +36).
+3. For each tap ``t``, take the offset ``d = PROMPT_TAP - t`` in half chips, where ``PROMPT_TAP = (NUM_TAPS-1) div 2``. The tap's chip is ``j = floor((code_fraction[31] + d) / 2) + 2``, a value from 0 to 4, and its code bit is ``x = g1[9-j] xor g2[9-j]``. Add ``wi`` to ``acc_i[t]`` and ``wq`` to ``acc_q[t]`` when ``x`` is 0, and subtract them when ``x`` is 1.
+4. Advance the carrier: ``carrier_phase = carrier_phase + carrier_rate`` (modulo 2^32).
+5. Advance the code: ``{carry, code_fraction} = code_fraction + code_rate[30:0]``. On a carry, ``code_chip`` steps to ``code_chip + 1`` (1022 steps to 0) and both generators step once.
+
+Tap 0 is the earliest replica (the largest ``d``). Tap ``PROMPT_TAP - 1`` is early, ``PROMPT_TAP`` prompt and ``PROMPT_TAP + 1`` late, half a chip apart.
+
+.. list-table:: Carrier table
+   :header-rows: 1
+
+   * - m
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - cos
+     - 6
+     - 5
+     - 3
+     - 1
+     - -1
+     - -3
+     - -5
+     - -6
+     - -6
+     - -5
+     - -3
+     - -1
+     - 1
+     - 3
+     - 5
+     - 6
+   * - sin
+     - 1
+     - 3
+     - 5
+     - 6
+     - 6
+     - 5
+     - 3
+     - 1
+     - -1
+     - -3
+     - -5
+     - -6
+     - -6
+     - -5
+     - -3
+     - -1
+
+The generators step as in the GPS interface specification (IS-GPS-200, section 3.3.2.3): ``g1`` takes the feedback ``g1[2] xor g1[9]`` and ``g2`` takes ``g2[1] xor g2[2] xor g2[5] xor g2[7] xor g2[8] xor g2[9]``, each shifted in at bit 0 while bits 8 to 0 move up one place. Bit 9 is stage 10. Because the register shifts towards bit 9, the chip ``code_chip - 2 + j`` is already held in bit ``9 - j``, so no history of chips is kept. The host selects the satellite by the generator state that it loads. Since the two generators have period 1023 like the chip index, the index wraps with them.
+
+Block processing
+~~~~~~~~~~~~~~~~
+
+Every accepted block carries an effective channel enable vector (see `Channel enable`_). For each channel that is enabled in the block, in this order:
+
+1. If the block is the first of an epoch and the channel is odd, the channel dumps its accumulators and its code phase as they stand before the block.
+2. If the block is the first of an epoch, or the channel was not enabled in the previous accepted block, the accumulators are cleared.
+3. If the block is the apply block, ``carrier_rate`` and ``code_rate`` are loaded from ``pending_rate``.
+4. The 16 samples are processed.
+5. If the block is the last of an epoch and the channel is even, the channel dumps its accumulators and its code phase as they stand after the block.
+
+A channel that is not enabled in a block makes no memory access and no dump, and its state does not change. Both kinds of dump therefore hold exactly the samples of one epoch, and both carry the code phase at the first sample of the next epoch.
+
+Dump format
+~~~~~~~~~~~
+
+A dump is ``BEATS = (NUM_TAPS + 2) div 2`` words of 64 bits (3 at 5 taps). Field ``f`` of a dump is the 16-bit value at bits ``16(f mod 4)+15`` to ``16(f mod 4)`` of beat ``f div 4``. Field ``2t`` holds ``acc_i[t]`` and field ``2t+1`` holds ``acc_q[t]``, each saturated to signed 16 bits. Bits 63 to 32 of the last beat hold the code phase ``{code_chip, code_fraction[31:10]}``. Fields between the last sum and the code phase are zero.
+
+Epoch timer
+~~~~~~~~~~~
+
+The epoch timer counts accepted blocks only, so a dropped block does not exist for the lanes, the engine or the model. An epoch is ``EPOCH_BLOCKS`` accepted blocks (8 to 1023, reset value 1023), numbered 0 to ``EPOCH_BLOCKS - 1``. Block 0 is tagged first, block ``EPOCH_BLOCKS - 1`` last and block 3 apply. A new ``EPOCH_BLOCKS`` value takes effect at the next epoch boundary. Epochs are numbered from 0 after a tracking reset, and block 0 of epoch 0 is the first accepted block after it. The EPOCH pin goes high when block 0 of an epoch is issued to the lanes and stays high for 64 core cycles.
+
+Channel enable
+~~~~~~~~~~~~~~
+
+The lanes do not read the host's CHAN_ENABLE register directly. At each accepted block the top copies CHAN_ENABLE into the effective enable vector, which goes with the block to the lanes and the vector engine. At block 0 of an epoch the copy is skipped and the previous effective vector is kept, so every enable change takes effect at a block other than the first of an epoch. Without this, an odd channel disabled at the boundary would lose its dump, and one enabled there would dump sums of an epoch in which it never ran. After a tracking reset the effective vector is zero.
+
+Vector update
+~~~~~~~~~~~~~
+
+The vector engine takes each dump as it is written to the epoch memory. All arithmetic is two's complement integer arithmetic with the stated widths. ``sat_n(x)`` clamps ``x`` to the signed ``n``-bit range, and ``>>>`` is an arithmetic shift to the right (it rounds towards minus infinity).
+
+For a dump of channel ``g``, with early, prompt and late sums ``(ei, eq)``, ``(pi, pq)`` and ``(li, lq)`` from taps ``PROMPT_TAP - 1``, ``PROMPT_TAP`` and ``PROMPT_TAP + 1``:
+
+- ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)``, 17 bits unsigned
+- ``code_error = mag(ei, eq) - mag(li, lq)``, 18 bits
+- ``cross = prev_i * pq - prev_q * pi``, where ``(prev_i, prev_q)`` is the prompt of the channel's previous dump, read from the parameter memory
+- ``freq_error = cross >>> 15``, 18 bits
+- ``residual = sat_24(code_error * KC + freq_error * KF)``, with the signed 8-bit gains KC and KF from LOOP_GAINS
+
+Then ``(pi, pq)`` is written to the parameter memory as the new previous prompt. This happens for every dump.
+
+A channel is included in the sums if its age is 2 (see below). For each included channel, with line-of-sight components ``ux``, ``uy`` and ``uz`` (signed 16 bits, one is 2^15):
+
+- ``sum_x += ux * residual``, and ``sum_y``, ``sum_z`` likewise, in 48-bit accumulators
+- ``sum_b += residual``
+
+The sums start from zero at each epoch. When the epoch's dumps are in, the engine forms the corrections ``vx = sat_24(sum_x >>> 15)``, ``vy`` and ``vz`` likewise, and ``vb = sat_24(sum_b)``. Then for each included channel, in increasing ``g``:
+
+- ``doppler = sat_24(((ux*vx + uy*vy + uz*vz) >>> 15) + vb)``
+- ``carrier_rate = base_carrier_rate + doppler`` (modulo 2^32, ``doppler`` sign-extended)
+- ``code_rate = base_code_rate + ((doppler * KCODE) >>> 24)`` (modulo 2^32), with the signed 16-bit KCODE from LOOP_GAINS (reset value 10894, about 2^24 / 1540)
+
+The pair is sent to the channel's lane as its pending rate word and takes effect at the apply block of the following epoch.
+
+**Age.** Each channel has an age from 0 to 2. It is cleared at every accepted block in which the channel is not effectively enabled. Each dump of the channel raises it by one, up to 2, after the dump has been judged. A channel is therefore held out of the sums, and sent no rates, for its first two dumps, and keeps its set-up rates for two full epochs after it is enabled. Its first dump has no previous prompt, and its second uses a prompt from a partial epoch.
+
+**Results.** The results of epoch ``e`` are complete about 250 core cycles after block 0 of epoch ``e+1``. The engine then writes the result words and the trailer into the bank, and swaps the banks unless FREEZE is set (see :doc:`interface`). No results are written for the epoch before epoch 0.
+
+Throughput and schedule
+-----------------------
+
+A block of 16 samples arrives every 130.0 core cycles at the nominal rates. Each lane processes its 12 channels one after another, two samples per cycle, in 8-cycle slots. The state of the next channel is read while the current one runs, and the state of the previous one is written back, so a lane needs 12 x 8 cycles plus a pipeline fill. Lane ``k`` starts a block ``k x BEATS`` cycles after it arrives, so that the four lanes' dump beats interleave. The lane reports the cycles from the block's arrival to its last write-back, and the register file keeps the largest value in BLOCK_CYCLES. The specification's limit is 120 cycles in every lane.
+
+The carrier phase advances by two rate steps per cycle. The loop is a 32-bit add with reload from the state memory at a channel switch, and the two samples of a cycle use the phase and the phase plus one rate. The sine and cosine lookups are registered after it.
+
+.. list-table:: Memory accesses in one 8-cycle slot, 5 taps
+   :header-rows: 1
+
+   * - memory
+     - reads
+     - writes
+     - used
+   * - state
+     - phase, generator, current rates (apply block: pending rates)
+     - phase, generator (apply block: current rates), at most one held rate or set-up word
+     - 6 of 8
+   * - accumulator
+     - 4 words
+     - 4 words
+     - 8 of 8
+
+At 7 taps the fifth accumulator word is kept in the state memory, which then uses all 8 cycles.
+
+**Overrun.** Each lane holds one further block while it works. If a block arrives while any lane still holds one, the top drops it for all four lanes together, counts it in OVERRUN and raises the overrun interrupt. The epoch timer does not count it, so the next accepted block takes its tags.
+
+**Dump traffic.** Even channels dump during the last block of an epoch and odd channels during the first block of the next. With the lane start offsets, each 16-cycle pair of slots carries 4 x BEATS beats (12 at 5 taps, 16 at 7), which go straight to the epoch memory at one write per cycle through a one-entry skid register.
+
+**Rate broadcast.** The engine sends the rate words in increasing global channel order, which interleaves the lanes, one word every 2 cycles. Each lane keeps a word in a one-entry holding register until a state-memory cycle is free and then writes it as the channel's pending rate. The broadcast ends by about cycle 250 after block 0, and the apply block (block 3) begins at cycle 390 at the nominal rates.
+
+Memories
+--------
+
+All 11 memories are single-port, behind the wrappers ``sram_64x64`` and ``sram_256x64``. The read data is captured in a register at the macro's pin edge, so a read returns two cycles after it is issued.
+
+.. list-table:: State memory (u_state_ram, per lane)
+   :header-rows: 1
+
+   * - address
+     - bits 63..32
+     - bits 31..0
+   * - 4c + 0
+     - carrier_phase
+     - code_fraction
+   * - 4c + 1
+     - zero
+     - ``{2'b0, code_chip, g2, g1}`` (bits 29..20, 19..10, 9..0)
+   * - 4c + 2
+     - carrier_rate
+     - code_rate
+   * - 4c + 3
+     - pending carrier_rate
+     - pending code_rate
+   * - 48 + c
+     - fifth accumulator word (7 taps only)
+     -
+
+The accumulator memory (u_acc_ram, per lane) holds word ``w`` of channel ``c`` at address ``4c + w``. Word ``w`` holds accumulators ``3w``, ``3w+1`` and ``3w+2`` at bits 19..0, 39..20 and 59..40, where accumulator ``2t`` is ``acc_i[t]`` and ``2t+1`` is ``acc_q[t]``. Bits 63..60 are zero, and so are fields beyond the last accumulator.
+
+.. list-table:: Parameter memory (u_param_ram)
+   :header-rows: 1
+
+   * - address
+     - contents
+     - written by
+   * - 0x00 + g
+     - base rates ``{base_carrier_rate, base_code_rate}``
+     - host
+   * - 0x40 + g
+     - line of sight ``{ux, uy, uz, 16'b0}`` (bits 63..48, 47..32, 31..16)
+     - host
+   * - 0x80 + g
+     - previous prompt ``{prev_i, prev_q, 32'b0}`` (bits 63..48, 47..32)
+     - engine (host may preset it)
+   * - others
+     - unused
+     -
+
+.. list-table:: Epoch memory bank (u_epoch_ram0, u_epoch_ram1)
+   :header-rows: 1
+
+   * - address
+     - contents
+   * - 0
+     - epoch number (bits 31..0)
+   * - 1 + g x BEATS + b
+     - beat ``b`` of channel ``g``'s dump
+   * - R = 1 + 48 x BEATS
+     - dump mask: bit ``g`` set if channel ``g`` dumped in the epoch (bits 47..0), EPOCH_BLOCKS of the epoch (bits 57..48)
+   * - R + 1
+     - included mask: bit ``g`` set if channel ``g`` was included and sent rates (bits 47..0)
+   * - R + 2
+     - ``{sext32(vx), sext32(vy)}``
+   * - R + 3
+     - ``{sext32(vz), sext32(vb)}``
+   * - 255
+     - epoch number (bits 31..0)
+
+Words of channels that did not dump keep whatever the bank held before. Unused words are not written. The engine writes word 0 before the epoch's first dump beat and word 255 after all other words, so a host that reads a bank across a swap sees two different epoch numbers.
+
+At 5 taps ``R`` is 145.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``core_clk``
+     - CORE_CLK
+     - 7.518 ns (133.0 MHz), 40 ns in scan shift
+     - lanes, vector engine, epoch timer, register file, BIST, memories
+   * - ``sample_clk``
+     - SAMPLE_CLK
+     - 61.095 ns (16.368 MHz)
+     - sample capture
+   * - ``spi_clk``
+     - SCLK
+     - 40 ns (25 MHz) at most
+     - SPI frame logic
+
+The three clocks are asynchronous to each other.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - sample block, sample to core
+     - 64-bit block held for 16 sample cycles, toggle synchronized by ``sync_2ff``, data taken when the toggle changes
+   * - SPI request, SPI to core
+     - command, address and data held, toggle synchronized, data taken when the toggle changes
+   * - SPI response, core to SPI
+     - read data held, toggle synchronized
+   * - capture enable, core to sample
+     - ``sync_2ff`` (quasi-static control)
+   * - RST_N to every domain
+     - ``reset_sync``: asserted at once, released on the domain's clock
+
+**Resets.** RST_N resets the whole chip. CS_N high holds only the SPI frame logic (bit counter and shift register) in reset, and its release is timed against SCLK like MOSI. The toggles, held data and synchronizers of every crossing are reset by RST_N alone, and each receiver loads its last-toggle register from its synchronizer while it is in reset, so that no phantom transfer follows a reset on one side. The SPI domain's reset synchronizer releases on the first SCLK edges of a frame, long before the request toggle moves at the 24th. TRACK_RESET in the CONTROL register resets the lanes, the vector engine and the epoch timer. CAPTURE_RESET resets the sample capture and the core-side block receiver. In TEST_MODE every reset synchronizer and soft reset is bypassed to the raw RST_N, so that shifting a chain never resets a domain. The effect of each reset at the ports and its minimum length are in :doc:`interface`.
+
+Test
+----
+
+**Scan.** The chip has full scan in four chains of about equal length. Chain ``k`` runs from SCAN_IN[k] through a quarter of the top's flops and through lane ``k``'s own chain (``scan_in`` to ``scan_out``) to SCAN_OUT[k]. Every register group has a clock gate with a test enable (``clock_gate``, an sg13g2_slgcp_1). Scan flops are swapped in after the floorplan and stitched by location after a first placement. In scan shift CORE_CLK runs at 25 MHz, TEST_MODE is 1 and SCAN_EN is free, and the sample and SPI domains are clocked from CORE_CLK through a ``clock_mux`` at each domain root.
+
+**Memory BIST.** The host starts BIST over SPI. The controller runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``, 10 operations an address) over all 11 macros at once, one operation a cycle. The top memories see addresses 0 to 255. The lane collars receive a narrow command (address, read and write strobes, one data bit and one expected bit repeated over the word, and a clear) and act only on addresses 0 to 63, which they see in the same order. Each collar compares the 64-bit read data with the expected word after the read-data register and keeps a sticky fail bit per macro. The run takes about 2,600 cycles against the specification's limit of 20,000, and BIST_DONE rises when it ends. The fail map names each failing macro by its index: state and accumulator memories of lanes 0 to 3 are 0 to 7 (state ``2k``, accumulator ``2k+1``), the parameter memory is 8, and the epoch memories 9 and 10.
+
+Floorplan and clocking
+----------------------
+
+The core is square and its side ``W`` follows from the 53% starting utilization, ``W = sqrt((A_cells + 683,450 um2) / 0.53)``, where ``A_cells`` is the standard-cell area of all levels and 683,450 um2 is the area of the 11 macros. The floorplan script derives ``W`` and the region heights from the synthesized area and stops when a region does not fit. The die adds the ring gap, the 180 um I/O cells, the 70 um bond pads and the seal ring, about ``W + 720`` um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - west channel
+     - x 0 to 250 um, up to the top region
+     - capture, block broadcast, clock spine, port registers of the top, bus repeaters
+   * - lanes 0 to 3
+     - x 250 um to 10 um from the east edge, stacked from the south, 10 um apart
+     - one ``corr_lane`` each, macros 40 um from its west edge facing across a memory band of at least 100 um, all ports on its west edge
+   * - top region
+     - above the lanes, at least 560 um
+     - vector engine, register file, SPI (north) and BIST controller in the west part; the three 256x64 macros against the east edge
+
+The lane height follows from its area at 70% final row density. The west channel is 250 um wide because the 430 lane wires need about 620 usable vertical tracks below the top region. No lane bus crosses a macro. The macros are 784 um strips with their pins on one long edge and stay in R0 or MX, because their supply pins run up Metal4 and are joined by Metal5 straps.
+
+CORE_CLK enters at the lower-left corner. Its pad drives a spine of placed buffers up the west channel on Metal4, with taps of equal delay to the clock port of each lane at the middle of its west edge and to the root of the top region's tree. The top's tree allows for the insertion delay inside the lane that the lane's timing views give. Every SRAM clock pin is clocked about 0.4 ns ahead of the flops around it, because the SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and hold repair at both corners covers the rest.
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - budget
+     - figure
+   * - SRAM read
+     - 5.2 ns access at the slow corner, leaving 1.6 ns for the wire to the read-data register, its setup and the 0.4 ns macro margin
+   * - clock insertion, pad to any flop or macro
+     - pad 0.9 + spine 0.6 + lane tree 1.4 = 2.9 ns, against 3.5 ns
+   * - EPOCH and IRQ, pad to pad
+     - insertion 2.9 + clock to output 0.5 + wire 0.5 + output pad 4.2 = 8.1 ns, against 12 ns
+   * - MISO
+     - launched on the falling SCLK edge, 20 ns less about 6 ns of pads and tree, against 8 ns of output delay
+   * - static IR drop
+     - 1.0% in the lane and 2.0% from the pads to the lane pins and top cells, 3% in all
+
+Signals use Metal1 to Metal5. Each lane has Metal1 rails, Metal5 straps over its macros and its logic, and TopMetal1 straps with its supply pins on TopMetal1. The chip has a TopMetal1 and TopMetal2 mesh with a core ring fed by the 20 core supply pads, and TopMetal2 joins each lane's TopMetal1 pins.
+
+References
+----------
+
+- IS-GPS-200, *Navstar GPS Space Segment / Navigation User Interfaces*, section 3.3.2.3 (C/A code generation).
+- *Y86-64*, sections "SEQ: sequential implementation" and "PIPE: pipelined implementation". The reference model is to the lanes as the sequential implementation is to the pipelined one.
+- *Five-stage RISC-V pipeline on an FPGA*, section "Hardware design", on hazards in a pipeline that reads and writes one state array.

@@ -1,0 +1,29 @@
+// Reset synchronizer with test bypass
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  input  logic test_rst_n,
+  output logic rst_n_out
+);
+
+  logic meta_q;
+  logic sync_q;
+
+  // assert at once, release on the second clock edge
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta_q <= 1'b0;
+      sync_q <= 1'b0;
+    end else begin
+      meta_q <= 1'b1;
+      sync_q <= meta_q;
+    end
+  end
+
+  // In test mode the raw chip reset drives the domain, so that shifting a
+  // chain through these flops never resets the logic behind them.
+  assign rst_n_out = test_mode ? test_rst_n : sync_q;
+
+endmodule
