@@ -178,7 +178,7 @@ Normal operation
 
 After RST_N you load the parameter memory, set up each channel through the SETUP window, write LOOP_GAINS and IRQ_ENABLE, enable the channels, and set CAPTURE_EN. The capture starts with the sample taken at the third rising SAMPLE_CLK edge after CAPTURE_EN has reached the register file, when SAMPLE_CLK is stopped during the write (with a running clock, the second or third edge). From then on, each epoch's results raise RESULTS. You then read the host bank through the EPOCH window, check that its words 0 and 255 hold the same epoch number, and clear RESULTS.
 
-An enable change takes effect at the first accepted block after the write, or at the block after it when that block is the first of an epoch. A write whose frame ends while a block is being captured, more than 1 us before its last sample, takes effect at the block after the one being captured, or the one after that at an epoch boundary.
+An enable change takes effect at the first block issued to the lanes after the write, or at the block after it when that block is the first of an epoch. A block is issued shortly after its last sample has been captured. A write whose 88th bit is taken between 200 ns after the first sample of block n and the last sample of block n therefore takes effect at block n, or at block n+1 when block n is the first of an epoch.
 
 Resets
 ------
