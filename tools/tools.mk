@@ -1,0 +1,42 @@
+# Tool commands and thread counts
+
+# Each run is pinned to four threads, because other jobs share the machine.
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+SIM_THREADS ?= 4
+EQUIV_THREADS ?= 4
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= high
+
+# Version strings, hashed into the stamps so that a new tool rebuilds
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null | head -n 1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
+
+# Synthesis of one level
+#   $(call synth_words,TOP,OUTDIR,SDC,RTL,LIBERTY,LEF,BLACKBOXES,RESET)
+# The words, less the thread count, go into the stage's hash.
+synth_words = top=$(1) out=$(2) sdc=$(3) effort=$(SYNTH_EFFORT) \
+	$(addprefix file=,$(4)) $(addprefix lib=,$(5)) $(addprefix lef=,$(6)) \
+	$(addprefix blackbox=,$(7)) $(if $(8),reset=$(8))
+synth_command = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS) \
+	$(call synth_words,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+
+# Place and route: runs one Tcl script of OpenROAD commands
+#   $(call pnr_command,SCRIPT,LOG)
+pnr_command = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
+
+# Simulation: compiles and runs a file list at once
+#   $(call sim_command,FILELIST,TOP,PLUSARGS)
+sim_command = $(SIM) sim --threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
+
+# Equivalence: one job file
+#   $(call equiv_command,JOB), with threads: $(EQUIV_THREADS) in the job
+equiv_command = $(EQUIV) --config $(1)
