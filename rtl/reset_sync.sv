@@ -23,7 +23,13 @@ module reset_sync (
   end
 
   // In test mode the raw chip reset drives the domain, so that shifting a
-  // chain through these flops never resets the logic behind them.
-  assign rst_n_out = test_mode ? test_rst_n : sync_q;
+  // chain through these flops never resets the logic behind them. A kit mux
+  // keeps the select a single cell that case analysis on TEST_MODE cuts.
+  sg13g2_mux2_2 u_bypass (
+    .A0(sync_q),
+    .A1(test_rst_n),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule
