@@ -1,0 +1,150 @@
+# osoyoos-corr build
+
+# Interface with flow/flow.mk
+# The layout flow reads these variables and writes the layout files below.
+#   BUILD                        build folder; every output lies under it
+#   LEVELS                       levels in build order, lane first
+#   MODES                        sign-off modes; the first is the main one
+#   PDK_ROOT, KIT                process kit and its libs.ref folder
+#   SYNTH_NETLIST_<level>        synthesized netlist, $(BUILD)/<level>/synth/<level>.v
+#   SDC_<level>_<mode>           constraints of one mode; each sources the level's common file
+#   SDC_FILES_<level>            every SDC file of the level
+#   LAYOUT_DEF_<level>           routed layout as DEF, written by the flow
+#   LAYOUT_GDS_<level>           final GDS, written by the flow
+#   LANE_VIEWS                   the lane's hand-off views, written by the flow:
+#   LANE_LEF, LANE_LIB_<corner>  corr_lane.lef and corr_lane_{slow,typ,fast}.lib
+#   CORNERS                      view corners: slow typ fast
+#   HASH_STAMP                   content stamp helper; FORCE is the always-run prerequisite
+# tools/tools.mk adds the tool commands: synth_command, pnr_command,
+# sim_command, equiv_command, and their thread counts and versions.
+BUILD ?= build
+LEVELS := corr_lane osoyoos_corr
+MODES := func shift bist
+CORNERS := slow typ fast
+
+PDK_ROOT ?= /opt/pdk
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+SYNTH_NETLIST_corr_lane := $(BUILD)/corr_lane/synth/corr_lane.v
+SYNTH_NETLIST_osoyoos_corr := $(BUILD)/osoyoos_corr/synth/osoyoos_corr.v
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
+	$(eval SDC_$(level)_$(mode) := constraints/$(level)_$(mode).sdc)))
+SDC_FILES_corr_lane := constraints/corr_lane.sdc $(foreach mode,$(MODES),$(SDC_corr_lane_$(mode)))
+SDC_FILES_osoyoos_corr := constraints/osoyoos_corr.sdc $(foreach mode,$(MODES),$(SDC_osoyoos_corr_$(mode)))
+
+LAYOUT_DEF_corr_lane := $(BUILD)/corr_lane/final.def
+LAYOUT_GDS_corr_lane := $(BUILD)/corr_lane/final.gds
+LAYOUT_DEF_osoyoos_corr := $(BUILD)/osoyoos_corr/final.def
+LAYOUT_GDS_osoyoos_corr := $(BUILD)/osoyoos_corr/final.gds
+
+LANE_VIEWS := $(BUILD)/corr_lane/views
+LANE_LEF := $(LANE_VIEWS)/corr_lane.lef
+$(foreach corner,$(CORNERS),$(eval LANE_LIB_$(corner) := $(LANE_VIEWS)/corr_lane_$(corner).lib))
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+HASH_STAMP := scripts/hash_stamp
+
+export BUILD PDK_ROOT
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+# RTL file lists, as the design files give them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call design_files,designs/corr_lane.json)
+CHIP_RTL := $(call design_files,design.json)
+
+# Slow-corner views for synthesis, standard cells first and macros last
+SYNTH_LIBS_corr_lane := \
+	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_LIBS_osoyoos_corr := \
+	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_LEFS := \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: all synth lane chip test signoff early clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+synth: $(SYNTH_NETLIST_corr_lane) $(SYNTH_NETLIST_osoyoos_corr)
+
+# Lane synthesis
+LANE_SYNTH_DIR := $(BUILD)/corr_lane/synth
+LANE_SYNTH_WORDS = $(call synth_words,corr_lane,$(LANE_SYNTH_DIR),$(SDC_corr_lane_func),$(LANE_RTL),$(SYNTH_LIBS_corr_lane),$(SYNTH_LEFS),,rst_n)
+
+$(LANE_SYNTH_DIR)/inputs.sha: FORCE
+	@test -n "$(LANE_RTL)" || { echo "make: designs/corr_lane.json lists no RTL" >&2; exit 1; }
+	@$(HASH_STAMP) $@ --text "$(SYNTH_VERSION) $(LANE_SYNTH_WORDS)" \
+		designs/corr_lane.json $(LANE_RTL) constraints/corr_lane.sdc $(SDC_corr_lane_func) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) $(SYNTH_LIBS_corr_lane) $(SYNTH_LEFS)
+
+$(SYNTH_NETLIST_corr_lane): $(LANE_SYNTH_DIR)/inputs.sha
+	@mkdir -p $(LANE_SYNTH_DIR)
+	@echo "synthesis: corr_lane"
+	$(call synth_command,corr_lane,$(LANE_SYNTH_DIR),$(SDC_corr_lane_func),$(LANE_RTL),$(SYNTH_LIBS_corr_lane),$(SYNTH_LEFS),,rst_n) \
+		> $(LANE_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(LANE_SYNTH_DIR)/synth.log; exit 1; }
+	@grep '^synth:' $(LANE_SYNTH_DIR)/synth.log
+
+# Chip synthesis, with the lane as a black box
+CHIP_SYNTH_DIR := $(BUILD)/osoyoos_corr/synth
+CHIP_SYNTH_WORDS = $(call synth_words,osoyoos_corr,$(CHIP_SYNTH_DIR),$(SDC_osoyoos_corr_func),$(CHIP_RTL),$(SYNTH_LIBS_osoyoos_corr),$(SYNTH_LEFS),corr_lane,RST_N)
+
+$(CHIP_SYNTH_DIR)/inputs.sha: FORCE
+	@test -n "$(CHIP_RTL)" || { echo "make: design.json lists no RTL" >&2; exit 1; }
+	@$(HASH_STAMP) $@ --text "$(SYNTH_VERSION) $(CHIP_SYNTH_WORDS)" \
+		design.json $(CHIP_RTL) constraints/osoyoos_corr.sdc $(SDC_osoyoos_corr_func) $(SYNTH_SCRIPT) $(SYNTH_LIBS_osoyoos_corr) $(SYNTH_LEFS)
+
+$(SYNTH_NETLIST_osoyoos_corr): $(CHIP_SYNTH_DIR)/inputs.sha | $(SYNTH_NETLIST_corr_lane)
+	@mkdir -p $(CHIP_SYNTH_DIR)
+	@echo "synthesis: osoyoos_corr"
+	$(call synth_command,osoyoos_corr,$(CHIP_SYNTH_DIR),$(SDC_osoyoos_corr_func),$(CHIP_RTL),$(SYNTH_LIBS_osoyoos_corr),$(SYNTH_LEFS),corr_lane,RST_N) \
+		> $(CHIP_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(CHIP_SYNTH_DIR)/synth.log; exit 1; }
+	@grep '^synth:' $(CHIP_SYNTH_DIR)/synth.log
+
+# Levels: synthesis, then the flow's layout and views where flow/flow.mk is present
+LANE_OUTPUTS := $(SYNTH_NETLIST_corr_lane)
+CHIP_OUTPUTS := $(SYNTH_NETLIST_osoyoos_corr)
+ifneq ($(wildcard flow/flow.mk),)
+LANE_OUTPUTS += $(LAYOUT_DEF_corr_lane) $(LAYOUT_GDS_corr_lane) $(LANE_LEF) $(foreach corner,$(CORNERS),$(LANE_LIB_$(corner)))
+CHIP_OUTPUTS += $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr)
+endif
+
+lane: $(LANE_OUTPUTS)
+
+chip: lane $(CHIP_OUTPUTS)
+
+# Constraints and taps of each level on its synthesized netlist
+early: synth
+	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --early $(SYNTH_NETLIST_corr_lane) --out $(BUILD)/signoff/corr_lane.early
+	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --early $(SYNTH_NETLIST_osoyoos_corr) --out $(BUILD)/signoff/osoyoos_corr.early
+
+# Continuous integration
+test:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/corr_lane.ci
+	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/osoyoos_corr.ci
+	$(MAKE) early
+
+# Sign-off of every level, lane first; the chip runs also when the lane fails
+signoff: chip
+	@lane=0; chip=0; \
+	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) || lane=$$?; \
+	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) || chip=$$?; \
+	echo "make: sign-off exit codes: corr_lane $$lane, osoyoos_corr $$chip"; \
+	test $$lane -eq 0 && test $$chip -eq 0
+
+clean:
+	rm -rf $(BUILD)/corr_lane $(BUILD)/osoyoos_corr $(BUILD)/signoff
+
+FORCE:

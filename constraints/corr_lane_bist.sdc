@@ -1,0 +1,4 @@
+# Lane constraints, memory BIST
+
+set sdc_mode bist
+source [file join [file dirname [info script]] corr_lane.sdc]
