@@ -1,0 +1,62 @@
+# Lane settings
+
+source [file join [file dirname [file normalize [info script]]] .. common.tcl]
+
+set ::level corr_lane
+set ::macros {RM_IHPSG13_1P_64x64_c2_bm_bist}
+set ::netlist [env_or CORR_LANE_NETLIST [file join $::build_dir corr_lane synth corr_lane.v]]
+set ::sdc [env_or CORR_LANE_SDC constraints/corr_lane_func.sdc]
+set ::dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllr* sg13g2_sdfbbp_1}
+
+# Floorplan
+set ::lane(row_density) 0.70
+# Allow for the tree, hold and repair cells on top of the scan netlist
+set ::lane(growth) 1.20
+set ::lane(margin_x) 1.92
+set ::lane(margin_y) 3.78
+set ::lane(macro_west) 40.0
+set ::lane(memory_band_min) 100.0
+set ::lane(halo_x) 4.8
+set ::lane(halo_y) 3.78
+set ::lane(state_ram) {*u_state_ram* RM_IHPSG13_1P_64x64_c2_bm_bist R0 north}
+set ::lane(acc_ram) {*u_acc_ram* RM_IHPSG13_1P_64x64_c2_bm_bist MX south}
+set ::lane(pin_layer) Metal3
+set ::lane(pin_side) left
+set ::lane(clock_port) clk
+
+# Scan
+set ::scan(enable) scan_en
+set ::scan(in) scan_in
+set ::scan(out) scan_out
+set ::scan(first_stage) *meta_q*
+set ::scan(enable_budget) {core_clk 0.0 0.0}
+
+# Power grid
+set ::grid(rail_width) 0.44
+set ::grid(metal4_width) 1.6
+set ::grid(metal4_pitch) 50.4
+set ::grid(metal5_width) 1.6
+set ::grid(metal5_pitch) 30.24
+# Center the Metal5 straps between two rails
+set ::grid(metal5_offset) 12.43
+set ::grid(macro_metal5_width) 2.0
+set ::grid(macro_metal5_pitch) 8.0
+set ::grid(topmetal1_width) 3.2
+set ::grid(topmetal1_pitch) 50.4
+
+# Placement
+set ::place(density) 0.70
+set ::place(derate) 0.05
+
+# Clock tree and repair
+set ::cts(cluster_size) 8
+set ::cts(max_skew) 0.3
+set ::repair(corners) {slow fast}
+# Keep 0.1 ns of hold slack in hand, which the SRAM inputs needed
+set ::repair(hold_margin) 0.1
+
+# Routing
+set ::route(signal_layers) Metal2-Metal5
+set ::route(clock_layers) Metal2-Metal5
+set ::route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::route(end_iteration) 64

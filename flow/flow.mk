@@ -1,0 +1,166 @@
+# Layout flow
+
+THREADS ?= $(PNR_THREADS)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW := flow
+FLOW_LIBRARY := $(FLOW)/common.tcl
+LANE_DIR := $(BUILD)/corr_lane
+CHIP_DIR := $(BUILD)/osoyoos_corr
+CHIP_PLAN := $(CHIP_DIR)/plan.rpt
+OPENROAD ?= openroad
+
+# Settings that every script reads from its environment
+FLOW_ENV = BUILD_DIR=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	CORR_LANE_NETLIST=$(SYNTH_NETLIST_corr_lane) CORR_LANE_SDC=$(SDC_corr_lane_func) \
+	OSOYOOS_CORR_NETLIST=$(SYNTH_NETLIST_osoyoos_corr) OSOYOOS_CORR_SDC=$(SDC_osoyoos_corr_func)
+
+# Run one stage script with its log, and stamp its inputs by content
+#   $(call flow_run,LEVEL,STAGE,SCRIPT)
+flow_run = @mkdir -p $(BUILD)/$(1)/logs && echo "flow: $(1) $(2)" && \
+	$(FLOW_ENV) $(call pnr_command,$(3),$(BUILD)/$(1)/logs/$(2).log) > $(BUILD)/$(1)/logs/$(2).out 2>&1 \
+	|| { tail -n 20 $(BUILD)/$(1)/logs/$(2).out; exit 1; }
+flow_stamp = @mkdir -p $(dir $(1)) && $(HASH_STAMP) $(1) --text "$(PNR_VERSION) $(THREADS)" $(2)
+
+# Merge the cell layouts into a routed level
+#   $(call flow_merge,LEVEL,LEFS,GDS)
+LANE_MERGE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+LANE_MERGE_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+CHIP_MERGE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+	$(PLATFORM_DIR)/lef/bondpad_70x70.lef $(LANE_LEF)
+CHIP_MERGE_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	$(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(LAYOUT_GDS_corr_lane)
+flow_merge = @echo "flow: $(1) GDS" && klayout -zz -rd design=$(BUILD)/$(1)/final.def -rd top=$(1) \
+	-rd lefs="$(2)" -rd gds="$(3)" -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.map \
+	-rd empty='RM_IHPSG13_1P_BITKIT_.*' -rd out=$(BUILD)/$(1)/final.gds -r $(FLOW)/merge_gds.py \
+	> $(BUILD)/$(1)/logs/merge.out 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/merge.out; exit 1; }
+
+.PHONY: flow-plan lane-place lane-route lane-abstract chip-place chip-route flow-place flow-pictures flow-check flow-check-case
+
+# Chip plan from both netlists
+CHIP_PLAN_INPUTS = $(FLOW)/plan.tcl $(FLOW_LIBRARY) $(FLOW)/corr_lane/setup.tcl $(FLOW)/osoyoos_corr/setup.tcl \
+	$(SYNTH_NETLIST_corr_lane) $(SYNTH_NETLIST_osoyoos_corr)
+
+$(CHIP_DIR)/plan.sha: FORCE | $(SYNTH_NETLIST_corr_lane) $(SYNTH_NETLIST_osoyoos_corr)
+	$(call flow_stamp,$@,$(CHIP_PLAN_INPUTS))
+
+$(CHIP_PLAN): $(CHIP_DIR)/plan.sha
+	$(call flow_run,osoyoos_corr,plan,$(FLOW)/plan.tcl)
+	@grep -E 'core_side|die_side|lane_height_um|top_region_height' $@
+
+flow-plan: $(CHIP_PLAN)
+
+# Lane stages
+LANE_SETUP := $(FLOW_LIBRARY) $(FLOW)/corr_lane/setup.tcl
+
+$(LANE_DIR)/floorplan.sha: FORCE | $(CHIP_PLAN)
+	$(call flow_stamp,$@,$(LANE_SETUP) $(FLOW)/corr_lane/floorplan.tcl $(SYNTH_NETLIST_corr_lane) $(CHIP_PLAN))
+
+$(LANE_DIR)/floorplan.odb: $(LANE_DIR)/floorplan.sha
+	$(call flow_run,corr_lane,floorplan,$(FLOW)/corr_lane/floorplan.tcl)
+
+$(LANE_DIR)/pdn.odb: $(LANE_DIR)/floorplan.odb $(LANE_SETUP) $(FLOW)/corr_lane/pdn.tcl
+	$(call flow_run,corr_lane,pdn,$(FLOW)/corr_lane/pdn.tcl)
+
+$(LANE_DIR)/place.odb: $(LANE_DIR)/pdn.odb $(LANE_SETUP) $(FLOW)/corr_lane/place.tcl $(SDC_FILES_corr_lane)
+	$(call flow_run,corr_lane,place,$(FLOW)/corr_lane/place.tcl)
+	@grep '^wns\|^tns' $(LANE_DIR)/place_timing.rpt
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/place.odb $(LANE_SETUP) $(FLOW)/corr_lane/cts.tcl
+	$(call flow_run,corr_lane,cts,$(FLOW)/corr_lane/cts.tcl)
+	@grep '^wns\|^tns' $(LANE_DIR)/cts_timing.rpt
+
+$(LANE_DIR)/route.odb $(LAYOUT_DEF_corr_lane) &: $(LANE_DIR)/cts.odb $(LANE_SETUP) $(FLOW)/corr_lane/route.tcl
+	$(call flow_run,corr_lane,route,$(FLOW)/corr_lane/route.tcl)
+	@grep '^wns\|^tns' $(LANE_DIR)/route_timing.rpt
+
+$(LAYOUT_GDS_corr_lane): $(LAYOUT_DEF_corr_lane) $(FLOW)/merge_gds.py
+	$(call flow_merge,corr_lane,$(LANE_MERGE_LEFS),$(LANE_MERGE_GDS))
+
+# Lane views, by default from the routed lane; LANE_VIEW_STAGE=place gives
+# the chip a start before the lane is routed.
+LANE_VIEW_STAGE ?= route
+LANE_VIEW_INPUTS = $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_SETUP) $(SDC_FILES_corr_lane)
+
+$(LANE_VIEWS)/inputs.sha: FORCE | $(LANE_DIR)/$(LANE_VIEW_STAGE).odb
+	@mkdir -p $(LANE_VIEWS) && $(HASH_STAMP) $@ --text "$(PNR_VERSION) $(LANE_VIEW_STAGE)" \
+		$(LANE_VIEW_INPUTS) $(FLOW)/corr_lane/abstract.tcl $(FLOW)/corr_lane/views.tcl
+
+$(LANE_LEF): $(LANE_VIEWS)/inputs.sha
+	@mkdir -p $(LANE_DIR)/logs && echo "flow: corr_lane abstract of $(LANE_VIEW_STAGE)"
+	@ABSTRACT_STAGE=$(LANE_VIEW_STAGE) $(FLOW_ENV) $(call pnr_command,$(FLOW)/corr_lane/abstract.tcl,$(LANE_DIR)/logs/abstract.log) \
+		> $(LANE_DIR)/logs/abstract.out 2>&1 || { tail -n 20 $(LANE_DIR)/logs/abstract.out; exit 1; }
+
+# Each corner's view is written in a session of its own, so that no view
+# takes another corner's delays.
+$(LANE_VIEWS)/corr_lane_%.lib: $(LANE_VIEWS)/inputs.sha
+	@mkdir -p $(LANE_DIR)/logs && echo "flow: corr_lane $* view of $(LANE_VIEW_STAGE)"
+	@ABSTRACT_STAGE=$(LANE_VIEW_STAGE) CORNER=$* $(FLOW_ENV) $(call pnr_command,$(FLOW)/corr_lane/views.tcl,$(LANE_DIR)/logs/views_$*.log) \
+		> $(LANE_DIR)/logs/views_$*.out 2>&1 || { tail -n 20 $(LANE_DIR)/logs/views_$*.out; exit 1; }
+
+lane-place: $(LANE_DIR)/place.odb
+
+lane-route: $(LAYOUT_DEF_corr_lane) $(LAYOUT_GDS_corr_lane)
+
+lane-abstract: $(LANE_LEF) $(foreach corner,$(CORNERS),$(LANE_LIB_$(corner)))
+
+# Chip stages
+CHIP_SETUP := $(FLOW_LIBRARY) $(FLOW)/osoyoos_corr/setup.tcl
+
+$(CHIP_DIR)/floorplan.sha: FORCE | $(CHIP_PLAN) $(LANE_LEF)
+	$(call flow_stamp,$@,$(CHIP_SETUP) $(FLOW)/osoyoos_corr/floorplan.tcl $(SYNTH_NETLIST_osoyoos_corr) $(CHIP_PLAN) $(LANE_LEF))
+
+$(CHIP_DIR)/floorplan.odb: $(CHIP_DIR)/floorplan.sha
+	$(call flow_run,osoyoos_corr,floorplan,$(FLOW)/osoyoos_corr/floorplan.tcl)
+
+$(CHIP_DIR)/pdn.odb: $(CHIP_DIR)/floorplan.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/pdn.tcl
+	$(call flow_run,osoyoos_corr,pdn,$(FLOW)/osoyoos_corr/pdn.tcl)
+
+$(CHIP_DIR)/place.odb: $(CHIP_DIR)/pdn.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/place.tcl $(SDC_FILES_osoyoos_corr) $(LANE_LIB_slow)
+	$(call flow_run,osoyoos_corr,place,$(FLOW)/osoyoos_corr/place.tcl)
+	@grep '^wns\|^tns' $(CHIP_DIR)/place_timing.rpt
+
+$(CHIP_DIR)/cts.odb: $(CHIP_DIR)/place.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/cts.tcl $(foreach corner,slow fast,$(LANE_LIB_$(corner)))
+	$(call flow_run,osoyoos_corr,cts,$(FLOW)/osoyoos_corr/cts.tcl)
+	@grep '^wns\|^tns' $(CHIP_DIR)/cts_timing.rpt
+
+$(CHIP_DIR)/route.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/cts.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/route.tcl
+	$(call flow_run,osoyoos_corr,route,$(FLOW)/osoyoos_corr/route.tcl)
+	@grep '^wns\|^tns' $(CHIP_DIR)/route_timing.rpt
+
+$(LAYOUT_GDS_osoyoos_corr): $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_corr_lane) $(FLOW)/merge_gds.py
+	$(call flow_merge,osoyoos_corr,$(CHIP_MERGE_LEFS),$(CHIP_MERGE_GDS))
+
+chip-route: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr)
+
+chip-place: $(CHIP_DIR)/place.odb
+
+flow-place: lane-place chip-place
+
+# Pictures of the placed levels
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb $(FLOW)/picture.tcl
+	@echo "flow: picture of $*"
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) LEVEL=$* STAGE=place \
+		$(OPENROAD) -no_init -no_splash -exit $(FLOW)/picture.tcl > $(BUILD)/$*/logs/picture.out 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/logs/picture.out; exit 1; }
+
+flow-pictures: $(LANE_DIR)/place.png $(CHIP_DIR)/place.png
+
+# Floorplan and scan check of the placed levels
+CHECK_RUN = QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -exit $(FLOW)/check_floorplan.tcl
+
+flow-check: $(LANE_DIR)/place.odb $(CHIP_DIR)/place.odb
+	LEVEL=corr_lane DEF=$(LANE_DIR)/place.def $(CHECK_RUN)
+	LEVEL=osoyoos_corr DEF=$(CHIP_DIR)/place.def $(CHECK_RUN)
+
+# Show that the check fails on a lane with its memories and ports misplaced
+CHECK_CASE := tests/cases/floorplan/lane_misplaced.def
+
+flow-check-case: $(FLOW)/check_floorplan.tcl $(CHECK_CASE)
+	@echo "flow: floorplan check on $(CHECK_CASE), which must fail"
+	@if LEVEL=corr_lane DEF=$(CHECK_CASE) $(CHECK_RUN); then \
+		echo "flow: the check passed a bad floorplan"; exit 1; \
+	else \
+		echo "flow: the check failed the bad floorplan, as it must"; \
+	fi

@@ -1,0 +1,98 @@
+# Chip placement
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+read_physical $::macros [list $::lane_lef]
+read_timing slow $::macros [list [file join $::lane_views corr_lane_slow.lib]]
+load_stage osoyoos_corr pdn
+read_constraints osoyoos_corr $::sdc
+set_wire_values
+set_dont_use $::dont_use
+set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
+foreach {layer adjustment} $::route(adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Place once by wire length to find where the flops sit
+global_placement -density $::place(density) -skip_routability
+flow_note "first placement done"
+
+# Split the top's flops into quarters from the south, keeping each
+# synchronizer pair in one quarter
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend flops $inst
+  }
+}
+set pairs [synchronizer_pairs $flops $::scan(first_stage)]
+set followers [dict values $pairs]
+set leaders {}
+foreach inst $flops {
+  if {$inst ni $followers} {
+    lappend leaders [list [lindex [inst_center $inst] 1] $inst]
+  }
+}
+set quarter [expr {double([llength $flops]) / $::scan(chains)}]
+set counted 0
+for {set k 0} {$k < $::scan(chains)} {incr k} {
+  set groups($k) {}
+}
+foreach entry [lsort -real -index 0 $leaders] {
+  set inst [lindex $entry 1]
+  set k [expr {min($::scan(chains) - 1, int($counted / $quarter))}]
+  lappend groups($k) $inst
+  incr counted
+  if {[dict exists $pairs $inst]} {
+    lappend groups($k) [dict get $pairs $inst]
+    incr counted
+  }
+}
+
+# Stitch chain k from SCAN_IN[k] through its quarter and lane k to SCAN_OUT[k]
+set summary {}
+for {set k 0} {$k < $::scan(chains)} {incr k} {
+  set lane [find_one *u_lane$k corr_lane]
+  set lane_in [$lane findITerm scan_in]
+  set lane_out [$lane findITerm scan_out]
+  set in_pad [pad_of_port SCAN_IN\[$k\]]
+  set out_pad [pad_of_port SCAN_OUT\[$k\]]
+  detach $lane_in
+  set out_net [pin_net $lane_out]
+  set out_pin [$out_pad findITerm c2p]
+  detach $out_pin
+  $out_pin connect $out_net
+
+  set chain [stitch_chain chain$k $groups($k) [pin_net [$in_pad findITerm p2c]] \
+    [inst_center $in_pad] $::scan(first_stage)]
+  set last [dict get $chain last]
+  set into_lane [insert_lockup chain${k}_lane_lockup [dict get $chain net] [flop_clock_net $last]]
+  $lane_in connect $into_lane
+  lappend summary chain${k}_top_flops [dict get $chain length]
+  lappend summary chain${k}_lockup_latches [expr {[dict get $chain lockups] + 1}]
+}
+
+# Place again with the chains, timing driven
+global_placement -density $::place(density) -timing_driven -incremental
+flow_note "timing-driven placement done"
+
+# Repair slew and load, the scan enable's tree too, then legalize
+estimate_parasitics -placement
+free_scan_enable $::scan(enable) {*}$::scan(enable_budget)
+repair_design
+hold_scan_enable $::scan(enable)
+detailed_placement
+check_placement
+flow_note "legalized placement"
+
+# Fail on open endpoints, illegal blocks and open supplies
+check_endpoints osoyoos_corr
+check_blocks {RM_IHPSG13_1P_256x64_c2_bm_bist {R0 MX} corr_lane R0}
+check_supplies {VDD VSS IOVDD IOVSS}
+
+report_stage_timing osoyoos_corr place $::place(derate)
+write_report [file join [level_dir osoyoos_corr] scan.rpt] "chip scan chains" \
+  [concat [list chains $::scan(chains)] $summary]
+
+save_stage osoyoos_corr place
+exit 0
