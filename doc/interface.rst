@@ -97,9 +97,12 @@ The port is an SPI mode 0 slave (SCLK low at rest, data taken at the rising edge
      - 32 dummy bits (MOSI ignored, MISO 0)
    * - 57 to 88
      - data bits 31 to 0
-     - read data on MISO, bit 63 first
+     - read data bits 63 to 32 on MISO
+   * - 89 to 120
+     -
+     - read data bits 31 to 0 on MISO
 
-A write takes effect when its 88th bit has been taken. A frame that ends earlier writes nothing. A frame with another command is ignored to its end. Bits after the 88th are ignored. In a read frame, MISO carries data bit 63 after the falling SCLK edge that follows the 56th rising edge, and the next bits after each following falling edge. The 32 dummy bits (1.28 us at 25 MHz) cover the longest wait for the parameter memory (about 100 core cycles during the rate broadcast) and both crossings.
+A write frame has 88 bits and a read frame 120. A write takes effect when its 88th bit has been taken. A frame that ends earlier writes nothing. A frame with another command is ignored to its end. Bits after the 88th of a write frame are ignored, and MISO is 0 after the 120th of a read frame. In a read frame, MISO carries data bit 63 after the falling SCLK edge that follows the 56th rising edge, and the next bits after each following falling edge. The 32 dummy bits (1.28 us at 25 MHz) cover the longest wait for the parameter memory (about 100 core cycles during the rate broadcast) and both crossings.
 
 Registers
 ---------
@@ -198,11 +201,11 @@ Resets
    * - CS_N high
      - the SPI frame logic only
      - one SCLK cycle (40 ns)
-     - an unfinished write is not done; a request already made completes
+     - an unfinished write is not done; a request already made completes; after a read frame cut short, MISO keeps its last bit until the first falling SCLK edge of the next frame
    * - TRACK_RESET = 1
      - lanes, vector engine, epoch timer, effective enables, ages, bank select; the tracking halt
      - held until written to 0; any SPI frame is longer than the 4 core cycles needed
-     - blocks are discarded (not counted as overrun); SETUP words are dropped and flagged; registers and memories keep their contents; after release the next accepted block is block 0 of epoch 0
+     - blocks are discarded (not counted as overrun); SETUP words are dropped and flagged; the PARAM and EPOCH windows read 0 and ignore writes; registers and memories keep their contents; after release the next accepted block is block 0 of epoch 0
    * - CAPTURE_RESET = 1
      - sample capture, core-side block receiver, capture index
      - held until written to 0; any SPI frame is longer than the 4 SAMPLE_CLK cycles needed
@@ -220,7 +223,7 @@ Requests that meet
    * - requests
      - outcome
    * - host SETUP word and engine rate word
-     - The engine has priority on the rate bus; the SETUP word waits until the broadcast is idle. A SETUP word for a channel whose bit is set in CHAN_ENABLE or in the effective enables is dropped and sets SETUP_DROPPED. The engine never sends a rate word to a disabled or held-out channel.
+     - The engine has priority on the rate bus; the SETUP word waits until the broadcast is idle. A SETUP word for a channel whose bit is set in CHAN_ENABLE or in the effective enables is dropped and sets SETUP_DROPPED. The engine sends rate words only to channels included at their dump, so never to a channel that was disabled or held out then. A channel disabled after its dump still receives its word as its pending rate.
    * - host PARAM access and engine access
      - The engine has priority; the host request waits (at most about 100 core cycles). A host write and an engine write of the same previous-prompt word in one epoch leave the later one, and the order is free while the channel is being dumped. A host write of a base rate or line of sight during the update (from block ``EPOCH_BLOCKS-1`` to block 2) may be used for part of that update; write them outside it.
    * - host EPOCH read and bank swap
@@ -233,3 +236,7 @@ Requests that meet
      - The new value takes effect at the next epoch boundary, and the epoch in progress keeps its length.
    * - CHAN_ENABLE write
      - Taken at block granularity as given under Normal operation.
+   * - IRQ_STATUS write and a new event
+     - An event in the same cycle as a write of 1 to its bit leaves the bit set.
+   * - BLOCK_CYCLES write and lane reports
+     - The write clears the register; lane figures are taken again from 128 cycles after the next block issue.

@@ -212,7 +212,7 @@ The carrier phase advances by two rate steps per cycle. The loop is a 32-bit add
      - 4 words
      - 8 of 8
 
-At 7 taps the fifth accumulator word is kept in the state memory, which then uses all 8 cycles.
+At 7 taps the fifth accumulator word is kept in the state memory, which then uses all 8 cycles. The apply block then has no free state-memory cycle, so a held word waits for a disabled slot or the end of the block, and a second word to the same lane in that time would overflow the holding register. A 7-tap build must therefore keep set-up words out of the apply block, which the top does not do at the chosen ``NUM_TAPS``.
 
 **Overrun.** Each lane holds one further block while it works. If a block arrives while any lane still holds one, the top drops it for all four lanes together, counts it in OVERRUN and raises the overrun interrupt. The epoch timer does not count it, so the next accepted block takes its tags.
 
