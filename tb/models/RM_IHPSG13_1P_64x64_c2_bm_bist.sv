@@ -1,0 +1,81 @@
+// Behavioural 64x64 single-port SRAM with BIST port
+
+`timescale 1ns/1ps
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [5:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [5:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  logic [63:0] memory [64];
+  logic [63:0] read_data;
+
+  // stuck bit, placed by +stuck=PART_OF_INSTANCE_NAME
+  bit stuck = 0;
+  int stuck_address = 0;
+  int stuck_bit = 0;
+  int stuck_value = 0;
+
+  function automatic bit contains(string text, string part);
+    if (part.len() == 0 || part.len() > text.len()) return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  initial begin
+    string part;
+    if ($value$plusargs("stuck=%s", part) && contains($sformatf("%m"), part)) begin
+      void'($value$plusargs("stuck_addr=%d", stuck_address));
+      void'($value$plusargs("stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("stuck_value=%d", stuck_value));
+      stuck = 1;
+      $display("SRAM %m: bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
+    end
+  end
+
+  // select the BIST port set
+  wire              clock   = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+  wire              enable  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  wire              write   = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  wire              read    = A_BIST_EN ? A_BIST_REN  : A_REN;
+  wire [5:0]        address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [63:0]       din     = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+  wire [63:0]       mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
+
+  function automatic logic [63:0] faulty(logic [63:0] word, int index);
+    if (stuck && index == stuck_address) word[stuck_bit] = stuck_value[0];
+    return word;
+  endfunction
+
+  // write, read and write-through, read data registered on the clock
+  always @(posedge clock) begin
+    if (enable && write) begin
+      logic [63:0] next;
+      next = faulty((memory[address] & ~mask) | (din & mask), int'(address));
+      memory[address] <= next;
+      if (read) read_data <= next;
+    end else if (enable && read) begin
+      read_data <= faulty(memory[address], int'(address));
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+endmodule
