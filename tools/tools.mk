@@ -40,3 +40,20 @@ sim_command = $(SIM) sim --threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
 # Equivalence: one job file
 #   $(call equiv_command,JOB), with threads: $(EQUIV_THREADS) in the job
 equiv_command = $(EQUIV) --config $(1)
+
+# Gate-level simulation with one SDF file annotated on a scope
+#   $(call sim_sdf_command,FILELIST,TOP,SCOPE,SDF,PLUSARGS)
+sim_sdf_command = $(SIM) sim --threads $(SIM_THREADS) -sdf typ:$(3)=$(4) -f $(1) --top $(2) $(5)
+
+# Equivalence reference of one level, written from its RTL
+#   $(call equiv_ref_command,TOP,OUT,LIBERTY,RTL,BLACKBOXES,REMOVED_PORTS)
+equiv_ref_command = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(5)) \
+	$(addprefix --remove-port ,$(6)) --threads $(EQUIV_THREADS) --findings $(2).findings -o $(2) $(4)
+
+# Equivalence job, run in the real path of DIR with its inputs one folder
+# below, and passed only on exit 0 unless another code is expected
+#   $(call equiv_job_command,DIR,TOP,REFERENCE,NETLIST,LIBERTY,CLOCKS,CONSTANTS,HINTS,KEYS,EXPECT)
+EQUIV_BUDGET_S ?= 1200
+equiv_job_command = tools/equiv_job.py --tool $(EQUIV) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+	--dir $(1) --top $(2) --reference $(3) --netlist $(4) $(addprefix --lib ,$(5)) $(addprefix --clock ,$(6)) \
+	$(addprefix --constant ,$(7)) $(addprefix --hints ,$(8)) $(addprefix --key ,$(9)) --expect $(if $(10),$(10),0)
