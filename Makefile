@@ -56,6 +56,8 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
+include tests/tests.mk
+
 # RTL file lists, as the design files give them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/corr_lane.json)
