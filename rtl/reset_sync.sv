@@ -8,12 +8,22 @@ module reset_sync (
   output logic rst_n_out
 );
 
+  logic clear_n;
   logic meta_q;
   logic sync_q;
 
+  // In test mode only the raw chip reset clears these flops, because a soft
+  // reset behind rst_n_in is itself a scan flop and would clear them mid-shift.
+  sg13g2_mux2_2 u_clear_select (
+    .A0(rst_n_in),
+    .A1(test_rst_n),
+    .S(test_mode),
+    .X(clear_n)
+  );
+
   // assert at once, release on the second clock edge
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       meta_q <= 1'b0;
       sync_q <= 1'b0;
     end else begin
