@@ -229,7 +229,7 @@ Requests that meet
    * - host EPOCH read and bank swap
      - The window always reads the bank that is the host bank at the moment of the access, so a read across a swap mixes two epochs, which words 0 and 255 show. With FREEZE set no swap happens: the engine writes the next epoch into the same active bank and sets EPOCH_MISSED instead of RESULTS.
    * - BIST start while tracking
-     - BIST starts at once and halts tracking: from then on blocks are discarded, the engine stops, and functional accesses to the memories are blocked. The memory contents afterwards are undefined. Tracking stays halted until TRACK_RESET is pulsed, after which you must load the parameter memory and set up the channels again. A start while BIST runs or while TRACK_RESET is 1 is ignored.
+     - BIST starts at once and halts tracking: from then on blocks are discarded, the engine stops, and functional accesses to the memories are blocked. The memory contents afterwards are undefined. SETUP words are dropped and flagged while tracking is halted. Tracking stays halted until TRACK_RESET is pulsed, after which you must load the parameter memory and set up the channels again. A start while BIST runs or while TRACK_RESET is 1 is ignored.
    * - block arrival while a lane holds a block (overrun)
      - The block is dropped for all four lanes, OVERRUN counts it and records its capture index, and the OVERRUN interrupt is raised. The epoch timer does not count it.
    * - EPOCH_BLOCKS write

@@ -8,7 +8,7 @@ Function
 
 Samples are captured on SAMPLE_CLK and packed into blocks of 16. Each block crosses to the core clock and goes to all four lanes at once, with three tags from the epoch timer: first block of an epoch, last block of an epoch, and apply block. Each lane runs 12 channels one after another over the block. A channel removes the carrier with its carrier NCO, multiplies by its C/A code at ``NUM_TAPS`` code offsets and adds the products into 20-bit I and Q accumulators, one pair per tap. At the end of an epoch every channel's sums go to the epoch memory, and the vector engine forms new code and carrier rates for every tracked channel from them. The host reads the sums and loads the loop parameters over SPI.
 
-``NUM_TAPS`` is 5. The RTL accepts 3 to 7 (package ``corr_lane_pkg``), and every rule below is written for any value in that range.
+``NUM_TAPS`` is 3 (early, prompt and late). The plan started from 5, and the first synthesis set it to 3 to bring the chip nearest its planned 31,000 cells (see ``runs/num_taps.rst``). The RTL accepts 3 to 7 (package ``corr_lane_pkg``), and every rule below is written for any value in that range.
 
 Channel numbering
 ~~~~~~~~~~~~~~~~~
@@ -145,7 +145,7 @@ A channel that is not enabled in a block makes no memory access and no dump, and
 Dump format
 ~~~~~~~~~~~
 
-A dump is ``BEATS = (NUM_TAPS + 2) div 2`` words of 64 bits (3 at 5 taps). Field ``f`` of a dump is the 16-bit value at bits ``16(f mod 4)+15`` to ``16(f mod 4)`` of beat ``f div 4``. Field ``2t`` holds ``acc_i[t]`` and field ``2t+1`` holds ``acc_q[t]``, each saturated to signed 16 bits. Bits 63 to 32 of the last beat hold the code phase ``{code_chip, code_fraction[31:10]}``. Fields between the last sum and the code phase are zero.
+A dump is ``BEATS = (NUM_TAPS + 2) div 2`` words of 64 bits (2 at 3 taps, 3 at 5). Field ``f`` of a dump is the 16-bit value at bits ``16(f mod 4)+15`` to ``16(f mod 4)`` of beat ``f div 4``. Field ``2t`` holds ``acc_i[t]`` and field ``2t+1`` holds ``acc_q[t]``, each saturated to signed 16 bits. Bits 63 to 32 of the last beat hold the code phase ``{code_chip, code_fraction[31:10]}``. Fields between the last sum and the code phase are zero.
 
 Epoch timer
 ~~~~~~~~~~~
@@ -196,7 +196,7 @@ A block of 16 samples arrives every 130.0 core cycles at the nominal rates. Each
 
 The carrier phase advances by two rate steps per cycle. The loop is a 32-bit add with reload from the state memory at a channel switch, and the two samples of a cycle use the phase and the phase plus one rate. The sine and cosine lookups are registered after it.
 
-.. list-table:: Memory accesses in one 8-cycle slot, 5 taps
+.. list-table:: Memory accesses in one 8-cycle slot, 5 taps (at 3 taps the accumulator memory uses 4 of 8)
    :header-rows: 1
 
    * - memory
@@ -216,7 +216,7 @@ At 7 taps the fifth accumulator word is kept in the state memory, which then use
 
 **Overrun.** Each lane holds one further block while it works. If a block arrives while any lane still holds one, the top drops it for all four lanes together, counts it in OVERRUN and raises the overrun interrupt. The epoch timer does not count it, so the next accepted block takes its tags.
 
-**Dump traffic.** Even channels dump during the last block of an epoch and odd channels during the first block of the next. With the lane start offsets, each 16-cycle pair of slots carries 4 x BEATS beats (12 at 5 taps, 16 at 7), which go straight to the epoch memory at one write per cycle through a one-entry skid register.
+**Dump traffic.** Even channels dump during the last block of an epoch and odd channels during the first block of the next. With the lane start offsets, each 16-cycle pair of slots carries 4 x BEATS beats (8 at 3 taps, 12 at 5, 16 at 7), which go straight to the epoch memory at one write per cycle through a one-entry skid register.
 
 **Rate broadcast.** The engine sends the rate words in increasing global channel order, which interleaves the lanes, one word every 2 cycles. Each lane keeps a word in a one-entry holding register until a state-memory cycle is free and then writes it as the channel's pending rate. The broadcast ends by about cycle 250 after block 0, and the apply block (block 3) begins at cycle 390 at the nominal rates.
 
@@ -290,7 +290,7 @@ The accumulator memory (u_acc_ram, per lane) holds word ``w`` of channel ``c`` a
 
 Words of channels that did not dump keep whatever the bank held before. Unused words are not written. The engine writes word 0 before the epoch's first dump beat and word 255 after all other words, so a host that reads a bank across a swap sees two different epoch numbers.
 
-At 5 taps ``R`` is 145.
+``R`` is 97 at 3 taps and 145 at 5.
 
 Clocks, resets and crossings
 ----------------------------

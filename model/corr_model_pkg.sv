@@ -228,7 +228,7 @@ package corr_model_pkg;
     int accepted_blocks;
     int results_count;
     int setup_dropped;
-    bit [63:0] last_dump[CHANNELS][4];
+    int dump_sum[CHANNELS][2 * MAX_TAPS];
 
     function new(int taps);
       num_taps = taps;
@@ -286,7 +286,7 @@ package corr_model_pkg;
         g2[g] = 0;
         pending_rate[g] = 0;
         for (int f = 0; f < 2 * MAX_TAPS; f++) acc[g][f] = 0;
-        for (int b = 0; b < 4; b++) last_dump[g][b] = 0;
+        for (int f = 0; f < 2 * MAX_TAPS; f++) dump_sum[g][f] = 0;
       end
       effective = 0;
       forget_memories();
@@ -537,8 +537,10 @@ package corr_model_pkg;
       for (int b = 0; b < beats; b++) begin
         bank[active][1 + g * beats + b] = words[b];
         bank_known[active][1 + g * beats + b] = known;
-        last_dump[g][b] = words[b];
       end
+
+      // keep the sums before saturation for the bench's correlation check
+      for (int f = 0; f < 2 * MAX_TAPS; f++) dump_sum[g][f] = acc[g][f];
 
       // discriminators
       ei = signed16(dump_field(g, 2 * (prompt_tap - 1)));

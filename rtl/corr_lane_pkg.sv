@@ -3,7 +3,7 @@
 package corr_lane_pkg;
 
   // sizing
-  localparam int NUM_TAPS = 5;
+  localparam int NUM_TAPS = 3;
   localparam int NUM_CHANNELS = 12;
   localparam int PROMPT_TAP = (NUM_TAPS - 1) / 2;
 

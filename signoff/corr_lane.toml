@@ -25,37 +25,37 @@ sdc = ["constraints/corr_lane_bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # the pad ring of the chip bench around the lane
 
 [[macro]]
 name = "sg13g2_IOPadIn"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadOut16mA"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadVdd"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadVss"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVdd"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVss"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["tb/models/sg13g2_io_pads.sv"]
 
 # scan
 

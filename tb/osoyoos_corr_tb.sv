@@ -74,7 +74,8 @@ module osoyoos_corr_tb;
     .sclk(sclk),
     .cs_n(cs_n),
     .mosi(mosi),
-    .miso(miso)
+    .miso(miso),
+    .test_clk(core_clk)
   );
 
   typedef struct {
@@ -688,7 +689,7 @@ module osoyoos_corr_tb;
   endtask
 
   // RST_N at its minimum length with both clocks running
-  task automatic pulse_reset(realtime length = RESET_LENGTH);
+  task automatic pulse_reset(realtime length = RESET_LENGTH, bit on_falling_edge = 0);
     rst_n = 0;
     for (int id = 0; id < blk_queued.size(); id++) if (!blk_queued[id]) blk_status[id] = ST_IGNORED;
     events.push_back('{kind: EV_RESET, address: 0, data: 0, id: 0});
@@ -700,6 +701,7 @@ module osoyoos_corr_tb;
     if (miso !== 0 || irq !== 0 || epoch_pin !== 0 || bist_done !== 0)
       fail($sformatf("during RST_N MISO %b IRQ %b EPOCH %b BIST_DONE %b", miso, irq, epoch_pin, bist_done));
     #(length / 2.0);
+    if (on_falling_edge) @(negedge core_clk);
     rst_n = 1;
     model_sync();
   endtask
@@ -773,35 +775,113 @@ module osoyoos_corr_tb;
     end
   endtask
 
-  // prompt of channel g in its last dump, as power
-  function automatic longint tap_power(int g, int t);
-    longint i = signed16(model.last_dump[g][(2 * t) / 4][16 * ((2 * t) % 4) +: 16]);
-    longint q = signed16(model.last_dump[g][(2 * t + 1) / 4][16 * ((2 * t + 1) % 4) +: 16]);
-    return i * i + q * q;
+  // correlation amplitude of tap t in channel g's last dump, from the sums before saturation
+  function automatic real tap_amplitude(int g, int t);
+    real i = real'(model.dump_sum[g][2 * t]);
+    real q = real'(model.dump_sum[g][2 * t + 1]);
+    return $sqrt(i * i + q * q);
   endfunction
 
-  // The model must see its own satellites: aligned channels peak at the prompt
+  // Expected amplitude of tap t of channel g, relative to an aligned peak. The code
+  // correlates in a triangle one chip to each side, and tap t runs PROMPT_TAP - t
+  // half chips ahead of the prompt, which leads the signal by the channel's code
+  // offset.
+  function automatic real tap_shape(int g, int t);
+    real x = chan_code_offset[g] + 0.5 * real'(model.prompt_tap - t);
+    if (x < 0.0) x = -x;
+    return x < 1.0 ? 1.0 - x : 0.0;
+  endfunction
+
+  function automatic bit on_satellite(int g);
+    return chan_prn[g] == sky.prn[chan_sat[g]];
+  endfunction
+
+  // The model must see its own satellites. Every channel on its satellite's code
+  // follows the triangle at its offset, tap by tap within the noise and the code's
+  // side lobes, and over all taps within the noise alone. Aligned channels also
+  // peak at the prompt, well above the taps a chip or more away.
   task automatic check_correlation();
-    longint wrong = 0;
-    int wrong_count = 0;
-    int checked = 0;
+    real noise = 0.0;
+    int noise_taps = 0;
+    real peak[CHANNELS];
+    real satellite_peak[16];
+    real spread = 0.0;
+    int spread_taps = 0;
+    real worst = 0.0;
+    int worst_channel = 0;
+
+    // noise amplitude from the wrong-PRN channels
     for (int g = 0; g < CHANNELS; g++) begin
-      if (g / 6 == 5) begin
-        wrong += tap_power(g, model.prompt_tap);
-        wrong_count++;
+      if (on_satellite(g)) continue;
+      for (int t = 0; t < model.num_taps; t++) begin
+        noise += tap_amplitude(g, t) ** 2;
+        noise_taps++;
       end
     end
-    wrong = wrong / (wrong_count > 0 ? wrong_count : 1);
-    for (int g = 0; g < 6; g++) begin
-      longint prompt = tap_power(g, model.prompt_tap);
-      longint early = tap_power(g, 0);
-      longint late = tap_power(g, model.num_taps - 1);
-      checked++;
-      if (prompt < 4 * early || prompt < 4 * late || prompt < 4 * wrong)
-        fail($sformatf("model correlation of channel %0d (PRN %0d): prompt %0d, outer taps %0d %0d, wrong PRN %0d",
-                       g, chan_prn[g], prompt, early, late, wrong));
+    noise = $sqrt(noise / real'(noise_taps > 0 ? noise_taps : 1));
+    if (noise_taps == 0 || noise < 100.0) begin
+      fail($sformatf("model noise amplitude %0.0f over %0d wrong-PRN taps", noise, noise_taps));
+      return;
     end
-    $display("model correlation checked on %0d aligned channels against %0d wrong-PRN channels", checked, wrong_count);
+
+    // fit each channel's peak amplitude to its triangle
+    foreach (satellite_peak[k]) satellite_peak[k] = 0.0;
+    for (int g = 0; g < CHANNELS; g++) begin
+      real fit = 0.0;
+      real norm = 0.0;
+      peak[g] = 0.0;
+      if (!on_satellite(g)) continue;
+      for (int t = 0; t < model.num_taps; t++) begin
+        fit += tap_amplitude(g, t) * tap_shape(g, t);
+        norm += tap_shape(g, t) ** 2;
+      end
+      if (norm == 0.0) continue;
+      peak[g] = fit / norm;
+      if (peak[g] > satellite_peak[chan_sat[g]]) satellite_peak[chan_sat[g]] = peak[g];
+      if (peak[g] < 4.0 * noise)
+        fail($sformatf("model correlation of channel %0d (PRN %0d): peak %0.0f, noise %0.0f", g, chan_prn[g], peak[g], noise));
+    end
+
+    for (int g = 0; g < CHANNELS; g++) begin
+      string taps = "";
+      real allowed = 0.1 * satellite_peak[chan_sat[g]] + 4.0 * noise;
+      if (!on_satellite(g)) continue;
+      for (int t = 0; t < model.num_taps; t++) taps = {taps, $sformatf(" %0.0f", tap_amplitude(g, t))};
+      if ($test$plusargs("show_taps"))
+        $display("channel %0d PRN %0d offset %0.2f peak %0.0f taps%s", g, chan_prn[g], chan_code_offset[g], peak[g], taps);
+
+      // every tap on the triangle
+      for (int t = 0; t < model.num_taps; t++) begin
+        real deviation = tap_amplitude(g, t) - peak[g] * tap_shape(g, t);
+        spread += (deviation / noise) ** 2;
+        spread_taps++;
+        if (deviation < 0.0) deviation = -deviation;
+        if (deviation / allowed > worst) begin
+          worst = deviation / allowed;
+          worst_channel = g;
+        end
+        if (deviation > allowed)
+          fail($sformatf("model correlation of channel %0d (PRN %0d, offset %0.2f chip): tap %0d is %0.0f, expected %0.0f, taps%s",
+                         g, chan_prn[g], chan_code_offset[g], t, tap_amplitude(g, t), peak[g] * tap_shape(g, t), taps));
+      end
+
+      // aligned channels against the taps a chip or more away
+      if (chan_code_offset[g] == 0.0) begin
+        real prompt = tap_amplitude(g, model.prompt_tap);
+        for (int t = 0; t < model.num_taps; t++) begin
+          if (t > model.prompt_tap - 2 && t < model.prompt_tap + 2) continue;
+          if (prompt < 2.0 * tap_amplitude(g, t))
+            fail($sformatf("model correlation of channel %0d (PRN %0d): prompt %0.0f, tap %0d %0.0f", g, chan_prn[g], prompt, t, tap_amplitude(g, t)));
+        end
+      end
+    end
+
+    // noise alone gives a mean square deviation of about one
+    spread = spread / real'(spread_taps > 0 ? spread_taps : 1);
+    if (spread_taps == 0 || spread > 2.0)
+      fail($sformatf("model correlation of %0d taps deviates from the code triangle by %0.2f times the noise power", spread_taps, spread));
+    $display("model correlation: %0d taps on their satellites, noise %0.0f, mean square deviation %0.2f of the noise, worst tap %0.2f of its tolerance (channel %0d)",
+             spread_taps, noise, spread, worst, worst_channel);
   endtask
 
   // runs
@@ -832,6 +912,17 @@ module osoyoos_corr_tb;
     $display("FIGURE lane_block_cycles %0d", data[7:0]);
     if (data[7:0] == 0 || data[7:0] > 120) fail($sformatf("BLOCK_CYCLES %0d against the limit of 120", data[7:0]));
     check_word(REG_OVERRUN, "OVERRUN");
+
+    // clear BLOCK_CYCLES with no block in flight, then let the lanes fill it again
+    stop_sample_clock();
+    write_reg(REG_BLOCK_CYCLES, 64'b0);
+    read_reg(REG_BLOCK_CYCLES, data);
+    if (data !== 0) fail($sformatf("BLOCK_CYCLES %h after a write with SAMPLE_CLK stopped", data));
+    sample_enable = 1;
+    wait_blocks(4);
+    read_reg(REG_BLOCK_CYCLES, data);
+    $display("%0.1f us BLOCK_CYCLES %0d after the clear and four blocks", $realtime / 1000.0, data[7:0]);
+    if (data[7:0] == 0 || data[7:0] > 120) fail($sformatf("BLOCK_CYCLES %0d after the clear and four blocks", data[7:0]));
   endtask
 
   // BIST over SPI; returns the fail map
@@ -928,6 +1019,52 @@ module osoyoos_corr_tb;
     if (bist_done !== 0) fail("BIST_DONE high after RST_N");
     read_reg(REG_BIST, data);
     if (data[1:0] !== 0) fail($sformatf("BIST %h after RST_N", data));
+    if (stuck.len() == 0) run_test_mode();
+  endtask
+
+  // TEST_MODE with SCAN_EN low: the sample and SPI logic run on CORE_CLK, and
+  // only RST_N resets them
+  task automatic run_test_mode();
+    bit [63:0] data;
+    bit [63:0] expected;
+    bit [63:0] value = 64'h0000_0000_2468_1357;
+    int pulses = epoch_pulses;
+
+    // capture on CORE_CLK, with SAMPLE_CLK stopped
+    write_reg(REG_IRQ_ENABLE, 64'(1 << IRQ_OVERRUN), GUARD_NONE);
+    write_reg(REG_EPOCH_BLOCKS, 64'd8, GUARD_NONE);
+    stop_sample_clock();
+    write_reg(REG_CONTROL, 64'h01, GUARD_NONE);
+    #2000;
+    if (irq !== 0 || epoch_pulses != pulses)
+      fail($sformatf("IRQ %b and %0d EPOCH pulses with SAMPLE_CLK stopped", irq, epoch_pulses - pulses));
+    test_mode = 1;
+    #20000;
+    test_mode = 0;
+    pulses = epoch_pulses - pulses;
+    epoch_rises.delete();
+
+    // a block every 16 core cycles overruns the lanes
+    #1000;
+    read_reg(REG_OVERRUN, data);
+    $display("%0.1f us TEST_MODE capture: %0d EPOCH pulses, %0d blocks dropped", $realtime / 1000.0, pulses, data[31:0]);
+    if (irq !== 1) fail("IRQ low after a capture on CORE_CLK in TEST_MODE");
+    if (pulses < 2) fail($sformatf("%0d EPOCH pulses in 20 us of capture on CORE_CLK", pulses));
+    if (data[31:0] < 100) fail($sformatf("OVERRUN %h after 20 us of capture on CORE_CLK", data));
+
+    // a read and a write clocked by CORE_CLK with CS_N high, each from RST_N
+    test_mode = 1;
+    pulse_reset(RESET_LENGTH, 1);
+    u_spi.test_frame(8'h80, REG_ID, 64'b0, data);
+    void'(model.expected_register(REG_ID, expected));
+    compared_words++;
+    if (data !== expected) fail($sformatf("ID read in TEST_MODE gave %h", data));
+    pulse_reset(RESET_LENGTH, 1);
+    u_spi.test_frame(8'h00, REG_LOOP_GAINS, value, data);
+    push_write(REG_LOOP_GAINS, value);
+    #100;
+    test_mode = 0;
+    check_reset_values("after TEST_MODE", value);
   endtask
 
   task automatic run_bist_track();
@@ -1285,7 +1422,8 @@ module osoyoos_corr_tb;
         join
       end
 
-      // an access in the first SCLK cycle after RST_N
+      // an access in the first SCLK cycle after RST_N, at every other step a read
+      if (k % 2 == 1) check_word(REG_ID, $sformatf("ID first after RST_N step %0d", k));
       spi_frame(8'h00, REG_LOOP_GAINS, 64'h0000_0000_1357_2468, unused);
       push_write(REG_LOOP_GAINS, 64'h0000_0000_1357_2468);
       if (full) check_reset_values($sformatf("RST_N step %0d", k), 64'h0000_0000_1357_2468);
@@ -1462,6 +1600,19 @@ module osoyoos_corr_tb;
       if (edge_number > 56 && partial !== (model.expected_register(REG_ID, data) ? data >> (120 - edge_number) : 0))
         fail($sformatf("cut read of ID gave %h at edge %0d", partial, edge_number));
       check_word(REG_ID, "ID after a cut read");
+    end
+
+    // unmapped addresses read as zero and ignore writes, and alias nothing
+    begin
+      bit [15:0] unmapped [8] = '{16'h000B, 16'h00FF, 16'h0102, 16'h0FFF, 16'h1100, 16'h2140, 16'h3100, 16'hFFFF};
+      foreach (unmapped[k]) begin
+        write_reg(unmapped[k], '1, GUARD_NONE);
+        check_word(unmapped[k], "unmapped address");
+      end
+      check_word(REG_CHAN_ENABLE, "CHAN_ENABLE after unmapped writes");
+      check_word(REG_EPOCH_BLOCKS, "EPOCH_BLOCKS after unmapped writes");
+      check_word(WIN_PARAM, "PARAM 0 after unmapped writes");
+      check_word(WIN_PARAM + 16'h40, "PARAM 64 after unmapped writes");
     end
     track_and_check("after the CS_N cuts", 2);
   endtask

@@ -6,7 +6,8 @@ module spi_host (
   output logic sclk,
   output logic cs_n,
   output logic mosi,
-  input  logic miso
+  input  logic miso,
+  input  logic test_clk
 );
 
   localparam realtime HALF = 20.0;
@@ -66,6 +67,27 @@ module spi_host (
     cs_n = 1;
     mosi = 0;
     #(2 * HALF);
+  endtask
+
+  // Frame for TEST_MODE, where the SPI logic runs on test_clk and only RST_N
+  // resets its bit counter, so CS_N stays high. Bit 1 is driven at once and taken
+  // at the next rising edge; the clocking goes on to the 127th edge, past the end
+  // of any frame.
+  task automatic test_frame(input bit [7:0] command, input bit [15:0] address, input bit [63:0] data,
+                            output bit [63:0] read_data);
+    bit [119:0] bits;
+    int length = command == 8'h80 ? 120 : 88;
+    bits = command == 8'h80 ? {command, address, 96'b0} : {command, address, data, 32'b0};
+    read_data = 0;
+    frames++;
+    for (int k = 1; k <= 127; k++) begin
+      mosi = k <= length ? bits[120 - k] : 1'b0;
+      @(posedge test_clk);
+      if (command == 8'h80 && k >= 57 && k <= 120) read_data = {read_data[62:0], miso};
+      else if (miso !== 1'b0) miso_errors++;
+      @(negedge test_clk);
+    end
+    mosi = 0;
   endtask
 
 endmodule
