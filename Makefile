@@ -43,7 +43,7 @@ LANE_LEF := $(LANE_VIEWS)/corr_lane.lef
 $(foreach corner,$(CORNERS),$(eval LANE_LIB_$(corner) := $(LANE_VIEWS)/corr_lane_$(corner).lib))
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 HASH_STAMP := scripts/hash_stamp
 
 export BUILD PDK_ROOT
@@ -75,7 +75,7 @@ SYNTH_LEFS := \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
-.PHONY: all synth lane chip test signoff early clean FORCE
+.PHONY: all synth lane chip test signoff early docs clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -126,17 +126,33 @@ lane: $(LANE_OUTPUTS)
 
 chip: lane $(CHIP_OUTPUTS)
 
-# Constraints and taps of each level on its synthesized netlist
-early: synth
-	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --early $(SYNTH_NETLIST_corr_lane) --out $(BUILD)/signoff/corr_lane.early
-	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --early $(SYNTH_NETLIST_osoyoos_corr) --out $(BUILD)/signoff/osoyoos_corr.early
+# Constraints and taps of each level on the layout that it placed
+early: $(BUILD)/corr_lane/place.odb $(BUILD)/osoyoos_corr/place.odb
+	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/corr_lane/place.def --out $(BUILD)/signoff/corr_lane.early
+	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --early $(BUILD)/osoyoos_corr/place.def --out $(BUILD)/signoff/osoyoos_corr.early
 
-# Continuous integration
+# Continuous integration: sources, bench, mutants and coverage, then the
+# flow through global placement, the floorplan check, equivalence, the
+# four-state check and the early sign-off of each level. Each own check is
+# also run on its bad input, which it must fail.
+test: export LANE_VIEW_STAGE := place
 test:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/corr_lane.ci
-	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/osoyoos_corr.ci
+	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/corr_lane.ci
+	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osoyoos_corr.ci
+	$(MAKE) flow-place
+	$(MAKE) flow-check flow-check-case
+	$(MAKE) equiv-lane equiv-lane-case equiv-chip
+	$(MAKE) xcheck xcheck-case
 	$(MAKE) early
+
+# Committed views of the routed chip: the README picture and the pad list
+docs: $(LAYOUT_DEF_osoyoos_corr) flow/picture.tcl flow/pad_list.py
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) LEVEL=osoyoos_corr STAGE=final WIDTH=480 NAME=readme \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/osoyoos_corr/logs/readme_picture.out 2>&1 \
+		|| { tail -n 20 $(BUILD)/osoyoos_corr/logs/readme_picture.out; exit 1; }
+	cp $(BUILD)/osoyoos_corr/readme.png doc/chip_layout.png
+	python3 flow/pad_list.py $(LAYOUT_DEF_osoyoos_corr) doc/pads.rst
 
 # Sign-off of every level, lane first; the chip runs also when the lane fails
 signoff: chip

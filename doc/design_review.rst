@@ -31,7 +31,7 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - A host set-up word for a channel in flight is overwritten by its write-back; a set-up word after an epoch is replaced by stale pending rates; a channel's first epoch has no previous prompt, and the unknown value reaches all 48 channels.
      - serious
      - Set-up only while a channel is disabled; enables change at block boundaries; a disabled slot makes no memory access; set-up words for enabled channels are dropped and flagged; a new channel is held out of the sums for two dumps.
-     - ``test=setup``; four-state simulation after reset and set-up (planned with the netlist runs)
+     - ``test=setup``; ``make xcheck`` and ``make xcheck-gates``, four-state runs in which no pin and no epoch word read back is unknown after reset and set-up
    * - DR-5
      - The host needs each channel's code phase at the epoch for pseudoranges, and no window reaches it.
      - serious
@@ -46,17 +46,17 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - Reset synchronizer stages and soft-reset bits are scan flops, so shifting resets domains mid-shift; with SCAN_EN held at 1, no mode times capture.
      - serious
      - In TEST_MODE every reset synchronizer and soft reset is bypassed to RST_N; the shift mode holds TEST_MODE at 1 and leaves SCAN_EN free.
-     - scan-shift simulation through all four chains on the routed netlist; shift-mode setup and hold at both corners (planned, first full pass)
+     - ``make scan-sim`` through all four chains on the routed netlists, which found this fault left in two soft resets and led to the clear select in ``reset_sync``; shift-mode setup and hold at every corner in sign-off
    * - DR-8
      - EPOCH_BLOCKS has no range; a write mid-epoch can run the counter past its new end; a host read of a bank crosses a swap in 37 to 49% of cases.
      - serious
      - EPOCH_BLOCKS is 8 to 1023 and is loaded at the epoch boundary; the swap follows the epoch's last write; each bank holds its epoch number in its first and last word; FREEZE holds the host bank.
-     - ``test=epochs`` (8, mid-epoch write), ``test=workload`` (1023), ``test=swap`` (read across a swap with and without FREEZE)
+     - ``test=epoch`` (8, mid-epoch write), ``test=workload`` (1023), ``test=swap`` (read across a swap with and without FREEZE)
    * - DR-9
      - The west channel carries about 430 lane wires and had 374 usable tracks at 150 um; the lane's ports fitted only between its macros; the clock spine was on a horizontal layer.
      - serious
      - The channel is 250 um wide (about 620 tracks); lane macros sit 40 um from the lane's west edge; the spine runs on Metal4.
-     - chip global route with no overflow (planned, first full pass); the floorplan check in CI holds pin sides and macro positions
+     - chip global route with no overflow (``runs/runs.csv``); the floorplan check in CI holds pin sides and macro positions
    * - DR-10
      - Four 250 um lanes and a 556 um top region need W of at least 1,586 um, while 31,000 cells give 1,547 to 1,690 um.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - The SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and every address, data and enable pin misses hold by 0.2 to 0.75 ns.
      - serious
      - SRAM clock pins lead their flops by about 0.4 ns within the skew target; hold repair at both corners; delay cells in the area estimate.
-     - sign-off hold at slow and fast in every mode; skew on flat timing (planned, first full pass)
+     - sign-off hold at every corner in every mode; memory clock lead in ``runs/clock_spine.rst``; skew on flat timing (planned)
    * - DR-12
      - A lane that overruns alone loses its block tags and misses its dump or its rate switch.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - The macros' Liberty has no arc on A_BIST_EN and times A_DOUT from A_CLK only, so BIST reads on a separate BIST clock are untimed.
      - minor
      - A_BIST_CLK shares A_CLK's net in every wrapper.
-     - sign-off timing in the bist mode (planned, first full pass)
+     - sign-off timing in the bist mode
    * - DR-14
      - A 10-bit chip index with a 22-bit fraction gives a code-rate step of 3.9 chip/s, larger than half the code Doppler range; a satellite at +1.9 chip/s rounds to zero offset and slips half a chip in 0.26 s.
      - serious
@@ -86,7 +86,7 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - A channel disabled in the last block of an epoch stops before its odd dump in the first block of the next, and one enabled there dumps old sums.
      - serious
      - An enable change that would take effect at the first block of an epoch waits one block; newly enabled channels clear their sums.
-     - ``test=epochs``
+     - ``test=epoch``
    * - DR-16
      - The apply block copies stale pending rates over a new channel's set-up rates, because only the engine holds the age.
      - serious
