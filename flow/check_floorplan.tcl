@@ -253,11 +253,11 @@ if {$level eq "corr_lane"} {
   set heights [lsort -real $heights]
   set span [expr {[llength $heights] > 1 ? ([lindex $heights end] - [lindex $heights 0]) / $die_height : 0}]
   result "port spread" [expr {$span >= 0.8}] [format "ports span %.2f of the west edge" $span]
-  set clock [$block findBTerm [dict get $target clock_port]]
-  if {$clock eq "NULL"} {
+  set clock_port [$block findBTerm [dict get $target clock_port]]
+  if {$clock_port eq "NULL"} {
     result "clock port" 0 "no port [dict get $target clock_port]"
   } else {
-    set clock_y [lindex [center [box_um [$clock getBBox]]] 1]
+    set clock_y [lindex [center [box_um [$clock_port getBBox]]] 1]
     result "clock port" [near $clock_y [expr {$die_height / 2}] [expr {0.05 * $die_height}]] \
       [format "at %.2f um, mid-height %.2f um" $clock_y [expr {$die_height / 2}]]
   }

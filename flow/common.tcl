@@ -62,16 +62,18 @@ proc corner_libraries {corner macros} {
   return $files
 }
 
-# The kit has no bond pad view, so the platform's is read.
+# Read the platform's technology, cell and memory views, which sign-off
+# reads too: the kit's technology view names its top via rules otherwise,
+# and a layout made with it does not read back. The kit has no bond pad.
 proc read_physical {macros {extra_lefs {}}} {
-  read_lef [file join $::kit_dir sg13g2_stdcell lef sg13g2_tech.lef]
-  read_lef [file join $::kit_dir sg13g2_stdcell lef sg13g2_stdcell.lef]
+  read_lef [file join $::platform_dir lef sg13g2_tech.lef]
+  read_lef [file join $::platform_dir lef sg13g2_stdcell.lef]
   foreach macro $macros {
     if {$macro eq "pads"} {
       read_lef [file join $::kit_dir sg13g2_io lef sg13g2_io.lef]
       read_lef [file join $::platform_dir lef bondpad_70x70.lef]
     } else {
-      read_lef [file join $::kit_dir sg13g2_sram lef $macro.lef]
+      read_lef [file join $::platform_dir lef $macro.lef]
     }
   }
   foreach lef $extra_lefs {
@@ -378,6 +380,11 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc bterm_center {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set box [$bterm getBBox]
@@ -407,9 +414,10 @@ proc synchronizer_pairs {flops first_stage_pattern} {
   return $pairs
 }
 
-# Order flops by nearest neighbour from a start point; a synchronizer pair
-# moves as one unit, entered at its first stage.
-proc order_by_location {flops pairs start} {
+# Order flops by nearest neighbour, walking back from the chain's end point
+# so that the last flop sits next to the scan output. A synchronizer pair
+# moves as one unit and keeps its first stage ahead of its second.
+proc order_by_location {flops pairs end} {
   set followers [dict values $pairs]
   set units {}
   foreach inst $flops {
@@ -418,14 +426,14 @@ proc order_by_location {flops pairs start} {
     }
     if {[dict exists $pairs $inst]} {
       set tail [dict get $pairs $inst]
-      lappend units [list [inst_center $inst] [inst_center $tail] [list $inst $tail]]
+      lappend units [list [inst_center $tail] [inst_center $inst] [list $inst $tail]]
     } else {
       set point [inst_center $inst]
       lappend units [list $point $point [list $inst]]
     }
   }
-  set order {}
-  lassign $start x y
+  set walked {}
+  lassign $end x y
   while {[llength $units] > 0} {
     set best 0
     set best_distance -1
@@ -441,27 +449,14 @@ proc order_by_location {flops pairs start} {
     }
     set unit [lindex $units $best]
     set units [lreplace $units $best $best]
-    lappend order {*}[lindex $unit 2]
+    lappend walked [lindex $unit 2]
     lassign [lindex $unit 1] x y
   }
-  return $order
-}
-
-proc nearest_group {groups point} {
-  lassign $point x y
-  set best ""
-  set best_distance -1
-  dict for {key insts} $groups {
-    foreach inst $insts {
-      lassign [inst_center $inst] ix iy
-      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $key
-        set best_distance $distance
-      }
-    }
+  set order {}
+  foreach unit [lreverse $walked] {
+    lappend order {*}$unit
   }
-  return $best
+  return $order
 }
 
 # Leave the scan enable free in the flow, so that shift paths get hold
@@ -562,26 +557,65 @@ proc pad_of_port {name} {
   flow_fail "port $name has no pad"
 }
 
-# Stitch one chain through the given flops, from a start net to an end.
-# Flops are taken clock root by clock root, the root with the nearest flop
-# first, each in location order, with a lockup latch wherever the root
-# changes. Returns the chain's last net.
-proc stitch_chain {name flops scan_in_net start first_stage_pattern} {
+# Stitch one chain through the given flops from a start net, ending next to
+# a given point, with a lockup latch wherever the clock root changes. The
+# chain begins and ends on the main root: the scan input is timed on it, and
+# the lane after the chain runs on it, so that no latch hands data to
+# another clock outside a scan input. The flops of at most one other root
+# lie between an entry register, the main root's flop nearest the start,
+# and the rest. A shift path straight between two other clocks would be timed
+# as a synchronous path between asynchronous clocks, so such a chain is
+# refused. Returns the chain's last net.
+proc stitch_chain {name flops scan_in_net start end first_stage_pattern main_root} {
   set roots {}
   foreach inst $flops {
     dict lappend roots [clock_root [$inst findITerm CLK]] $inst
   }
   set pairs [synchronizer_pairs $flops $first_stage_pattern]
+  set others [lsearch -all -inline -not -exact [dict keys $roots] $main_root]
+  if {[llength $others] > 1} {
+    flow_fail "chain $name has roots [join $others {, }] besides the main root $main_root"
+  }
+
+  # Split the segments, each ordered back from the start of the next
+  set segments {}
+  if {![dict exists $roots $main_root]} {
+    lappend segments [order_by_location [dict get $roots [lindex $others 0]] $pairs $end]
+  } elseif {[llength $others] == 0} {
+    lappend segments [order_by_location [dict get $roots $main_root] $pairs $end]
+  } else {
+    set paired [concat [dict keys $pairs] [dict values $pairs]]
+    set head ""
+    set best -1
+    lassign $start x y
+    foreach inst [dict get $roots $main_root] {
+      if {$inst in $paired} {
+        continue
+      }
+      lassign [inst_center $inst] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best < 0 || $distance < $best} {
+        set head $inst
+        set best $distance
+      }
+    }
+    if {$head eq ""} {
+      flow_fail "chain $name has no main-root flop outside a synchronizer to take the scan input"
+    }
+    set rest [lsearch -all -inline -not -exact [dict get $roots $main_root] $head]
+    set last [order_by_location $rest $pairs $end]
+    set middle [order_by_location [dict get $roots [lindex $others 0]] $pairs [inst_center [lindex $last 0]]]
+    set segments [list [list $head] $middle $last]
+  }
+
   set net $scan_in_net
   set previous ""
   set lockups 0
   set length 0
-  set point $start
-  while {[dict size $roots] > 0} {
-    set root [nearest_group $roots $point]
-    set group [dict get $roots $root]
-    dict unset roots $root
-    set order [order_by_location $group $pairs $point]
+  foreach order $segments {
+    if {[llength $order] == 0} {
+      continue
+    }
     if {$previous ne ""} {
       incr lockups
       set net [insert_lockup ${name}_lockup$lockups $net [flop_clock_net $previous]]
@@ -592,8 +626,7 @@ proc stitch_chain {name flops scan_in_net start first_stage_pattern} {
       set previous $inst
       incr length
     }
-    set point [inst_center $previous]
-    flow_note "chain $name: [llength $order] flops on clock root $root"
+    flow_note "chain $name: [llength $order] flops on clock root [clock_root [[lindex $order 0] findITerm CLK]]"
   }
   flow_note "chain $name: $length flops, $lockups lockup latches"
   return [dict create net $net last $previous length $length lockups $lockups]
@@ -716,4 +749,260 @@ proc check_supplies {nets} {
     check_power_grid -net $net
   }
   flow_note "every supply pin is connected, and the grid of [join $nets {, }] is whole"
+}
+
+# Clock structures
+
+# Place a buffer at a point, snapped to the rows, between two nets. Nets
+# and instances never share a name, which the netlist writers would merge.
+proc place_buffer {master name input output x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round([snap_down $x 0.48] * $dbu)}]
+  set y [expr {round([snap_down $y 3.78] * $dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Every clock net at or below a net, through gates, muxes, buffers and
+# inverters
+proc clock_nets_below {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      switch -glob $master {
+        sg13g2_*lgcp_* { set through [expr {$pin eq "CLK"}]; set out GCLK }
+        sg13g2_mux2_* { set through [expr {$pin in {A0 A1}}]; set out X }
+        sg13g2_buf_* - sg13g2_clkbuf_* { set through 1; set out X }
+        sg13g2_inv_* - sg13g2_clkinv_* { set through 1; set out Y }
+        default { set through 0 }
+      }
+      if {!$through} {
+        continue
+      }
+      set next [[$inst findITerm $out] getNet]
+      if {$next ne "NULL" && $next ni $found} {
+        lappend found $next
+        lappend queue $next
+      }
+    }
+  }
+  return $found
+}
+
+# Mean, least and largest rising arrival at the flops of one clock
+proc register_arrivals {clock} {
+  set count 0
+  set sum 0.0
+  set least 1e9
+  set largest -1e9
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    incr count
+    set sum [expr {$sum + $arrival}]
+    set least [expr {min($least, $arrival)}]
+    set largest [expr {max($largest, $arrival)}]
+  }
+  if {$count == 0} {
+    flow_fail "no register of $clock has an arrival"
+  }
+  return [dict create count $count mean [expr {$sum / $count}] least $least largest $largest]
+}
+
+# Rising arrival at a pin of an instance
+proc flop_arrival {inst pin} {
+  set name [$inst getName]/$pin
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    flow_fail "pin $name not found by the timer"
+  }
+  return [get_property $pins arrival_max_rise]
+}
+
+proc pin_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq ""} {
+    flow_fail "pin $name has no arrival"
+  }
+  return $arrival
+}
+
+# Delay a branch: put a run of buffers in front of the clock input of its
+# driver, a buffer, an inverter or a clock gate
+proc delay_branch {name driver count master} {
+  set input [$driver findITerm A]
+  if {$input eq "NULL"} {
+    set input [$driver findITerm CLK]
+  }
+  set net [$input getNet]
+  lassign [inst_center $driver] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set out [odb::dbNet_create [ord::get_db_block] ${name}_delay${index}_net]
+    place_buffer $master ${name}_delay$index $net $out \
+      [expr {double($x) / $dbu - 4.0 * ($index + 1)}] [expr {double($y) / $dbu}]
+    set net $out
+  }
+  $input connect $net
+}
+
+# Children of a clock net: its flops, and the nets behind buffers,
+# inverters and clock gates on it
+proc clock_children {net} {
+  set flops {}
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set out ""
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_*df* { if {$pin eq "CLK"} { lappend flops $inst } }
+      sg13g2_*lgcp_* { if {$pin eq "CLK"} { set out GCLK } }
+      sg13g2_buf_* { set out X }
+      sg13g2_inv_* { set out Y }
+    }
+    if {$out ne "" && [[$inst findITerm $out] getNet] ne "NULL"} {
+      lappend nets [[$inst findITerm $out] getNet]
+    }
+  }
+  return [list $flops $nets]
+}
+
+# Latest flop arrival below a clock net, kept per net
+proc subtree_latest {net} {
+  if {[info exists ::clock_latest($net)]} {
+    return $::clock_latest($net)
+  }
+  lassign [clock_children $net] flops nets
+  set latest -1e9
+  foreach inst $flops {
+    set arrival [flop_arrival $inst CLK]
+    if {$arrival ne ""} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  foreach child $nets {
+    set latest [expr {max($latest, [subtree_latest $child])}]
+  }
+  set ::clock_latest($net) $latest
+  return $latest
+}
+
+# Bring the early branches of a clock up to its late registers. The tree
+# builder balances each given net alone, so the registers behind a clock
+# gate come one gate and one subtree later than those on the free
+# branches. Each branch is delayed as high up as all its registers allow.
+proc balance_branches {root target tolerance step master {given 0.0}} {
+  set added 0
+  set latest [subtree_latest $root]
+  if {$latest < 0} {
+    return 0
+  }
+  set need [expr {$target - $latest - $given}]
+  set output [$root getFirstOutput]
+  if {$need > $tolerance && $output ne "NULL"} {
+    set count [expr {int(floor($need / $step))}]
+    if {$count > 0} {
+      set driver [$output getInst]
+      delay_branch [$driver getName]_balance $driver $count $master
+      set given [expr {$given + $count * $step}]
+      incr added $count
+    }
+  }
+  lassign [clock_children $root] flops children
+  foreach child $children {
+    incr added [balance_branches $child $target $tolerance $step $master $given]
+  }
+
+  # Flops that share a net with a later gate get a delayed net of their own
+  if {[llength $children] > 0 && [llength $flops] > 0} {
+    set latest -1e9
+    foreach inst $flops {
+      set latest [expr {max($latest, [flop_arrival $inst CLK])}]
+    }
+    set count [expr {int(floor(($target - $latest - $given) / $step))}]
+    if {$target - $latest - $given > $tolerance && $count > 0} {
+      set name [$root getName]_split
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      lassign [inst_center [lindex $flops 0]] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set driver [place_buffer $master $name $root $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      foreach inst $flops {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+      }
+      if {$count > 1} {
+        delay_branch $name $driver [expr {$count - 1}] $master
+      }
+      incr added $count
+    }
+  }
+  return $added
+}
+
+# Arrival that most of a clock's flops reach below a net
+proc clock_target {root share} {
+  set arrivals {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [clock_children $net] flops nets
+    foreach inst $flops {
+      set arrival [flop_arrival $inst CLK]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    lappend queue {*}$nets
+  }
+  if {[llength $arrivals] == 0} {
+    flow_fail "no flop below clock net [$root getName] has an arrival"
+  }
+  set sorted [lsort -real $arrivals]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+
+# Lane insertion from its view: the middle of the least and largest clock
+# tree path at the sharpest clock slew
+proc view_insertion {lib} {
+  set in [open [need_file $lib "block timing view"] r]
+  set text [read $in]
+  close $in
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(\[^)\]*\\) \{\\s*values\\(\"(\[0-9.\]+)" $text -> value]} {
+      flow_fail "$lib has no $kind"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }

@@ -12,7 +12,8 @@ OPENROAD ?= openroad
 # Settings that every script reads from its environment
 FLOW_ENV = BUILD_DIR=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	CORR_LANE_NETLIST=$(SYNTH_NETLIST_corr_lane) CORR_LANE_SDC=$(SDC_corr_lane_func) \
-	OSOYOOS_CORR_NETLIST=$(SYNTH_NETLIST_osoyoos_corr) OSOYOOS_CORR_SDC=$(SDC_osoyoos_corr_func)
+	OSOYOOS_CORR_NETLIST=$(SYNTH_NETLIST_osoyoos_corr) OSOYOOS_CORR_SDC=$(SDC_osoyoos_corr_func) \
+	OSOYOOS_CORR_SHIFT_SDC=$(SDC_osoyoos_corr_shift)
 
 # Run one stage script with its log, and stamp its inputs by content
 #   $(call flow_run,LEVEL,STAGE,SCRIPT)
@@ -23,11 +24,11 @@ flow_stamp = @mkdir -p $(dir $(1)) && $(HASH_STAMP) $(1) --text "$(PNR_VERSION) 
 
 # Merge the cell layouts into a routed level
 #   $(call flow_merge,LEVEL,LEFS,GDS)
-LANE_MERGE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+LANE_MERGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 LANE_MERGE_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
-CHIP_MERGE_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+CHIP_MERGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
 	$(PLATFORM_DIR)/lef/bondpad_70x70.lef $(LANE_LEF)
 CHIP_MERGE_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
 	$(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(LAYOUT_GDS_corr_lane)

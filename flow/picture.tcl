@@ -7,12 +7,12 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 
 # Read the libraries of the level
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 if {$level eq "corr_lane"} {
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+  read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 } else {
-  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+  read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
   read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
   read_lef $platform/lef/bondpad_70x70.lef
   read_lef $build/corr_lane/views/corr_lane.lef
@@ -20,5 +20,7 @@ if {$level eq "corr_lane"} {
 read_def $build/$level/$stage.def
 
 # Draw the cells and the grid, leaving out signal wires
-save_image -width 1600 -display_option {Nets/Signal false} $build/$level/$stage.png
-puts "picture: wrote $build/$level/$stage.png"
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+set name [expr {[info exists ::env(NAME)] ? $::env(NAME) : $stage}]
+save_image -width $width -display_option {Nets/Signal false} $build/$level/$name.png
+puts "picture: wrote $build/$level/$name.png"

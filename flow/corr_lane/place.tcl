@@ -17,15 +17,19 @@ foreach {layer adjustment} $::route(adjustments) {
 global_placement -density $::place(density) -skip_routability
 flow_note "first placement done"
 
-# Stitch the chain by location from the scan input
+# Stitch the chain by location, ending next to the scan output
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[is_scan_flop $inst]} {
     lappend flops $inst
   }
 }
-set chain [stitch_chain lane $flops [port_net $::scan(in)] [bterm_center $::scan(in)] $::scan(first_stage)]
+set chain [stitch_chain lane $flops [port_net $::scan(in)] [bterm_center $::scan(in)] [bterm_center $::scan(out)] \
+  $::scan(first_stage) $::lane(clock_port)]
 drive_port $::scan(out) [dict get $chain net]
+
+# Buffer the ports, so that the top's wires load no register of the lane
+buffer_ports -inputs -outputs -buffer_cell $::lane(port_buffer)
 
 # Place again with the chain, timing driven
 global_placement -density $::place(density) -timing_driven -incremental

@@ -23,6 +23,7 @@ set ::lane(acc_ram) {*u_acc_ram* RM_IHPSG13_1P_64x64_c2_bm_bist MX south}
 set ::lane(pin_layer) Metal3
 set ::lane(pin_side) left
 set ::lane(clock_port) clk
+set ::lane(port_buffer) sg13g2_buf_4
 
 # Scan
 set ::scan(enable) scan_en
@@ -47,6 +48,13 @@ set ::grid(topmetal1_pitch) 50.4
 # Placement
 set ::place(density) 0.70
 set ::place(derate) 0.05
+
+# Memory clock tap
+set ::clock(tap_cell) sg13g2_buf_8
+set ::clock(tap_offset) 8.0
+set ::clock(delay_cell) sg13g2_buf_2
+set ::clock(delay_step) 0.12
+set ::clock(memory_lead) 0.4
 
 # Clock tree and repair
 set ::cts(cluster_size) 8

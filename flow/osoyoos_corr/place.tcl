@@ -58,15 +58,21 @@ for {set k 0} {$k < $::scan(chains)} {incr k} {
   set in_pad [pad_of_port SCAN_IN\[$k\]]
   set out_pad [pad_of_port SCAN_OUT\[$k\]]
   detach $lane_in
-  set out_net [pin_net $lane_out]
   set out_pin [$out_pad findITerm c2p]
   detach $out_pin
-  $out_pin connect $out_net
 
-  set chain [stitch_chain chain$k $groups($k) [pin_net [$in_pad findITerm p2c]] \
-    [inst_center $in_pad] $::scan(first_stage)]
-  set last [dict get $chain last]
-  set into_lane [insert_lockup chain${k}_lane_lockup [dict get $chain net] [flop_clock_net $last]]
+  # Drive the long way to the output pad from a buffer at the lane's edge
+  lassign [iterm_center $lane_out] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set out_net [odb::dbNet_create [ord::get_db_block] chain${k}_lane_out]
+  place_buffer $::scan(out_buffer) chain${k}_out_buffer [pin_net $lane_out] $out_net \
+    [expr {double($x) / $dbu - $::clock(tap_offset)}] [expr {double($y) / $dbu}]
+  $out_pin connect $out_net
+  set_dont_touch [get_cells chain${k}_out_buffer]
+
+  set chain [stitch_chain chain$k $groups($k) [pin_net [$in_pad findITerm p2c]] [inst_center $in_pad] \
+    [iterm_center $lane_in] $::scan(first_stage) [clock_root [$lane findITerm clk]]]
+  set into_lane [insert_lockup chain${k}_lane_lockup [dict get $chain net] [flop_clock_net [dict get $chain last]]]
   $lane_in connect $into_lane
   lappend summary chain${k}_top_flops [dict get $chain length]
   lappend summary chain${k}_lockup_latches [expr {[dict get $chain lockups] + 1}]

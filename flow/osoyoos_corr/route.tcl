@@ -15,14 +15,33 @@ foreach {layer adjustment} $::route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Put a diode at each lane input, since the lane's abstract gives the
+# router no gate area to check the top's wires against
+set diodes 0
+foreach lane [insts_of_master corr_lane] {
+  foreach iterm [$lane getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::route(diode)] \
+      [$lane getName]_diode$diodes]
+    [$diode findITerm A] connect [$iterm getNet]
+    lassign [iterm_center $iterm] x y
+    $diode setLocation [expr {$x - 4 * [[ord::get_db_block] getDbUnitsPerMicron]}] $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+global_connect
+detailed_placement
+flow_note "placed $diodes diodes at the lane inputs"
+
 # Route globally, repair on the routes and protect the gates from antennas
 set path [level_dir osoyoos_corr]
 global_route -congestion_report_file [file join $path congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup
-free_scan_enable $::scan(enable) {*}$::scan(enable_budget)
 repair_timing -hold -hold_margin $::repair(hold_margin)
-hold_scan_enable $::scan(enable)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -6,6 +6,7 @@ set ::level osoyoos_corr
 set ::macros {RM_IHPSG13_1P_256x64_c2_bm_bist pads}
 set ::netlist [env_or OSOYOOS_CORR_NETLIST [file join $::build_dir osoyoos_corr synth osoyoos_corr.v]]
 set ::sdc [env_or OSOYOOS_CORR_SDC constraints/osoyoos_corr_func.sdc]
+set ::shift_sdc [env_or OSOYOOS_CORR_SHIFT_SDC constraints/osoyoos_corr_shift.sdc]
 set ::lane_views [file join $::build_dir corr_lane views]
 set ::lane_lef [file join $::lane_views corr_lane.lef]
 set ::dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllr* sg13g2_sdfbbp_1}
@@ -44,6 +45,7 @@ set ::pads(supply_masters) {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2
 # Scan
 set ::scan(enable) SCAN_EN
 set ::scan(chains) 4
+set ::scan(out_buffer) sg13g2_buf_8
 set ::scan(first_stage) *meta_q*
 set ::scan(enable_budget) {core_clk 0.0 0.0}
 
@@ -63,15 +65,27 @@ set ::grid(macro_metal5_pitch) 8.0
 set ::place(density) 0.55
 set ::place(derate) 0.05
 
+# Clock spine, half way across the west channel
+set ::clock(spine_share) 0.5
+set ::clock(spine_cell) sg13g2_buf_16
+set ::clock(tap_cell) sg13g2_buf_8
+set ::clock(tap_offset) 8.0
+set ::clock(delay_cell) sg13g2_buf_2
+set ::clock(delay_step) 0.12
+set ::clock(memory_lead) 0.4
+
 # Clock tree and repair
 set ::cts(cluster_size) 8
 set ::cts(max_skew) 0.6
+set ::cts(leaf_tolerance) 0.08
+set ::cts(balance_share) 0.95
 set ::repair(corners) {slow fast}
 # Keep 0.1 ns of hold slack in hand, which the SRAM inputs needed
 set ::repair(hold_margin) 0.1
 
 # Routing
 set ::route(signal_layers) Metal2-Metal5
-set ::route(clock_layers) Metal2-Metal5
+set ::route(clock_layers) Metal4-Metal5
 set ::route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::route(end_iteration) 64
+set ::route(diode) sg13g2_antennanp

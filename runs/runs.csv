@@ -1,0 +1,14 @@
+run,level,taps,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
+stock tree,corr_lane,5,route,0.335,0,,,0,,
+stock tree,osoyoos_corr,5,place,-2.117,-2.500,,,,,
+stock tree,osoyoos_corr,5,cts,-1.582,-1.582,,,,,
+stock tree,osoyoos_corr,5,route,-2.909,-3.784,,,0,,
+three taps,corr_lane,3,place,0.401,0,,,,,runs/scan_paths.rst
+three taps,corr_lane,3,cts,0.687,0,0.100,,,,runs/clock_spine.rst
+three taps,corr_lane,3,route,0.613,0,0.088,0,0,,runs/clock_spine.rst
+three taps,corr_lane,3,sign-off timing and layout,0.734,0,0.121,,0,145710,runs/signoff_readback.rst
+three taps,corr_lane,3,sign-off drc and lvs,,,,,0,,runs/signoff_readback.rst
+spine,osoyoos_corr,3,place,0.251,0,,,,,runs/clock_spine.rst
+spine,osoyoos_corr,3,cts,0.822,0,0.100,,,,runs/clock_spine.rst
+spine,osoyoos_corr,3,route,-0.294,-0.649,0.071,0,0,,runs/clock_spine.rst
+spine,osoyoos_corr,3,sign-off timing and layout,-1.114,-1.114,0.073,,0,317970,runs/scan_paths.rst
