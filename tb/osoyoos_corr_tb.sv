@@ -35,7 +35,7 @@ module osoyoos_corr_tb;
 
   // pins
   logic core_clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic sample_clk = 0;
   logic [1:0] i_pin = 0;
   logic [1:0] q_pin = 0;
@@ -726,6 +726,9 @@ module osoyoos_corr_tb;
 
   task automatic power_on();
     bit [63:0] id;
+    // give RST_N a falling edge, since SCLK does not run during reset and the
+    // SPI domain's flops are cleared only by that edge
+    #1;
     pulse_reset(300.0);
     #100;
     read_reg(REG_ID, id);
