@@ -12,3 +12,4 @@ spine,osoyoos_corr,3,place,0.251,0,,,,,runs/clock_spine.rst
 spine,osoyoos_corr,3,cts,0.822,0,0.100,,,,runs/clock_spine.rst
 spine,osoyoos_corr,3,route,-0.294,-0.649,0.071,0,0,,runs/clock_spine.rst
 spine,osoyoos_corr,3,sign-off timing and layout,-1.114,-1.114,0.073,,0,317970,runs/scan_paths.rst
+lane sign-off,corr_lane,3,whole sign-off,0.734,0,0.121,,0,145710,runs/lane_signoff.rst
