@@ -196,7 +196,7 @@ Resets
      - ports during and after
    * - RST_N low
      - the whole chip; register values return to their reset values
-     - 4 SAMPLE_CLK cycles (245 ns), with CORE_CLK and SAMPLE_CLK running
+     - 4 SAMPLE_CLK cycles (245 ns), with CORE_CLK and SAMPLE_CLK running; SCLK may run with CS_N high
      - MISO, IRQ, EPOCH and BIST_DONE low; frames are ignored until RST_N is high; the first frame after it works
    * - CS_N high
      - the SPI frame logic only

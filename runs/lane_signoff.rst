@@ -28,4 +28,9 @@ Every layout, timing, deck and logic group passed, DRC and LVS among them. Gate 
     ERROR 5281.0 ns (workload): ID reads 0000000000000000
     ERROR 15041.0 ns (workload): power-on: CHAN_ENABLE 00009e3de293cb84 after reset
 
-The same compiled bench passes when it starts from zeros (``+verilator+rand+reset+0``) and fails from a random start, so the first access depends on state that the reset does not set in that simulation. An earlier run of the same check had RST_N low from time 0, so that it never fell and the SPI domain, whose clock does not run during reset, was never cleared; the bench now gives RST_N a falling edge at 1 ns, and the failure stayed. The cause is not found yet, and the row stands in ``signoff/pending``.
+The same compiled bench passed from a zero start (``+verilator+rand+reset+0``) and failed from a random one. Two faults of the bench were behind it, and both are mended:
+
+- A simulation from a random start clears an asynchronous reset only on an edge, and a reset synchronizer that starts low gives its domain none. RST_N also started low, and SCLK does not run during reset, so the SPI domain and every gated register kept their power-up values. The bench now pulses RST_N once, lets every synchronizer release (clocking SCLK with CS_N high, which starts no frame), and then gives the reset that counts.
+- The stuck-bit run places its fault by the memory's instance name, which the flattened netlist prefixes (``u_u_acc_ram.u_macro``), so no fault was placed there. The memory models now match each dot-separated part of the name in order.
+
+With both, ``signoff run signoff/corr_lane.toml --only bench,gatesim`` passed all 22 gate-simulation items on the synthesized and the final lane netlist. A whole run has not been repeated since.

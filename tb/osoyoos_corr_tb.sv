@@ -86,6 +86,7 @@ module osoyoos_corr_tb;
   } tb_event_t;
 
   corr_model model;
+  bit powered = 0;
   gps_sky sky;
   string test_name = "workload";
   int errors = 0;
@@ -214,7 +215,7 @@ module osoyoos_corr_tb;
 
   // pulses before the first reset are not judged
   always @(posedge epoch_pin) begin
-    if (rst_n && model != null) begin
+    if (rst_n && powered && model != null) begin
       epoch_pulses++;
       if (epoch_windows.size() > 0) check_epoch(epoch_windows.pop_front(), $realtime);
       else epoch_rises.push_back($realtime);
@@ -224,7 +225,7 @@ module osoyoos_corr_tb;
   always @(posedge core_clk) begin
     if (epoch_pin) epoch_high++;
     else if (epoch_high != 0) begin
-      if (epoch_high != 64 && rst_n) fail($sformatf("EPOCH was high for %0d core cycles, not 64", epoch_high));
+      if (epoch_high != 64 && rst_n && powered) fail($sformatf("EPOCH was high for %0d core cycles, not 64", epoch_high));
       epoch_high = 0;
     end
   end
@@ -726,10 +727,24 @@ module osoyoos_corr_tb;
 
   task automatic power_on();
     bit [63:0] id;
-    // give RST_N a falling edge, since SCLK does not run during reset and the
-    // SPI domain's flops are cleared only by that edge
+    // Pulse RST_N once, let every reset synchronizer release (SCLK clocked
+    // with CS_N high), and only then give the reset that counts. A simulation
+    // from a random start clears an asynchronous reset only on an edge, and a
+    // synchronizer that starts low would give its domain none.
     #1;
-    pulse_reset(300.0);
+    rst_n = 0;
+    #100;
+    rst_n = 1;
+    u_spi.idle_clocks(4);
+    #200;
+    powered = 1;
+    fork
+      pulse_reset(300.0);
+      begin
+        #20;
+        u_spi.idle_clocks(4);
+      end
+    join
     #100;
     read_reg(REG_ID, id);
     if (id[63:4] !== ID_BASE[63:4] || id[3:0] < 3 || id[3:0] > 7) fail($sformatf("ID reads %h", id));

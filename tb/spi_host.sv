@@ -69,6 +69,14 @@ module spi_host (
     #(2 * HALF);
   endtask
 
+  // SCLK edges with CS_N high, which start no frame
+  task automatic idle_clocks(input int count);
+    for (int k = 0; k < count; k++) begin
+      #HALF sclk = 1;
+      #HALF sclk = 0;
+    end
+  endtask
+
   // Frame for TEST_MODE, where the SPI logic runs on test_clk and only RST_N
   // resets its bit counter, so CS_N stays high. Bit 1 is driven at once and taken
   // at the next rising edge; the clocking goes on to the 127th edge, past the end

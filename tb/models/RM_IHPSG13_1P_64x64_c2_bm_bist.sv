@@ -31,17 +31,32 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   int stuck_bit = 0;
   int stuck_value = 0;
 
-  function automatic bit contains(string text, string part);
-    if (part.len() == 0 || part.len() > text.len()) return 0;
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return 1;
+  // Each dot-separated part of the name must appear in the path, in order,
+  // because a netlist may join or prefix the names of flattened levels.
+  function automatic bit contains_in_order(string text, string part);
+    int start = 0;
+    string piece = "";
+    for (int i = 0; i <= part.len(); i++) begin
+      if (i == part.len() || part[i] == ".") begin
+        bit found = 0;
+        for (int j = start; j + piece.len() <= text.len() && !found; j++) begin
+          if (text.substr(j, j + piece.len() - 1) == piece) begin
+            found = 1;
+            start = j + piece.len();
+          end
+        end
+        if (!found || piece.len() == 0) return 0;
+        piece = "";
+      end else begin
+        piece = {piece, part[i]};
+      end
     end
-    return 0;
+    return 1;
   endfunction
 
   initial begin
     string part;
-    if ($value$plusargs("stuck=%s", part) && contains($sformatf("%m"), part)) begin
+    if ($value$plusargs("stuck=%s", part) && contains_in_order($sformatf("%m"), part)) begin
       void'($value$plusargs("stuck_addr=%d", stuck_address));
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       void'($value$plusargs("stuck_value=%d", stuck_value));

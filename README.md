@@ -26,7 +26,7 @@ Measured figures come from the runs named in the last column; `runs/` has their 
 | global route | no overflow | 0 at both levels | `runs/runs.csv` |
 | DRC and LVS | clean, no waiver | lane clean; chip not run yet (no seal ring or fill yet) | lane sign-off decks |
 
-The lane's first whole sign-off run passed 27 groups and failed gate simulation from random starts (`runs/lane_signoff.rst`); the chip has had its timing, layout and crossings groups only. The figures are from the layouts of commit e5bb1ec. The lane's sign-off groups ran on a copy of its configuration that already held the pad views that `signoff/corr_lane.toml` now names.
+The lane's first whole sign-off run passed 27 groups and failed gate simulation from random starts, which two bench fixes then cleared (`runs/lane_signoff.rst`); the chip has had its timing, layout and crossings groups only. The figures are from the layouts of commit e5bb1ec. The lane's sign-off groups ran on a copy of its configuration that already held the pad views that `signoff/corr_lane.toml` now names.
 
 ## Building
 
