@@ -738,13 +738,7 @@ module osoyoos_corr_tb;
     u_spi.idle_clocks(4);
     #200;
     powered = 1;
-    fork
-      pulse_reset(300.0);
-      begin
-        #20;
-        u_spi.idle_clocks(4);
-      end
-    join
+    pulse_reset(300.0);
     #100;
     read_reg(REG_ID, id);
     if (id[63:4] !== ID_BASE[63:4] || id[3:0] < 3 || id[3:0] > 7) fail($sformatf("ID reads %h", id));
