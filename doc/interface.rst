@@ -196,10 +196,10 @@ Resets
      - ports during and after
    * - RST_N low
      - the whole chip; register values return to their reset values
-     - 4 SAMPLE_CLK cycles (245 ns), with CORE_CLK and SAMPLE_CLK running; SCLK may run with CS_N high
+     - 4 SAMPLE_CLK cycles (245 ns), with CORE_CLK and SAMPLE_CLK running and CS_N high; SCLK may run
      - MISO, IRQ, EPOCH and BIST_DONE low; frames are ignored until RST_N is high; the first frame after it works
    * - CS_N high
-     - the SPI frame logic only
+     - the SPI frame logic only (bit count, command and shift register); RST_N does not clear it, so CS_N must be high during RST_N
      - one SCLK cycle (40 ns)
      - an unfinished write is not done; a request already made completes; after a read frame cut short, MISO keeps its last bit until the first falling SCLK edge of the next frame
    * - TRACK_RESET = 1

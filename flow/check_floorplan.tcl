@@ -524,12 +524,12 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
-  } elseif {[string match sg13g2_df* $master]} {
+  } elseif {[string match sg13g2_df* $master] && ![scan_kept_out $inst]} {
     incr plain_flops
   }
 }
 result "scan flops" [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan flops, $plain_flops flops without scan"
+  "[llength $scan_flops] scan flops, $plain_flops flops without scan outside the keep-out list"
 
 # The scan enable reaches every scan flop through buffers or inverter
 # pairs alone; each net is listed with its count of inversions

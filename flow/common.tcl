@@ -289,6 +289,19 @@ proc core_net {name} {
   return $net
 }
 
+# Flops that stay out of scan, by instance name pattern
+proc scan_kept_out {inst} {
+  if {![info exists ::scan(keep_out)]} {
+    return 0
+  }
+  foreach pattern $::scan(keep_out) {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Swap every flop for its scan twin and tie its enable to the scan enable
 # port. Run before the power grid: a swap on a built grid has crashed.
 proc scan_swap {scan_enable} {
@@ -296,9 +309,15 @@ proc scan_swap {scan_enable} {
   set db [ord::get_db]
   set enable [core_net $scan_enable]
   set swapped 0
+  set kept 0
   foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
     if {$twin eq ""} {
+      continue
+    }
+    if {[scan_kept_out $inst]} {
+      flow_note "kept [$inst getName] out of scan"
+      incr kept
       continue
     }
     set name [$inst getName]
@@ -317,6 +336,9 @@ proc scan_swap {scan_enable} {
     }
     [$scan findITerm SCE] connect $enable
     incr swapped
+  }
+  if {[info exists ::scan(keep_out)] && $kept != [llength $::scan(keep_out)]} {
+    flow_fail "scan keep-out list $::scan(keep_out) matched $kept flops"
   }
   flow_note "swapped $swapped flops for scan flops"
   return $swapped

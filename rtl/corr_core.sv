@@ -28,6 +28,7 @@ module corr_core (
   logic         capture_rst_n;
   logic         spi_rst_n;
   logic         frame_rst_n;
+  logic         frame_select_n;
   logic         track_rst_in;
   logic         capture_rst_in;
   logic         receiver_clear;
@@ -211,10 +212,19 @@ module corr_core (
     .rst_n_out(spi_rst_n)
   );
 
-  // The frame logic takes the raw chip reset rather than the SPI domain
-  // reset, because that one still holds during the first two edges of the
-  // first frame. CS_N low releases it, timed against SCLK like MOSI.
-  assign frame_rst_n = test_mode ? rst_n : (rst_n && !cs_n);
+  // Clear the frame logic with CS_N alone. The SPI domain reset still holds
+  // during the first two edges of the first frame, and the raw RST_N would
+  // reach these registers unsynchronized. CS_N is timed against SCLK like
+  // MOSI, and the host holds it high whenever RST_N is low. A kit mux keeps
+  // the test select a single cell that case analysis on TEST_MODE cuts.
+  assign frame_select_n = !cs_n;
+
+  sg13g2_mux2_2 u_frame_reset_select (
+    .A0(frame_select_n),
+    .A1(rst_n),
+    .S(test_mode),
+    .X(frame_rst_n)
+  );
 
   assign receiver_clear = capture_reset && !test_mode;
 

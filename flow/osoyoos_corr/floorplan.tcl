@@ -92,6 +92,38 @@ foreach inst [insts_of_master sg13g2_IOPad*] {
 }
 place_bondpad -bond bondpad_70x70 $signal_pads \
   -offset [list [expr {($pad_width - $bond_width) / 2}] [expr {-$bond_width}]]
+
+# Move each signal port from the bond pad's TopMetal2 plate to its Metal5
+# plate, which is the same pin, so that no signal terminal lies above the
+# signal routing layers; supply ports stay on TopMetal2
+set metal5 [[$db getTech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {$boxes eq ""} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus $status
+    incr moved
+  }
+}
+flow_note "moved $moved signal ports to Metal5"
 remove_io_rows
 
 # Stack the lanes from the south, against the west channel

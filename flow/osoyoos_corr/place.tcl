@@ -18,7 +18,9 @@ global_placement -density $::place(density) -skip_routability
 flow_note "first placement done"
 
 # Split the top's flops into quarters from the south, keeping each
-# synchronizer pair in one quarter
+# synchronizer pair in one quarter. The flops of each other clock root go
+# whole to one chain, the one where their median lies or the nearest free
+# one, since a chain can take only one root besides the core clock.
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[is_scan_flop $inst]} {
@@ -27,25 +29,83 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set pairs [synchronizer_pairs $flops $::scan(first_stage)]
 set followers [dict values $pairs]
+set main_root [clock_root [[find_one *u_lane0 corr_lane] findITerm clk]]
 set leaders {}
 foreach inst $flops {
   if {$inst ni $followers} {
     lappend leaders [list [lindex [inst_center $inst] 1] $inst]
   }
 }
+set leaders [lsort -real -index 0 $leaders]
 set quarter [expr {double([llength $flops]) / $::scan(chains)}]
-set counted 0
 for {set k 0} {$k < $::scan(chains)} {incr k} {
   set groups($k) {}
+  set taken($k) 0
 }
-foreach entry [lsort -real -index 0 $leaders] {
+
+# Place the other roots' flops first
+set counted 0
+set ranks {}
+foreach entry $leaders {
   set inst [lindex $entry 1]
-  set k [expr {min($::scan(chains) - 1, int($counted / $quarter))}]
-  lappend groups($k) $inst
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root ne $main_root} {
+    dict lappend ranks $root $counted
+  }
   incr counted
   if {[dict exists $pairs $inst]} {
-    lappend groups($k) [dict get $pairs $inst]
     incr counted
+  }
+}
+set owner {}
+dict for {root positions} $ranks {
+  set median [lindex [lsort -integer $positions] [expr {[llength $positions] / 2}]]
+  set want [expr {min($::scan(chains) - 1, int($median / $quarter))}]
+  set best -1
+  for {set k 0} {$k < $::scan(chains)} {incr k} {
+    if {[lsearch -exact [dict values $owner] $k] >= 0} {
+      continue
+    }
+    if {$best < 0 || abs($k - $want) < abs($best - $want)} {
+      set best $k
+    }
+  }
+  if {$best < 0} {
+    flow_fail "more clock roots than scan chains"
+  }
+  dict set owner $root $best
+  flow_note "scan: flops of $root go to chain $best"
+}
+foreach entry $leaders {
+  set inst [lindex $entry 1]
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq $main_root} {
+    continue
+  }
+  set k [dict get $owner $root]
+  lappend groups($k) $inst
+  incr taken($k)
+  if {[dict exists $pairs $inst]} {
+    lappend groups($k) [dict get $pairs $inst]
+    incr taken($k)
+  }
+}
+
+# Fill each chain to its quarter with core-clock flops from the south
+set k 0
+foreach entry $leaders {
+  set inst [lindex $entry 1]
+  if {[clock_root [$inst findITerm CLK]] ne $main_root} {
+    continue
+  }
+  while {$k < $::scan(chains) - 1 && $taken($k) >= round(($k + 1) * $quarter) - round($k * $quarter)} {
+    incr k
+  }
+  lappend groups($k) $inst
+  incr taken($k)
+  if {[dict exists $pairs $inst]} {
+    lappend groups($k) [dict get $pairs $inst]
+    incr taken($k)
   }
 }
 

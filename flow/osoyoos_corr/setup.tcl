@@ -49,6 +49,11 @@ set ::scan(out_buffer) sg13g2_buf_8
 set ::scan(first_stage) *meta_q*
 set ::scan(enable_budget) {core_clk 0.0 0.0}
 
+# Keep the MISO register out of scan. It takes the falling SCLK edge, which
+# in shift is the falling CORE_CLK edge, so in a chain it would shorten the
+# chain by one shift and time SCAN_EN against half a period.
+set ::scan(keep_out) {u_core.u_spi_port.miso_q*}
+
 # Power grid
 set ::grid(ring_width) 10.0
 set ::grid(ring_spacing) 5.0
