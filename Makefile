@@ -58,6 +58,9 @@ endif
 
 include tests/tests.mk
 
+# The project's own sign-off scripts
+include $(wildcard checks/*.mk)
+
 # RTL file lists, as the design files give them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/corr_lane.json)
@@ -144,6 +147,7 @@ test:
 	$(MAKE) flow-check flow-check-case
 	$(MAKE) equiv-lane equiv-lane-case equiv-chip
 	$(MAKE) xcheck xcheck-case
+	$(MAKE) utilization-case current-density-case
 	$(MAKE) early
 
 # Committed views of the routed chip: the README picture and the pad list
@@ -154,13 +158,29 @@ docs: $(LAYOUT_DEF_osoyoos_corr) flow/picture.tcl flow/pad_list.py
 	cp $(BUILD)/osoyoos_corr/readme.png doc/chip_layout.png
 	python3 flow/pad_list.py $(LAYOUT_DEF_osoyoos_corr) doc/pads.rst
 
-# Sign-off of every level, lane first; the chip runs also when the lane fails
+# Sign-off of every level, lane first; the chip runs also when the lane
+# fails. The project's own checks follow, each with the bad input that it
+# must fail. An own check whose name stands in signoff/pending is reported
+# open and does not fail the target.
+OWN_CHECKS := scan-sim xcheck xcheck-gates flat-timing utilization current-density
+OWN_CASES := scan-sim-case xcheck-case xcheck-gates-case flat-timing-case utilization-case current-density-case
+
 signoff: chip
 	@lane=0; chip=0; \
 	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) || lane=$$?; \
 	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) || chip=$$?; \
 	echo "make: sign-off exit codes: corr_lane $$lane, osoyoos_corr $$chip"; \
-	test $$lane -eq 0 && test $$chip -eq 0
+	own=0; \
+	for check in $(OWN_CHECKS) $(OWN_CASES); do \
+		if $(MAKE) --no-print-directory $$check; then \
+			echo "own: PASS $$check"; \
+		elif grep -q "^$$check " signoff/pending; then \
+			echo "own: OPEN $$check, listed in signoff/pending"; \
+		else \
+			echo "own: FAIL $$check"; own=1; \
+		fi; \
+	done; \
+	test $$lane -eq 0 && test $$chip -eq 0 && test $$own -eq 0
 
 clean:
 	rm -rf $(BUILD)/corr_lane $(BUILD)/osoyoos_corr $(BUILD)/signoff

@@ -855,6 +855,14 @@ proc register_arrivals {clock} {
 }
 
 # Rising arrival at a pin of an instance
+# Clock pin of a register or lockup latch
+proc sink_clock_pin {inst} {
+  if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+    return GATE_N
+  }
+  return CLK
+}
+
 proc flop_arrival {inst pin} {
   set name [$inst getName]/$pin
   set pins [get_pins -quiet $name]
@@ -906,6 +914,7 @@ proc clock_children {net} {
     set out ""
     switch -glob [[$inst getMaster] getName] {
       sg13g2_*df* { if {$pin eq "CLK"} { lappend flops $inst } }
+      sg13g2_dllrq_* { if {$pin eq "GATE_N"} { lappend flops $inst } }
       sg13g2_*lgcp_* { if {$pin eq "CLK"} { set out GCLK } }
       sg13g2_buf_* { set out X }
       sg13g2_inv_* { set out Y }
@@ -925,7 +934,7 @@ proc subtree_latest {net} {
   lassign [clock_children $net] flops nets
   set latest -1e9
   foreach inst $flops {
-    set arrival [flop_arrival $inst CLK]
+    set arrival [flop_arrival $inst [sink_clock_pin $inst]]
     if {$arrival ne ""} {
       set latest [expr {max($latest, $arrival)}]
     }
@@ -967,7 +976,7 @@ proc balance_branches {root target tolerance step master {given 0.0}} {
   if {[llength $children] > 0 && [llength $flops] > 0} {
     set latest -1e9
     foreach inst $flops {
-      set latest [expr {max($latest, [flop_arrival $inst CLK])}]
+      set latest [expr {max($latest, [flop_arrival $inst [sink_clock_pin $inst]])}]
     }
     set count [expr {int(floor(($target - $latest - $given) / $step))}]
     if {$target - $latest - $given > $tolerance && $count > 0} {
@@ -977,7 +986,7 @@ proc balance_branches {root target tolerance step master {given 0.0}} {
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set driver [place_buffer $master $name $root $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       foreach inst $flops {
-        set pin [$inst findITerm CLK]
+        set pin [$inst findITerm [sink_clock_pin $inst]]
         $pin disconnect
         $pin connect $net
       }
@@ -990,6 +999,61 @@ proc balance_branches {root target tolerance step master {given 0.0}} {
   return $added
 }
 
+# Move the clock pins of late sinks, and of clock gates whose registers come
+# late, one level up the tree, where balancing can only delay early
+# branches. A pin moves only onto a buffer's input net inside the tree whose
+# driver keeps within the fanout limit. Returns the number of pins moved.
+proc hoist_late_sinks {root target tolerance fanout_limit} {
+  set moved 0
+  set queue [list $root]
+  set late {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [clock_children $net] flops nets
+    foreach inst $flops {
+      set arrival [flop_arrival $inst [sink_clock_pin $inst]]
+      if {$arrival ne "" && $arrival > $target + $tolerance} {
+        lappend late [list $net [$inst findITerm [sink_clock_pin $inst]]]
+      }
+    }
+    foreach child $nets {
+      set driver [[$child getFirstOutput] getInst]
+      if {[string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
+        if {[subtree_latest $child] > $target + $tolerance} {
+          lappend late [list $net [$driver findITerm CLK]]
+        }
+        continue
+      }
+      lappend queue $child
+    }
+  }
+  foreach entry $late {
+    lassign $entry net pin
+    if {$net eq $root} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $fanout_limit} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $parent
+    incr moved
+  }
+  return $moved
+}
+
 # Arrival that most of a clock's flops reach below a net
 proc clock_target {root share} {
   set arrivals {}
@@ -999,7 +1063,7 @@ proc clock_target {root share} {
     set queue [lrange $queue 1 end]
     lassign [clock_children $net] flops nets
     foreach inst $flops {
-      set arrival [flop_arrival $inst CLK]
+      set arrival [flop_arrival $inst [sink_clock_pin $inst]]
       if {$arrival ne ""} {
         lappend arrivals $arrival
       }
@@ -1013,8 +1077,9 @@ proc clock_target {root share} {
   return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
 }
 
-# Lane insertion from its view: the middle of the least and largest clock
-# tree path at the sharpest clock slew
+# Lane insertion from its view: the largest clock tree path at the
+# sharpest clock slew, which is the registers' insertion. The least path is
+# the memories', which lead the registers on purpose.
 proc view_insertion {lib} {
   set in [open [need_file $lib "block timing view"] r]
   set text [read $in]
@@ -1026,5 +1091,5 @@ proc view_insertion {lib} {
     }
     lappend values $value
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return [lindex $values 1]
 }

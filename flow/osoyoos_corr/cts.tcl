@@ -120,6 +120,20 @@ clock_tree_synthesis -clk_nets $names -sink_clustering_size $::cts(cluster_size)
 set_propagated_clock [all_clocks]
 flow_note "built trees on [llength $names] nets"
 
+# Lift the late clock gates and sinks of the top's tree a level at a time,
+# since their registers would otherwise set the skew (the memory read
+# registers behind their gate came 0.35 ns after the top's median)
+for {set round 1} {$round <= $::cts(hoist_rounds)} {incr round} {
+  estimate_parasitics -placement
+  array unset ::clock_latest
+  set target [clock_target $top_net $::cts(balance_share)]
+  set moved [hoist_late_sinks $top_net $target $::cts(hoist_tolerance) $::cts(fanout_limit)]
+  flow_note [format "round %d: moved %d late clock pins up the top's tree, target %.3f ns" $round $moved $target]
+  if {$moved == 0} {
+    break
+  }
+}
+
 # Even out each tree, twice to correct the first guess of a buffer's delay
 set roots [list $top_net]
 dict for {mux mux_net} $muxes {

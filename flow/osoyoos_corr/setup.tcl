@@ -77,13 +77,18 @@ set ::clock(tap_cell) sg13g2_buf_8
 set ::clock(tap_offset) 8.0
 set ::clock(delay_cell) sg13g2_buf_2
 set ::clock(delay_step) 0.12
-set ::clock(memory_lead) 0.4
+# Lead the registers' mean by 0.35 ns. A lead of 0.4 came out at 0.41 to
+# 0.52 ns in flat timing and left no room under the 0.6 ns skew.
+set ::clock(memory_lead) 0.35
 
 # Clock tree and repair
 set ::cts(cluster_size) 8
 set ::cts(max_skew) 0.6
 set ::cts(leaf_tolerance) 0.08
 set ::cts(balance_share) 0.95
+set ::cts(hoist_rounds) 3
+set ::cts(hoist_tolerance) 0.0
+set ::cts(fanout_limit) 8
 set ::repair(corners) {slow fast}
 # Keep 0.1 ns of hold slack in hand, which the SRAM inputs needed
 set ::repair(hold_margin) 0.1

@@ -1,0 +1,1 @@
+s/^ sg13g2_buf_16 clkbuf_0_clk (/ sg13g2_dlygate4sd3_1 clkbuf_0_clk (/
