@@ -2,7 +2,7 @@ Frame reset and MISO register
 =============================
 
 Two misses of the first chip sign-off runs needed changes to the RTL and
-the scan stitch. Both were rebuilt by ``make chip`` at commit 78d0ee6 and
+the scan stitch. Both were rebuilt by ``make chip`` at commit 0d682c3 and
 judged by ``signoff run signoff/osoyoos_corr.toml --only
 crossings,slack,clocks,routing``.
 
