@@ -46,7 +46,7 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - Reset synchronizer stages and soft-reset bits are scan flops, so shifting resets domains mid-shift; with SCAN_EN held at 1, no mode times capture.
      - serious
      - In TEST_MODE every reset synchronizer and soft reset is bypassed to RST_N; the shift mode holds TEST_MODE at 1 and leaves SCAN_EN free.
-     - ``make scan-sim`` through all four chains on the routed netlists, which found this fault left in two soft resets and led to the clear select in ``reset_sync``; shift-mode setup and hold at every corner in sign-off
+     - ``make scan-sim`` through all four chains on the routed netlists, which found this fault left in two soft resets and led to the clear select in ``reset_sync``; shift-mode setup and hold at every corner in sign-off; ``test=bist``, in which TEST_MODE lifts TRACK_RESET during a BIST run and all four lanes must leave reset in the same cycle
    * - DR-8
      - EPOCH_BLOCKS has no range; a write mid-epoch can run the counter past its new end; a host read of a bank crosses a swap in 37 to 49% of cases.
      - serious

@@ -211,6 +211,10 @@ module osoyoos_corr_tb;
     join_none
   endtask
 
+  // the host keeps CS_N high while RST_N is low
+  always @(negedge rst_n) if (cs_n !== 1'b1) fail("RST_N fell with CS_N low");
+  always @(negedge cs_n) if (rst_n !== 1'b1) fail("CS_N fell with RST_N low");
+
   // EPOCH monitor
 
   // pulses before the first reset are not judged
@@ -644,8 +648,8 @@ module osoyoos_corr_tb;
     write_reg(WIN_PARAM + 16'h40 + 16'(g), chan_los[g]);
   endtask
 
-  // set-up words that put channel g on its satellite at global sample n
-  task automatic setup_channel(int g, longint n, bit [63:0] rate = 0);
+  // phase and generator words that put channel g on its satellite at global sample n
+  function automatic void setup_words(int g, longint n, output bit [63:0] phase_word, output bit [63:0] generator);
     int k = chan_sat[g];
     real phase = sky.code_phase(k, n) + chan_code_offset[g];
     int chip;
@@ -653,9 +657,17 @@ module osoyoos_corr_tb;
     phase = phase - 1023.0 * $floor(phase / 1023.0);
     chip = int'($floor(phase));
     fraction = 32'(longint'((phase - real'(chip)) * TWO_32));
+    phase_word = {rate_word(sky.carrier_phase(k, n)), fraction};
+    generator = generator_word(chan_prn[g], chip);
+  endfunction
+
+  task automatic setup_channel(int g, longint n, bit [63:0] rate = 0);
+    bit [63:0] phase_word;
+    bit [63:0] generator;
+    setup_words(g, n, phase_word, generator);
     if (rate == 0) rate = rate_of(g);
-    write_reg(WIN_SETUP + 16'(4 * g + 1), {rate_word(sky.carrier_phase(k, n)), fraction});
-    write_reg(WIN_SETUP + 16'(4 * g + 2), generator_word(chan_prn[g], chip));
+    write_reg(WIN_SETUP + 16'(4 * g + 1), phase_word);
+    write_reg(WIN_SETUP + 16'(4 * g + 2), generator);
     write_reg(WIN_SETUP + 16'(4 * g + 3), rate);
   endtask
 
@@ -730,11 +742,17 @@ module osoyoos_corr_tb;
     // Pulse RST_N once, let every reset synchronizer release (SCLK clocked
     // with CS_N high), and only then give the reset that counts. A simulation
     // from a random start clears an asynchronous reset only on an edge, and a
-    // synchronizer that starts low would give its domain none.
+    // synchronizer that starts low would give its domain none. TEST_MODE is
+    // high for the first pulse, so that RST_N reaches every domain and lane
+    // directly and falls before the first CORE_CLK edge; a lane synchronizer
+    // that starts high would otherwise run the lane on its random state.
+    test_mode = 1;
     #1;
     rst_n = 0;
     #100;
     rst_n = 1;
+    #100;
+    test_mode = 0;
     u_spi.idle_clocks(4);
     #200;
     powered = 1;
@@ -1024,6 +1042,7 @@ module osoyoos_corr_tb;
     run_bist_once(again, map, pass);
     if (again > cycles + 2 || again < cycles - 2) fail($sformatf("second BIST took %0d cycles, first %0d", again, cycles));
     if (map !== expected_map) fail($sformatf("second BIST fail map %b, expected %b", map, expected_map));
+    if (stuck.len() == 0) run_test_release(cycles);
 
     // RST_N clears BIST_DONE
     pulse_reset();
@@ -1032,6 +1051,69 @@ module osoyoos_corr_tb;
     read_reg(REG_BIST, data);
     if (data[1:0] !== 0) fail($sformatf("BIST %h after RST_N", data));
     if (stuck.len() == 0) run_test_mode();
+  endtask
+
+  // TEST_MODE bypasses TRACK_RESET in all four lanes at once. BIST runs with the
+  // lanes held by TRACK_RESET from the idle stretch after the lane part of
+  // element 3, and TEST_MODE rises near the first lane write of element 4 (w1
+  // at address 63), which a lane still in reset misses, so that it fails r1 in
+  // element 5. The release is swept over that write, and at every step all
+  // lanes must give the same result.
+  task automatic run_test_release(int reference_cycles);
+    int passes = 0;
+    int failures = 0;
+    for (int offset = -2; offset <= 3; offset++) begin
+      longint start = 0;
+      longint release_cycle;
+      bit [63:0] data;
+      bit [63:0] unused;
+      bit [10:0] map;
+
+      // start BIST as run_bist_once does, counting from the same core edge
+      @(negedge core_clk);
+      fork
+        spi_frame(8'h00, REG_BIST, 64'b1, unused);
+        begin
+          #(FRAME_TAKE + 0.01);
+          @(posedge core_clk);
+          start = core_cycles;
+        end
+      join
+
+      // TRACK_RESET about 1,150 cycles in, between the lane parts of elements 3 and 4
+      wait (core_cycles >= start + 680);
+      spi_frame(8'h00, REG_CONTROL, 64'h10, unused);
+
+      // The lanes' write of w1 at address 63 leaves the controller 903 cycles
+      // before BIST_DONE and reaches the collars two edges later.
+      release_cycle = start + reference_cycles - 903 + offset;
+      if (core_cycles >= release_cycle) fail($sformatf("TRACK_RESET landed after cycle %0d of BIST", release_cycle - start));
+      wait (core_cycles >= release_cycle);
+      @(negedge core_clk);
+      test_mode = 1;
+      while (bist_done !== 1 && core_cycles < start + 40000) @(posedge core_clk);
+      if (core_cycles - start != reference_cycles)
+        fail($sformatf("BIST with TEST_MODE raised took %0d cycles, first run %0d", core_cycles - start, reference_cycles));
+      @(negedge core_clk);
+      test_mode = 0;
+
+      read_reg(REG_BIST, data);
+      map = data[26:16];
+      $display("%0.1f us TEST_MODE released TRACK_RESET at cycle %0d of BIST: fail map %b",
+               $realtime / 1000.0, release_cycle - start, map);
+      if (data[1:0] !== 2'b10) fail($sformatf("BIST %h after a run with TEST_MODE raised", data));
+      if (map[10:8] !== 0) fail($sformatf("top memories failed with TEST_MODE raised: fail map %b", map));
+      if (map[7:0] !== {4{map[1:0]}})
+        fail($sformatf("lanes disagree with TEST_MODE raised at cycle %0d of BIST: fail map %b", release_cycle - start, map));
+      if (map[7:0] == 0) passes++;
+      else failures++;
+      spi_frame(8'h00, REG_CONTROL, 64'h00, unused);
+    end
+    model.irq_status[IRQ_BIST_DONE] = 1;
+
+    // the sweep must straddle the write
+    if (passes == 0 || failures == 0)
+      fail($sformatf("TEST_MODE sweep gave %0d passing and %0d failing BIST runs, not both", passes, failures));
   endtask
 
   // TEST_MODE with SCAN_EN low: the sample and SPI logic run on CORE_CLK, and
@@ -1223,6 +1305,71 @@ module osoyoos_corr_tb;
     end
     if (!model.bank[model.host_bank][model.result_address + 1][x]) fail("channel 5 not included after its set-up");
     if (!model.bank[model.host_bank][model.result_address + 1][z]) fail("channel 26 not included after its set-up");
+    setup_in_broadcast(mask);
+  endtask
+
+  // Two set-up words in one rate broadcast, the second decoded while the first
+  // still waits for the bus, which must hold it rather than lose it. At 133 MHz
+  // a frame outlasts the broadcast, so CORE_CLK runs 16 times slower from block
+  // 0 until the results are written, with SAMPLE_CLK stopped meanwhile.
+  task automatic setup_in_broadcast(bit [47:0] mask);
+    int v = 14;
+    int b;
+    int length;
+    longint issue_cycle;
+    longint first_cycle;
+    realtime nominal = core_period;
+    realtime first_take;
+    bit [63:0] phase_word;
+    bit [63:0] generator;
+
+    // set channel v up on one satellite, to be moved to another in the broadcast
+    load_param(v);
+    begin
+      int next = block_after($realtime + 5 * FRAME_TIME);
+      setup_channel(v, block_first_sample(next < 0 ? cap_edge.size() + 6 : next));
+    end
+    chan_sat[v] = (chan_sat[v] + 3) % 6;
+    chan_prn[v] = sky.prn[chan_sat[v]];
+    load_param(v);
+    wait_results(model.results_count + 1);
+    clear_irq(5'b00001);
+    write_reg(REG_IRQ_ENABLE, 64'b1);
+
+    // slow the core at the issue of the next block 0
+    model_sync();
+    for (b = cap_edge.size(); b < cap_edge.size() + 40; b++) if (block_position(b, length) == 0 && block_edge(b) - $realtime > 100.0) break;
+    wait_until(block_edge(b));
+    @(posedge epoch_pin);
+    issue_cycle = core_cycles;
+    stop_sample_clock();
+    core_period = 16.0 * nominal;
+
+    // With these channels the broadcast runs from about cycle 46 to 150 after
+    // block 0. The first word is taken at cycle 75 and the second 30 cycles later.
+    setup_words(v, block_first_sample(cap_edge.size() + 1), phase_word, generator);
+    first_take = $realtime + 75.0 * core_period;
+    write_at(WIN_SETUP + 16'(4 * v + 1), phase_word, first_take);
+    first_cycle = core_cycles - issue_cycle;
+    write_reg(WIN_SETUP + 16'(4 * v + 2), generator, GUARD_NONE);
+    repeat (6) @(posedge core_clk);
+    if (irq !== 0) fail("results written before the second set-up word of the broadcast");
+    $display("%0.1f us set-up words at cycles %0d and %0d after block 0, core clock %0.1f ns", $realtime / 1000.0,
+             first_cycle, core_cycles - issue_cycle, core_period);
+    while (core_cycles < issue_cycle + 300) @(posedge core_clk);
+    if (irq !== 1) fail("no results after the broadcast with the core clock slowed");
+
+    // back to speed, then the rate word and the enable
+    core_period = nominal;
+    sample_enable = 1;
+    wait (sample_running);
+    write_reg(REG_IRQ_ENABLE, 64'b0);
+    write_reg(WIN_SETUP + 16'(4 * v + 3), rate_of(v));
+    mask[v] = 1;
+    write_reg(REG_CHAN_ENABLE, {16'b0, mask});
+    wait_results(model.results_count + 3);
+    check_host_bank("channel 14 set up in a broadcast");
+    check_irq_status(5'b00100, "set-up words in a broadcast");
   endtask
 
   // EPOCH_BLOCKS changes and enables at an epoch boundary
@@ -1424,11 +1571,13 @@ module osoyoos_corr_tb;
         wait_until(t);
         pulse_reset();
       end else begin
-        // RST_N across the crossing of a CHAN_ENABLE write
+        // RST_N across the crossing of a CHAN_ENABLE write. CS_N rises 1 ns
+        // after the 88th edge, because the frame logic ignores RST_N and the
+        // host must hold CS_N high during it.
         fork
-          spi_frame(8'h00, REG_CHAN_ENABLE, 64'h0000_A5A5_5A5A_A5A5, unused);
+          spi_frame(8'h00, REG_CHAN_ENABLE, 64'h0000_A5A5_5A5A_A5A5, unused, 88, 1.0);
           begin
-            #(FRAME_TAKE + real'(step - 2) * core_period);
+            #(FRAME_TAKE + 2.0 + real'(step) * core_period);
             pulse_reset();
           end
         join
