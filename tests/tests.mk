@@ -123,7 +123,7 @@ xcheck-gates-case: $(call built_if_missing,$(SYNTH_NETLIST_osoyoos_corr))
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_STAGE ?= route
 SCAN_REPORTS = $(CHIP_DIR)/scan.rpt $(LANE_DIR)/scan.rpt
-SCAN_FILES = $(CELL_MODELS) $(PAD_MODELS) $(MEMORY_MODELS) tests/scan/bondpad_70x70.sv \
+SCAN_FILES = $(CELL_MODELS) $(PAD_MODELS) $(MEMORY_MODELS) tb/models/bondpad_70x70.sv \
 	$(SCAN_DIR)/corr_lane.v $(SCAN_DIR)/osoyoos_corr.v tests/scan/scan_tb.sv
 SCAN_CASE ?= tests/cases/scan/chain1_long.args
 
