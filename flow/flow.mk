@@ -32,6 +32,8 @@ CHIP_MERGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2
 	$(PLATFORM_DIR)/lef/bondpad_70x70.lef $(LANE_LEF)
 CHIP_MERGE_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
 	$(KIT)/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(LAYOUT_GDS_corr_lane)
+CHIP_MERGED_GDS = $(CHIP_DIR)/merged.gds
+CHIP_FINISH_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 flow_merge = @echo "flow: $(1) GDS" && klayout -zz -rd design=$(BUILD)/$(1)/final.def -rd top=$(1) \
 	-rd lefs="$(2)" -rd gds="$(3)" -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.map \
 	-rd empty='RM_IHPSG13_1P_BITKIT_.*' -rd out=$(BUILD)/$(1)/final.gds -r $(FLOW)/merge_gds.py \
@@ -130,8 +132,14 @@ $(CHIP_DIR)/route.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/cts.odb $(CHIP_S
 	$(call flow_run,osoyoos_corr,route,$(FLOW)/osoyoos_corr/route.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/route_timing.rpt
 
-$(LAYOUT_GDS_osoyoos_corr): $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_corr_lane) $(FLOW)/merge_gds.py
+# Merge the chip, then add the seal ring and fill
+$(LAYOUT_GDS_osoyoos_corr): $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_corr_lane) $(FLOW)/merge_gds.py $(FLOW)/finish_gds.py
 	$(call flow_merge,osoyoos_corr,$(CHIP_MERGE_LEFS),$(CHIP_MERGE_GDS))
+	@mv $@ $(CHIP_MERGED_GDS)
+	@echo "flow: osoyoos_corr seal ring and fill"
+	@$(CHIP_FINISH_ENV) klayout -n sg13g2 -zz -rd input=$(CHIP_MERGED_GDS) -rd output=$@ -r $(FLOW)/finish_gds.py \
+		> $(CHIP_DIR)/logs/finish.out 2>&1 || { tail -n 20 $(CHIP_DIR)/logs/finish.out; exit 1; }
+	@grep '^finish: wrote' $(CHIP_DIR)/logs/finish.out
 
 chip-route: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr)
 

@@ -121,10 +121,10 @@ reason = "the 10 pF board load lies above the output pad's Liberty capacitance l
 # scan
 
 [[inserted]]
-hold = { SCAN_EN = 0 }
+hold = { SCAN_EN = 0, "corr_lane/scan_in" = 0 }
 ports = ["SCAN_IN*", "SCAN_OUT*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the ports and ties SCAN_OUT low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the ports and ties SCAN_OUT low. Each lane's scan_in comes from SCAN_IN[k] in the RTL and from its chain's lockup latch in the layout; with scan_en at 0 it reaches nothing inside the lane, which the lane's own equivalence check (make equiv-lane) shows"
 
 # crossings
 

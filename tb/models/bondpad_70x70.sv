@@ -1,6 +1,6 @@
 // Bond pad, no function
 
 module bondpad_70x70 (
-  inout wire pad
+  input wire pad
 );
 endmodule
