@@ -102,3 +102,50 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - serious
      - The epoch timer counts accepted blocks only, so the next block takes the dropped block's tags in place of its own.
      - ``test=overrun`` (a drop of an epoch's last block)
+
+Results of the first full pass
+------------------------------
+
+The rows whose covering run needed a routed chip were run on the layouts
+of commit df748d8 (both levels built by ``make chip``). Figures are at the
+slow corner unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - id
+     - run
+     - result
+   * - DR-7
+     - ``make scan-sim`` on the routed chip and lane netlists; sign-off's
+       shift-mode timing at every corner
+     - all four chains shift a random pattern through 2,041, 2,041, 2,040
+       and 2,041 flops; shift-mode hold +0.314 ns (slow), +0.172 ns
+       (typical), +0.083 ns (fast), setup at least +1.637 ns
+   * - DR-9
+     - global route of the chip (``build/osoyoos_corr/logs/route.log``)
+     - no gcell edge over its full capacity; 643 edges over the adjusted
+       capacity (0.65 on Metal2, 0.5 on Metal3, 0.15 above), about 45 of
+       them in the west channel beside the lanes, each by at most 2 tracks,
+       all with free tracks; detailed routing ended with no violation
+   * - DR-10
+     - the floorplan script's report (``build/osoyoos_corr/floorplan.rpt``)
+       and ``make utilization``
+     - core 1,666.98 um square, lanes 245.70 um tall at a pitch of
+       255.78 um, top region 643.86 um (at least 560 um); 53% starting
+       utilization with every flop at its scan twin's area, 48.59% with the
+       synthesized flops
+   * - DR-11
+     - sign-off hold in every mode at every corner; ``make flat-timing``
+     - hold at least +0.083 ns (fast) and +0.314 ns (slow) in sign-off;
+       on flat timing the SRAM clocks lead the registers around them by
+       0.32 to 0.39 ns at the top and 0.35 to 0.40 ns in the lanes, the
+       skew over all 7,880 core clock sinks is 0.575 ns (0.287 ns fast),
+       and the least hold slack into an SRAM input is 0.053 ns at fast
+       (``runs/clock_skew.rst``)
+   * - DR-13
+     - sign-off timing in the bist mode
+     - setup +0.501 ns (slow), hold +0.099 ns (fast); on flat timing in
+       the bist mode every path into and out of an SRAM keeps at least
+       0.70 ns of setup slack

@@ -77,10 +77,12 @@ slow corner in function mode.
      - 0.575
      - lane 0 registers
 
-In the last layout the SRAMs lead the registers around them by 0.32 ns at
-the top and 0.38 ns in the lanes, the lane register medians lie within
-0.08 ns of the top's, and the fast corner reads 0.287 ns of skew. Setup
-slack into and out of every SRAM is at least 0.78 ns, against 0.4 ns.
+In the last layout the SRAMs lead the registers around them by 0.32 to
+0.39 ns at the top and 0.35 to 0.40 ns in the lanes, the lane register
+medians lie within 0.08 ns of the top's, and the fast corner reads
+0.287 ns of skew. Setup slack into and out of every SRAM is at least
+0.70 ns, against 0.4 ns, and the largest insertion in scan shift is
+3.183 ns.
 Sign-off's own slack on the chip with the lanes' views was +0.501 ns setup
 and +0.083 ns hold.
 
