@@ -122,7 +122,7 @@ LANE_OUTPUTS := $(SYNTH_NETLIST_corr_lane)
 CHIP_OUTPUTS := $(SYNTH_NETLIST_osoyoos_corr)
 ifneq ($(wildcard flow/flow.mk),)
 LANE_OUTPUTS += $(LAYOUT_DEF_corr_lane) $(LAYOUT_GDS_corr_lane) $(LANE_LEF) $(foreach corner,$(CORNERS),$(LANE_LIB_$(corner)))
-CHIP_OUTPUTS += $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr)
+CHIP_OUTPUTS += $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr) $(BONDPAD_LIBS)
 endif
 
 lane: $(LANE_OUTPUTS)

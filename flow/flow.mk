@@ -141,7 +141,21 @@ $(LAYOUT_GDS_osoyoos_corr): $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_corr_lane) $
 		> $(CHIP_DIR)/logs/finish.out 2>&1 || { tail -n 20 $(CHIP_DIR)/logs/finish.out; exit 1; }
 	@grep '^finish: wrote' $(CHIP_DIR)/logs/finish.out
 
-chip-route: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr)
+# Bond pad timing views. The kit has none; the pad is a plate with one pin,
+# whose capacitance is estimated from its 70 x 70 um Metal2 plate over
+# about 1.5 um of oxide (0.1 pF).
+BONDPAD_CAPACITANCE := 0.1
+BONDPAD_SOURCE_slow := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+BONDPAD_SOURCE_typ := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+BONDPAD_SOURCE_fast := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+BONDPAD_LIBS := $(foreach corner,$(CORNERS),$(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
+
+$(CHIP_DIR)/views/bondpad_70x70_%.lib: $(FLOW)/bondpad_lib.py
+	@mkdir -p $(dir $@)
+	@python3 $(FLOW)/bondpad_lib.py --corner $* --source $(BONDPAD_SOURCE_$*) \
+		--capacitance $(BONDPAD_CAPACITANCE) --out $@
+
+chip-route: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr) $(BONDPAD_LIBS)
 
 chip-place: $(CHIP_DIR)/place.odb
 

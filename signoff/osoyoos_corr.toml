@@ -85,6 +85,7 @@ model = ["tb/models/sg13g2_io_pads.sv"]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "build/osoyoos_corr/views/bondpad_70x70_slow.lib", typical = "build/osoyoos_corr/views/bondpad_70x70_typ.lib", fast = "build/osoyoos_corr/views/bondpad_70x70_fast.lib" }
 model = ["tb/models/bondpad_70x70.sv"]
 
 # port budgets that the specification leaves to the design
