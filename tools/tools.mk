@@ -57,3 +57,11 @@ EQUIV_BUDGET_S ?= 1200
 equiv_job_command = tools/equiv_job.py --tool $(EQUIV) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
 	--dir $(1) --top $(2) --reference $(3) --netlist $(4) $(addprefix --lib ,$(5)) $(addprefix --clock ,$(6)) \
 	$(addprefix --constant ,$(7)) $(addprefix --hints ,$(8)) $(addprefix --key ,$(9)) --expect $(if $(10),$(10),0)
+
+# Fail early when a tool of the flow is missing
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: the flow's four tools are installed"
