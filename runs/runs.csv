@@ -13,3 +13,10 @@ spine,osoyoos_corr,3,cts,0.822,0,0.100,,,,runs/clock_spine.rst
 spine,osoyoos_corr,3,route,-0.294,-0.649,0.071,0,0,,runs/clock_spine.rst
 spine,osoyoos_corr,3,sign-off timing and layout,-1.114,-1.114,0.073,,0,317970,runs/scan_paths.rst
 lane sign-off,corr_lane,3,whole sign-off,0.734,0,0.121,,0,145710,runs/lane_signoff.rst
+frame reset,osoyoos_corr,3,sign-off timing,0.221,0,0.034,,,,runs/frame_reset_and_miso.rst
+skew,corr_lane,3,route,0.586,0,0.085,0,0,,runs/clock_skew.rst
+skew,corr_lane,3,whole sign-off,0.713,0,0.106,,0,146319,runs/signoff.csv
+skew,osoyoos_corr,3,place,0.333,0,,,,,runs/clock_skew.rst
+skew,osoyoos_corr,3,cts,0.429,0,,,,,runs/clock_skew.rst
+skew,osoyoos_corr,3,route,-0.691,-1.982,0.077,0,0,,runs/clock_skew.rst
+skew,osoyoos_corr,3,sign-off timing,0.501,0,0.083,,,,runs/clock_skew.rst

@@ -1,32 +1,40 @@
 # osoyoos-corr
 
-osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP SG13G2. It takes 2-bit I and Q samples at 16.368 MS/s from an RF front-end, correlates 48 channels in four identical lanes of 12, closes the 1 ms vector tracking loop on chip, and gives a host MCU its epoch sums over SPI. The core clock is 133 MHz. The chip holds about 36,000 standard cells, 11 SRAM macros, full scan in four chains and March C- memory BIST, in a 56-pad ring. The lane (`corr_lane`) is hardened once and placed four times.
+osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP SG13G2. It takes 2-bit I and Q samples at 16.368 MS/s from an RF front-end, correlates 48 channels in four identical lanes of 12, closes the 1 ms vector tracking loop on chip, and gives a host MCU its epoch sums over SPI. The core clock is 133 MHz. The chip holds about 36,000 standard cells after synthesis, 11 SRAM macros, full scan in four chains and March C- memory BIST, in a 56-pad ring. The lane (`corr_lane`) is hardened once and placed four times.
 
-<img src="doc/chip_layout.png" width="360" alt="osoyoos-corr placed chip: pad ring, four lanes at the south, three memories at the north-east">
+<img src="doc/chip_layout.png" width="360" alt="osoyoos-corr routed chip: pad ring, four lanes at the south, three memories at the north-east">
 
-The design is **not signed off**, and the RTL is not frozen. Both levels reach GDS from committed files; no whole sign-off run has been made yet, and the open items stand in [signoff/pending](signoff/pending) with their figures and causes.
+The lane is signed off: its whole sign-off run ends in SIGNOFF PASS. The chip's whole run is recorded in [runs/chip_signoff.rst](runs/chip_signoff.rst), and what it leaves open stands in [signoff/pending](signoff/pending) with its figure and cause. The RTL is frozen (see below).
 
 ## Targets
 
-Measured figures come from the runs named in the last column; `runs/` has their records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty.
+Measured figures come from the runs named in the last column; `runs/` has their records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named. The layouts are those of commit df748d8 and later, which `make chip` rebuilds.
 
 | target (specification) | limit | measured | from |
 | --- | --- | --- | --- |
-| core clock, lane | 133 MHz (7.518 ns) | +0.734 ns setup, +0.121 ns hold | lane sign-off timing group, `runs/signoff_readback.rst` |
-| core clock, chip | 133 MHz (7.518 ns) | func and bist +0.809 ns setup, +0.073 ns hold; shift -1.114 ns on one path into the falling-edge MISO register (open) | chip sign-off timing group, `runs/scan_paths.rst` |
+| core clock, lane | 133 MHz (7.518 ns) | +0.713 ns setup, +0.106 ns hold | lane whole sign-off run, `runs/signoff.csv` |
+| core clock, chip | 133 MHz (7.518 ns) | function and BIST +0.501 ns setup; shift +1.637 ns; hold +0.083 ns (fast) | chip sign-off, `runs/chip_signoff.rst` |
+| flat timing, both levels | no failing path | setup +0.327 ns, hold +0.053 ns (fast), every mode | `make flat-timing`, `runs/clock_skew.rst` |
 | lane block time | at most 120 core cycles | 110 cycles | `FIGURE lane_block_cycles`, bench run `test=workload` |
-| BIST, March C- over 11 macros | within 20,000 cycles, names a failing macro | 2,573 cycles; a stuck bit in lane 2's accumulator memory is named as macro 5 | bench runs `test=bist`, `test=bist +stuck=...` |
-| cells | about 31,000 | 35,903 (four lanes of 5,611 and the top), NUM_TAPS 3 | `build/osoyoos_corr/plan.rpt`, `runs/num_taps.rst` |
-| starting utilization | 53%, square core | 53%; core 1,663.2 um, die 2,388.96 um | `build/osoyoos_corr/plan.rpt` |
-| clock insertion, pad to any flop or macro | at most 3.5 ns | 4.35 to 4.56 ns to the top registers in the flow's timer (open) | `runs/clock_spine.rst` |
-| clock skew | at most 0.6 ns | 1.324 ns by sign-off's skew figure (open) | chip sign-off timing group |
-| SRAM clocks ahead of their flops | about 0.4 ns | 0.46 ns at the top, 0.384 ns in the lane | `runs/clock_spine.rst` |
-| macro paths keep 0.4 ns of setup slack | 0.4 ns | not measured yet | - |
-| static IR drop | 1.0% lane, 2.0% chip | chip 0.13%; the lane passes | sign-off layout groups |
-| global route | no overflow | 0 at both levels | `runs/runs.csv` |
-| DRC and LVS | clean, no waiver | lane clean; chip not run yet (no seal ring or fill yet) | lane sign-off decks |
+| BIST, March C- over 11 macros | within 20,000 cycles, names a failing macro | 2,573 cycles; a stuck bit in lane 2's accumulator memory is named | bench runs `test=bist`, `test=bist +stuck=...` |
+| cells | about 31,000 | 36,230 after synthesis (four lanes of 5,611 and the top), 48,239 placed with scan, trees and repair; NUM_TAPS 3 | `make utilization`, `runs/num_taps.rst` |
+| starting utilization | 53%, square core | 52.85% with scan flops in the plan, 48.59% as synthesized; 57.04% at the end | `make utilization` |
+| die and core | from the floorplan script | die 2,392.74 um, core 1,666.98 um square; lane 1,404.96 x 245.70 um | `build/osoyoos_corr/floorplan.rpt` |
+| clock insertion, pad to any flop or macro | at most 3.5 ns | 2.802 ns (3.183 ns in scan shift) | `make flat-timing` |
+| clock skew over all flops and macros | at most 0.6 ns | 0.575 ns (0.287 ns fast) in function and BIST mode | `make flat-timing`, `runs/clock_skew.rst` |
+| SRAM clocks ahead of their flops | about 0.4 ns | 0.32 to 0.39 ns at the top, 0.35 to 0.40 ns in the lanes | `make flat-timing` |
+| macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.70 ns | `make flat-timing` |
+| static IR drop | 1.0% lane, 2.0% chip | see `runs/chip_signoff.rst` | sign-off `ir` |
+| current density | the technology LEF's DC limits | see `runs/chip_signoff.rst` | `make current-density` |
+| global route | no overflow | none over full capacity at both levels | `build/*/logs/route.log`, `doc/design_review.rst` (DR-9) |
+| DRC and LVS | clean, no waiver | lane clean; chip in `runs/chip_signoff.rst` | sign-off `drc`, `lvs` |
+| scan | four chains, each shifts | 2,041, 2,041, 2,040 and 2,041 flops shift a pattern through on the routed netlists | `make scan-sim` |
 
-The lane's first whole sign-off run passed 27 groups and failed gate simulation from random starts, which two bench fixes then cleared (`runs/lane_signoff.rst`); the chip has had its timing, layout and crossings groups only. The figures are from the layouts of commit e5bb1ec. The lane's sign-off groups ran on a copy of its configuration that already held the pad views that `signoff/corr_lane.toml` now names.
+Sign-off's own `clock_skew_ns` figure for the chip (1.299 ns) counts only the top's registers and is not the limit above; the limit is judged on flat timing, as the specification asks. The flat-timing check holds skew to 0.6 ns in function and BIST mode only; in scan shift, where the SPI and sample registers run on `CORE_CLK` through the clock muxes, it reports 0.957 ns without a limit.
+
+## RTL freeze
+
+The RTL (`rtl/`) is frozen as it stands at commit 0d682c3, its last change. The last changes came from sign-off reports: the SPI frame logic is cleared by CS_N alone, because sign-off's crossings check found RST_N reaching 76 SCLK-domain registers without a synchronizer (`runs/frame_reset_and_miso.rst`). Any later RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Building
 
@@ -37,8 +45,8 @@ You need the installed sign-off command `signoff` (it judges the design; the pro
 | `make test` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow through global placement of both levels, the floorplan check, equivalence of the placed lane and the synthesized chip with their RTL, the four-state check, and sign-off's early checks on both placed levels |
 | `make synth` | synthesis of the lane and the chip |
 | `make chip` | both levels to GDS, with the lane's LEF and Liberty views |
-| `make signoff` | both levels to GDS, then the whole sign-off of each |
-| `make xcheck`, `make scan-sim`, `make equiv-lane` | the project's own checks (see [tests/README.rst](tests/README.rst)) |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks (`scan-sim`, `xcheck`, `xcheck-gates`, `flat-timing`, `utilization`, `current-density`), each with the bad input that it must fail |
+| `make xcheck`, `make scan-sim`, `make equiv-lane`, `make flat-timing`, ... | the project's own checks, one at a time (see [tests/README.rst](tests/README.rst)) |
 
 `.ci/run` installs what the build needs and runs `make test`.
 
