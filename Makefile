@@ -130,7 +130,7 @@ lane: $(LANE_OUTPUTS)
 chip: lane $(CHIP_OUTPUTS)
 
 # Constraints and taps of each level on the layout that it placed
-early: $(BUILD)/corr_lane/place.odb $(BUILD)/osoyoos_corr/place.odb $(foreach corner,$(CORNERS),$(LANE_LIB_$(corner)))
+early: $(BUILD)/corr_lane/place.odb $(BUILD)/osoyoos_corr/place.odb $(BONDPAD_LIBS) $(foreach corner,$(CORNERS),$(LANE_LIB_$(corner)))
 	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --early $(BUILD)/corr_lane/place.def --out $(BUILD)/signoff/corr_lane.early
 	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --early $(BUILD)/osoyoos_corr/place.def --out $(BUILD)/signoff/osoyoos_corr.early
 
