@@ -151,11 +151,15 @@ test:
 	$(MAKE) early
 
 # Committed views of the routed chip: the README picture and the pad list
-docs: $(LAYOUT_DEF_osoyoos_corr) flow/picture.tcl flow/pad_list.py
+docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/pad_list.py
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) LEVEL=osoyoos_corr STAGE=final WIDTH=480 NAME=readme \
 		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/osoyoos_corr/logs/readme_picture.out 2>&1 \
 		|| { tail -n 20 $(BUILD)/osoyoos_corr/logs/readme_picture.out; exit 1; }
 	cp $(BUILD)/osoyoos_corr/readme.png doc/chip_layout.png
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) LEVEL=corr_lane STAGE=final WIDTH=640 NAME=readme \
+		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/corr_lane/logs/readme_picture.out 2>&1 \
+		|| { tail -n 20 $(BUILD)/corr_lane/logs/readme_picture.out; exit 1; }
+	cp $(BUILD)/corr_lane/readme.png doc/lane_layout.png
 	python3 flow/pad_list.py $(LAYOUT_DEF_osoyoos_corr) doc/pads.rst
 
 # Sign-off of every level, lane first; the chip runs also when the lane

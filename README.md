@@ -4,6 +4,8 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 <img src="doc/chip_layout.png" width="360" alt="osoyoos-corr routed chip: pad ring, four lanes at the south, three memories at the north-east">
 
+<img src="doc/lane_layout.png" width="640" alt="corr_lane routed: two memories at the west, logic at the east, clock port on the west edge">
+
 The lane is signed off: its whole sign-off run ends in SIGNOFF PASS. The chip's whole run is recorded in [runs/chip_signoff.rst](runs/chip_signoff.rst), and what it leaves open stands in [signoff/pending](signoff/pending) with its figure and cause. The RTL is frozen (see below).
 
 ## Targets
