@@ -166,12 +166,13 @@ through sign-off: ``density.drc`` found no marker, and the fill tables of
 ``ihp-sg13g2.drc`` (18 rules, among them ``M2Fil.c`` and ``M2Fil.a2``) found
 none either.
 
-Open items
-----------
+Outcome
+-------
 
-- Sign-off's DRC has not been run on the GDS with the present Metal2 fill,
-  and its verdict on the run above is not known yet: the first part of the
-  extra rules was still running. Whether sign-off counts the ``Pad.fR`` and
-  SRAM off-grid markers is therefore not known either.
-- The chip's LVS needs a sign-off run of the lane, with drc and lvs passed on
-  the lane's current GDS, before ``inside/corr_lane`` can pass.
+The chip's whole sign-off run on the GDS with the present fill
+(``runs/chip_signoff.rst``) counted no DRC violation with the main, extra and
+density rules, in 75 minutes, and passed all 21 LVS items once the lane's
+own whole run stood under ``build/signoff``. Sign-off left out the 872
+``Pad.fR`` markers where a bond pad meets its I/O cell, as the kit's pads
+break that rule. The ``metal1_pin_Offgrid`` markers of the first run did
+not recur.

@@ -14,3 +14,18 @@ corr_lane,setup_slack_ns,0.713221
 corr_lane,synth_cells,5611
 corr_lane,timed_endpoints,11340
 corr_lane,wire_length_um,631317
+osoyoos_corr,bench_bist_cycles,2573
+osoyoos_corr,bench_lane_block_cycles,110
+osoyoos_corr,cell_area_um2,316205
+osoyoos_corr,core_area_um2,2.77812e+06
+osoyoos_corr,die_area_um2,5.7252e+06
+osoyoos_corr,excepted_endpoints,2850
+osoyoos_corr,exceptions,15
+osoyoos_corr,hold_slack_ns,0.082735
+osoyoos_corr,max_delays_ns,59.518
+osoyoos_corr,period_ns,7.518
+osoyoos_corr,power_mw,29.7672
+osoyoos_corr,setup_slack_ns,0.447633
+osoyoos_corr,synth_cells,13786
+osoyoos_corr,timed_endpoints,24742
+osoyoos_corr,wire_length_um,1.74445e+06

@@ -6,7 +6,7 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 <img src="doc/lane_layout.png" width="640" alt="corr_lane routed: two memories at the west, logic at the east, clock port on the west edge">
 
-The lane is signed off: its whole sign-off run ends in SIGNOFF PASS. The chip's whole run is recorded in [runs/chip_signoff.rst](runs/chip_signoff.rst), and what it leaves open stands in [signoff/pending](signoff/pending) with its figure and cause. The RTL is frozen (see below).
+Both levels have had a whole sign-off run. The lane's ends in SIGNOFF PASS. The chip's first whole run counted no violation in any group and failed only a stale row of [signoff/pending](signoff/pending), which was then removed; its repeat is recorded in [runs/chip_signoff.rst](runs/chip_signoff.rst). The RTL is frozen (see below).
 
 ## Targets
 
@@ -15,7 +15,7 @@ Measured figures come from the runs named in the last column; `runs/` has their 
 | target (specification) | limit | measured | from |
 | --- | --- | --- | --- |
 | core clock, lane | 133 MHz (7.518 ns) | +0.713 ns setup, +0.106 ns hold | lane whole sign-off run, `runs/signoff.csv` |
-| core clock, chip | 133 MHz (7.518 ns) | function and BIST +0.501 ns setup; shift +1.637 ns; hold +0.083 ns (fast) | chip sign-off, `runs/chip_signoff.rst` |
+| core clock, chip | 133 MHz (7.518 ns) | function and BIST +0.448 ns setup; shift +1.450 ns; hold +0.083 ns (fast) | chip whole sign-off run, `runs/chip_signoff.rst` |
 | flat timing, both levels | no failing path | setup +0.327 ns, hold +0.053 ns (fast), every mode | `make flat-timing`, `runs/clock_skew.rst` |
 | lane block time | at most 120 core cycles | 110 cycles | `FIGURE lane_block_cycles`, bench run `test=workload` |
 | BIST, March C- over 11 macros | within 20,000 cycles, names a failing macro | 2,573 cycles; a stuck bit in lane 2's accumulator memory is named | bench runs `test=bist`, `test=bist +stuck=...` |
@@ -26,10 +26,11 @@ Measured figures come from the runs named in the last column; `runs/` has their 
 | clock skew over all flops and macros | at most 0.6 ns | 0.575 ns (0.287 ns fast) in function and BIST mode | `make flat-timing`, `runs/clock_skew.rst` |
 | SRAM clocks ahead of their flops | about 0.4 ns | 0.32 to 0.39 ns at the top, 0.35 to 0.40 ns in the lanes | `make flat-timing` |
 | macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.70 ns | `make flat-timing` |
-| static IR drop | 1.0% lane, 2.0% chip | see `runs/chip_signoff.rst` | sign-off `ir` |
-| current density | the technology LEF's DC limits | see `runs/chip_signoff.rst` | `make current-density` |
+| static IR drop | 1.0% lane, 2.0% chip | chip 0.37% (4.42 mV); the lane passes | sign-off `ir`, `runs/chip_signoff.rst` |
+| current density | the technology LEF's DC limits | worst 0.223 of the limit at the chip, 0.118 in the lane | `make current-density` |
 | global route | no overflow | none over full capacity at both levels | `build/*/logs/route.log`, `doc/design_review.rst` (DR-9) |
-| DRC and LVS | clean, no waiver | lane clean; chip in `runs/chip_signoff.rst` | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | both levels clean, with the chip's seal ring and fill and the kit's extra and density rules | sign-off `drc`, `lvs`, `runs/chip_decks.rst` |
+| power, workload at typical | none | 29.77 mW (each lane 6.21 mW) | sign-off `power` |
 | scan | four chains, each shifts | 2,041, 2,041, 2,040 and 2,041 flops shift a pattern through on the routed netlists | `make scan-sim` |
 
 Sign-off's own `clock_skew_ns` figure for the chip (1.299 ns) counts only the top's registers and is not the limit above; the limit is judged on flat timing, as the specification asks. The flat-timing check holds skew to 0.6 ns in function and BIST mode only; in scan shift, where the SPI and sample registers run on `CORE_CLK` through the clock muxes, it reports 0.957 ns without a limit.
