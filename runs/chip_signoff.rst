@@ -5,8 +5,7 @@ The chip (``osoyoos_corr``) was signed off whole with ``signoff run
 signoff/osoyoos_corr.toml --record`` on the layouts that ``make chip``
 builds from commit b8e4e47 (the layouts of the skew work, with the seal
 ring and fill of ``flow/finish_gds.py``), after the lane's own whole run
-had passed on its GDS. The figures below are from that run; the verdict line
-is given at the end.
+had passed on its GDS. The figures below are from those runs.
 
 First whole run
 ---------------
@@ -21,7 +20,11 @@ The first whole run passed 29 groups and failed one::
 The DRC, with the kit's main, extra and density rules (863 rules), counted
 no violation. Its one failure was the row in ``signoff/pending`` that had
 waited for the first DRC run on the finished GDS. The row was removed and
-the run repeated. Its reports still hold 767 metal width, space and
+the run repeated. The repeat ended::
+
+    SIGNOFF PASS osoyoos_corr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with the same figures as the first run. Its reports still hold 767 metal width, space and
 minimum-area markers that sign-off does not count; ``make drc-markers``
 repeats each of those rules on the merged layout around every marker and
 finds none of them there.

@@ -6,7 +6,7 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 <img src="doc/lane_layout.png" width="640" alt="corr_lane routed: two memories at the west, logic at the east, clock port on the west edge">
 
-Both levels have had a whole sign-off run. The lane's ends in SIGNOFF PASS. The chip's first whole run counted no violation in any group and failed only a stale row of [signoff/pending](signoff/pending), which was then removed; its repeat is recorded in [runs/chip_signoff.rst](runs/chip_signoff.rst). The RTL is frozen (see below).
+Both levels are signed off: the lane's whole sign-off run and the chip's each end in SIGNOFF PASS ([runs/chip_signoff.rst](runs/chip_signoff.rst)), and [signoff/pending](signoff/pending) is empty. The RTL is frozen (see below).
 
 ## Targets
 
