@@ -24,3 +24,10 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# outline at RTL freeze: 1,404.96 x 245.70 um, placed four times in the
+# chip's square core at 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 345300

@@ -82,3 +82,10 @@ max = 120
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# outline at RTL freeze: a square core of 1,666.98 um at 53% starting
+# utilization inside the pad ring, a die of 2,392.74 um square
+
+[[goal]]
+figure = "die_area_um2"
+max = 5726000
