@@ -176,3 +176,15 @@ own whole run stood under ``build/signoff``. Sign-off left out the 872
 ``Pad.fR`` markers where a bond pad meets its I/O cell, as the kit's pads
 break that rule. The ``metal1_pin_Offgrid`` markers of the first run did
 not recur.
+
+Marker check withdrawn
+----------------------
+
+The chip's DRC reports hold 767 metal width, space and minimum-area markers
+of the tiled deck, which sign-off does not count. Until commit e923d65 the
+project's ``make drc-markers`` (``checks/drc_markers.py``) repeated those
+rules on the merged layout around each marker and found none of them again
+there (``runs/chip_signoff.rst``). The check was removed afterwards, with
+its case, because sign-off's DRC is the project's DRC and its whole run
+counted no violation, and the project keeps no checker of its own beside
+it. The script stays in the history at commit e923d65.
