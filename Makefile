@@ -166,8 +166,8 @@ docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/p
 # fails. The project's own checks follow, each with the bad input that it
 # must fail. An own check whose name stands in signoff/pending is reported
 # open and does not fail the target.
-OWN_CHECKS := scan-sim xcheck xcheck-gates flat-timing utilization current-density
-OWN_CASES := scan-sim-case xcheck-case xcheck-gates-case flat-timing-case utilization-case current-density-case
+OWN_CHECKS := scan-sim xcheck xcheck-gates flat-timing utilization current-density antenna
+OWN_CASES := scan-sim-case xcheck-case xcheck-gates-case flat-timing-case utilization-case current-density-case antenna-case
 
 signoff: chip
 	@lane=0; chip=0; \

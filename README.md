@@ -48,7 +48,7 @@ You need the installed sign-off command `signoff` (it judges the design; the pro
 | `make test` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow through global placement of both levels, the floorplan check, equivalence of the placed lane and the synthesized chip with their RTL, the four-state check, and sign-off's early checks on both placed levels |
 | `make synth` | synthesis of the lane and the chip |
 | `make chip` | both levels to GDS, with the lane's LEF and Liberty views |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks (`scan-sim`, `xcheck`, `xcheck-gates`, `flat-timing`, `utilization`, `current-density`), each with the bad input that it must fail |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks (`scan-sim`, `xcheck`, `xcheck-gates`, `flat-timing`, `utilization`, `current-density`, `antenna`), each with the bad input that it must fail |
 | `make xcheck`, `make scan-sim`, `make equiv-lane`, `make flat-timing`, ... | the project's own checks, one at a time (see [tests/README.rst](tests/README.rst)) |
 
 `.ci/run` installs what the build needs and runs `make test`.
