@@ -141,7 +141,7 @@ early: $(BUILD)/corr_lane/place.odb $(BUILD)/osoyoos_corr/place.odb $(BONDPAD_LI
 test: export LANE_VIEW_STAGE := place
 test:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/corr_lane.ci
+	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/corr_lane.ci
 	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osoyoos_corr.ci
 	$(MAKE) flow-place
 	$(MAKE) flow-check flow-check-case
@@ -150,8 +150,9 @@ test:
 	$(MAKE) utilization-case current-density-case
 	$(MAKE) early
 
-# Committed views of the routed chip: the README picture and the pad list
-docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/pad_list.py
+# Committed views of the routed chip: the README picture, the pad list and
+# the bond diagram
+docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/pad_list.py flow/bond_diagram.py
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) LEVEL=osoyoos_corr STAGE=final WIDTH=480 NAME=readme \
 		$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/osoyoos_corr/logs/readme_picture.out 2>&1 \
 		|| { tail -n 20 $(BUILD)/osoyoos_corr/logs/readme_picture.out; exit 1; }
@@ -161,13 +162,14 @@ docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/p
 		|| { tail -n 20 $(BUILD)/corr_lane/logs/readme_picture.out; exit 1; }
 	cp $(BUILD)/corr_lane/readme.png doc/lane_layout.png
 	python3 flow/pad_list.py $(LAYOUT_DEF_osoyoos_corr) doc/pads.rst
+	python3 flow/bond_diagram.py $(LAYOUT_DEF_osoyoos_corr) doc/bond_diagram.png
 
 # Sign-off of every level, lane first; the chip runs also when the lane
 # fails. The project's own checks follow, each with the bad input that it
 # must fail. An own check whose name stands in signoff/pending is reported
 # open and does not fail the target.
-OWN_CHECKS := scan-sim xcheck xcheck-gates flat-timing utilization current-density antenna
-OWN_CASES := scan-sim-case xcheck-case xcheck-gates-case flat-timing-case utilization-case current-density-case antenna-case
+OWN_CHECKS := scan-sim xcheck xcheck-gates flat-timing utilization current-density antenna pads
+OWN_CASES := scan-sim-case xcheck-case xcheck-gates-case flat-timing-case utilization-case current-density-case antenna-case pads-case
 
 signoff: chip
 	@lane=0; chip=0; \

@@ -1,8 +1,40 @@
 #!/usr/bin/env python3
-"""Pad list of the chip, written as reStructuredText from its DEF."""
+"""Pad list and bond table"""
 
+import math
 import re
 import sys
+
+# Package, assumed: 56-lead QFN, 8 x 8 mm body, 0.5 mm pitch
+BODY_UM = 8000.0
+LEADS_PER_SIDE = 14
+LEAD_PITCH_UM = 500.0
+LEAD_WIDTH_UM = 250.0
+LEAD_LENGTH_UM = 400.0
+PADDLE_UM = 4500.0
+PADDLE_CHAMFER_UM = 300.0
+DIE_MARGIN_UM = 200.0
+WIRE_LIMIT_UM = 4000.0
+
+# Bond pad, bondpad_70x70 with its origin at the lower-left corner
+BOND_PAD_UM = 70.0
+
+# Sides of the pins, as the previous part had them
+SIGNAL_SIDES = {
+    "west": ["CORE_CLK", "RST_N", "SAMPLE_CLK", "I[0]", "I[1]", "Q[0]", "Q[1]"],
+    "north": ["SCLK", "CS_N", "MOSI", "MISO", "IRQ", "EPOCH"],
+    "east": ["TEST_MODE", "SCAN_EN", "BIST_DONE"] + [f"SCAN_IN[{bit}]" for bit in range(4)]
+            + [f"SCAN_OUT[{bit}]" for bit in range(4)],
+    "south": [],
+}
+SUPPLIES = ("VDD", "VSS", "IOVDD", "IOVSS")
+SUPPLY_COUNTS = {
+    "west": (2, 3, 1, 1),
+    "north": (2, 2, 2, 2),
+    "east": (1, 0, 1, 1),
+    "south": (5, 5, 2, 2),
+}
+SIDES = ("west", "north", "east", "south")
 
 
 def read_def(path):
@@ -32,10 +64,8 @@ def pin_name(instance):
     return base
 
 
-def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: pad_list.py CHIP.def OUT.rst")
-    width, height, masters, places = read_def(sys.argv[1])
+def bond_pads(def_path):
+    width, height, masters, places = read_def(def_path)
 
     # sort the bond pads by side, counting round the die from its lower-left corner
     rows = []
@@ -45,31 +75,214 @@ def main():
         pad = bond[len("IO_BOND_"):]
         if pad not in masters:
             sys.exit(f"pad_list: bond pad {bond} has no pad {pad}")
-        cx, cy = x + 35.0, y + 35.0
+        cx, cy = x + BOND_PAD_UM / 2, y + BOND_PAD_UM / 2
         edge = min((cx, "west"), (height - cy, "north"), (width - cx, "east"), (cy, "south"))[1]
         key = {"west": cy, "north": cx, "east": height - cy, "south": width - cx}[edge]
-        rank = ("west", "north", "east", "south").index(edge)
-        rows.append((rank, key, edge, pin_name(pad), masters[pad], pad, cx, cy))
-    if len(rows) != 56:
-        sys.exit(f"pad_list: {len(rows)} bond pads, not 56")
+        rows.append((SIDES.index(edge), key, edge, pin_name(pad), masters[pad], pad, cx, cy))
+    if len(rows) != 4 * LEADS_PER_SIDE:
+        sys.exit(f"pad_list: {len(rows)} bond pads, not {4 * LEADS_PER_SIDE}")
     rows.sort()
 
-    # write the table
-    out = ["Pad list", "========", "",
-           f"This file is written by ``flow/pad_list.py`` from ``{sys.argv[1]}``. "
+    pads = []
+    for number, (_, _, edge, pin, master, instance, cx, cy) in enumerate(rows, start=1):
+        pads.append({"number": number, "side": edge, "signal": pin, "cell": master,
+                     "instance": instance, "x": cx, "y": cy})
+    return width, height, pads
+
+
+def pin_order_faults(pads):
+    faults = []
+    by_side = {side: [pad for pad in pads if pad["side"] == side] for side in SIDES}
+
+    # count the pads of each side
+    for side in SIDES:
+        if len(by_side[side]) != LEADS_PER_SIDE:
+            faults.append(f"the {side} side holds {len(by_side[side])} pads, not {LEADS_PER_SIDE}")
+
+    # place each signal on its side
+    home = {signal: side for side, signals in SIGNAL_SIDES.items() for signal in signals}
+    found = {}
+    for pad in pads:
+        signal = pad["signal"]
+        if signal in SUPPLIES:
+            continue
+        if signal not in home:
+            faults.append(f"{signal} is not a pin of the previous part")
+            continue
+        if signal in found:
+            faults.append(f"{signal} has two bond pads")
+        found[signal] = pad
+        if pad["side"] != home[signal]:
+            faults.append(f"{signal} is on the {pad['side']} side, but belongs on the {home[signal]} side")
+    for signal in home:
+        if signal not in found:
+            faults.append(f"{signal} has no bond pad")
+
+    # keep CORE_CLK at the lower-left corner
+    west = by_side["west"]
+    if west and west[0]["signal"] != "CORE_CLK":
+        faults.append(f"the southernmost pad of the west side is {west[0]['signal']}, not CORE_CLK")
+
+    # count the supplies of each side
+    for side in SIDES:
+        counts = tuple(sum(1 for pad in by_side[side] if pad["signal"] == supply) for supply in SUPPLIES)
+        if counts != SUPPLY_COUNTS[side]:
+            have = ", ".join(f"{count} {supply}" for supply, count in zip(SUPPLIES, counts))
+            want = ", ".join(f"{count} {supply}" for supply, count in zip(SUPPLIES, SUPPLY_COUNTS[side]))
+            faults.append(f"the {side} side holds {have}, not {want}")
+    return faults
+
+
+def lead_of_pad(number):
+    # Die pads count clockwise from the lower-left corner, leads counter-clockwise
+    # from the upper-left one, so the two numbers run in opposite directions.
+    total = 4 * LEADS_PER_SIDE
+    return (LEADS_PER_SIDE + 1 - number) % total or total
+
+
+def lead_geometry(lead):
+    """Side, centre along the side and inner tip of a lead, in um from the package centre."""
+    side = ("west", "south", "east", "north")[(lead - 1) // LEADS_PER_SIDE]
+    step = (lead - 1) % LEADS_PER_SIDE
+    along = (LEADS_PER_SIDE - 1) * LEAD_PITCH_UM / 2 - step * LEAD_PITCH_UM
+    inner = BODY_UM / 2 - LEAD_LENGTH_UM
+    tip = {"west": (-inner, along), "south": (-along, -inner),
+           "east": (inner, -along), "north": (along, inner)}[side]
+    return side, tip
+
+
+def crossing(first, second):
+    def turn(a, b, c):
+        return (b[0] - a[0]) * (c[1] - a[1]) - (b[1] - a[1]) * (c[0] - a[0])
+    (a, b), (c, d) = first, second
+    return turn(a, b, c) * turn(a, b, d) < 0 and turn(c, d, a) * turn(c, d, b) < 0
+
+
+def bond_wires(width, height, pads):
+    faults = []
+    for pad in pads:
+        lead = lead_of_pad(pad["number"])
+        side, tip = lead_geometry(lead)
+        if side != pad["side"]:
+            faults.append(f"die pad {pad['number']} on the {pad['side']} side lands on lead {lead} on the {side} side")
+        start = (pad["x"] - width / 2, pad["y"] - height / 2)
+        pad.update(lead=lead, start=start, tip=tip, wire=math.dist(start, tip))
+
+    # check the die, the paddle and the wires
+    margin = (PADDLE_UM - max(width, height)) / 2
+    if margin < DIE_MARGIN_UM:
+        faults.append(f"the die leaves {margin:.0f} um of the paddle round it, less than {DIE_MARGIN_UM:.0f} um")
+    gap = BODY_UM / 2 - LEAD_LENGTH_UM - PADDLE_UM / 2
+    if gap <= 0:
+        faults.append(f"the lead tips overlap the paddle by {-gap:.0f} um")
+    longest = max(pads, key=lambda pad: pad["wire"])
+    if longest["wire"] > WIRE_LIMIT_UM:
+        faults.append(f"the wire to lead {longest['lead']} is {longest['wire']:.0f} um, over {WIRE_LIMIT_UM:.0f} um")
+    for index, pad in enumerate(pads):
+        for other in pads[index + 1:]:
+            if crossing((pad["start"], pad["tip"]), (other["start"], other["tip"])):
+                faults.append(f"the wires to leads {pad['lead']} and {other['lead']} cross")
+    return faults
+
+
+def load(def_path, tag):
+    width, height, pads = bond_pads(def_path)
+    print(f"{tag}: read {len(pads)} bond pads from {def_path}, die {width:.2f} x {height:.2f} um")
+
+    # stop on a pin order that the previous part's boards cannot take
+    faults = pin_order_faults(pads)
+    for fault in faults:
+        print(f"{tag}: pin order: {fault}", file=sys.stderr)
+    if faults:
+        sys.exit(f"{tag}: FAIL, the pin order does not keep the sides of the previous part ({len(faults)} {'fault' if len(faults) == 1 else 'faults'})")
+    print(f"{tag}: pin order keeps the sides of the previous part: "
+          + ", ".join(f"{side} {sum(pad['side'] == side for pad in pads)}" for side in SIDES))
+
+    # stop on a die or a wire that the package cannot take
+    faults = bond_wires(width, height, pads)
+    for fault in faults:
+        print(f"{tag}: package: {fault}", file=sys.stderr)
+    if faults:
+        sys.exit(f"{tag}: FAIL, the die does not bond in the assumed package ({len(faults)} {'fault' if len(faults) == 1 else 'faults'})")
+    longest = max(pads, key=lambda pad: pad["wire"])
+    shortest = min(pads, key=lambda pad: pad["wire"])
+    print(f"{tag}: wires {shortest['wire']:.0f} um (lead {shortest['lead']}) to "
+          f"{longest['wire']:.0f} um (lead {longest['lead']}), limit {WIRE_LIMIT_UM:.0f} um")
+    return width, height, pads
+
+
+def table(header, rows):
+    out = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        out.append(f"   * - {row[0]}")
+        out += [f"     - {cell}" for cell in row[1:]]
+    return out + [""]
+
+
+def write_rst(path, def_path, width, height, pads):
+    longest = max(pads, key=lambda pad: pad["wire"])
+    shortest = min(pads, key=lambda pad: pad["wire"])
+    margin = (PADDLE_UM - max(width, height)) / 2
+    gap = BODY_UM / 2 - LEAD_LENGTH_UM - PADDLE_UM / 2
+    mm = lambda um: f"{um / 1000:g}"
+
+    out = [f".. Generated by flow/pad_list.py from {def_path}; do not edit.", "",
+           "Pad list", "========", "",
+           f"This file is written by ``flow/pad_list.py`` from ``{def_path}``. "
            "Pads are numbered round the die from its lower-left corner: the west side from south to north, "
            "the north side from west to east, the east side from north to south and the south side from east to west. "
-           f"The die is {width:.2f} x {height:.2f} um, and the coordinates are the bond-pad centres.", "",
-           ".. list-table::", "   :header-rows: 1", "",
-           "   * - pad", "     - side", "     - signal", "     - cell", "     - instance", "     - x (um)", "     - y (um)"]
-    for number, (_, _, edge, pin, master, pad, cx, cy) in enumerate(rows, start=1):
-        out += [f"   * - {number}", f"     - {edge}", f"     - {pin}", f"     - {master}", f"     - {pad}",
-                f"     - {cx:.1f}", f"     - {cy:.1f}"]
-    open(sys.argv[2], "w").write("\n".join(out) + "\n")
-    counts = {}
-    for row in rows:
-        counts[row[2]] = counts.get(row[2], 0) + 1
-    print("pad_list: " + ", ".join(f"{side} {counts.get(side, 0)}" for side in ("west", "north", "east", "south")))
+           f"The die is {width:.2f} x {height:.2f} um, and the coordinates are the bond-pad centres.", ""]
+    out += table(["pad", "side", "signal", "cell", "instance", "x (um)", "y (um)"],
+                 [[pad["number"], pad["side"], pad["signal"], pad["cell"], pad["instance"],
+                   f"{pad['x']:.1f}", f"{pad['y']:.1f}"] for pad in pads])
+
+    out += ["Pin order", "---------", "",
+            "The pins keep the sides of the previous part, so that its boards still fit. "
+            "CORE_CLK is the southernmost pad of the west side, and every side holds 14 pads. "
+            "``flow/pad_list.py`` stops without writing when the routed DEF breaks any of these rules, "
+            "and ``make pads-case`` shows it failing on a DEF with SCLK and SCAN_IN[0] swapped.", ""]
+    out += table(["side", "signals", "VDD", "VSS", "IOVDD", "IOVSS"],
+                 [[side, ", ".join(SIGNAL_SIDES[side]) or "none"] + list(SUPPLY_COUNTS[side]) for side in SIDES])
+
+    out += ["Package", "-------", "",
+            "The specification does not give the package drawing. "
+            "The bond table and the diagram assume the values below, those of a common 56-lead QFN. "
+            "Once you have the assembly drawing of the chosen package, set its values at the top of "
+            "``flow/pad_list.py`` and run ``make docs`` again.", ""]
+    out += table(["dimension", "assumed value"],
+                 [["body", f"{mm(BODY_UM)} x {mm(BODY_UM)} mm, {LEADS_PER_SIDE} leads a side"],
+                  ["lead pitch", f"{mm(LEAD_PITCH_UM)} mm"],
+                  ["lead width and length", f"{mm(LEAD_WIDTH_UM)} mm and {mm(LEAD_LENGTH_UM)} mm"],
+                  ["exposed paddle", f"{mm(PADDLE_UM)} x {mm(PADDLE_UM)} mm, pin-1 chamfer at the upper-left corner"],
+                  ["die placement", "centred on the paddle, face up, its west side towards leads 1 to 14"],
+                  ["least paddle margin round the die", f"{DIE_MARGIN_UM:.0f} um"],
+                  ["longest wire allowed", f"{WIRE_LIMIT_UM:.0f} um"]])
+    out += ["Leads are numbered counter-clockwise seen from the top, as JEDEC numbers a QFN, from lead 1 at the "
+            "upper end of the west side. Die pad 1 (CORE_CLK) therefore bonds to lead 14 at the lower-left corner. "
+            f"With these values the die leaves {margin:.0f} um of paddle on each side, and {gap:.0f} um separate "
+            f"the paddle from the lead tips. The wires run from {shortest['wire']:.0f} um "
+            f"(lead {shortest['lead']}, {shortest['signal']}) to {longest['wire']:.0f} um "
+            f"(lead {longest['lead']}, {longest['signal']}), and no two of them cross in the package plane.", ""]
+
+    out += ["Bond table", "----------", "",
+            "Each wire length is the straight distance in the package plane from the bond-pad centre to the middle "
+            "of the lead's inner tip. Loop height is not included.", ""]
+    out += table(["die pad", "lead", "signal", "cell", "x (um)", "y (um)", "wire (um)"],
+                 [[pad["number"], f"{pad['lead']} (pin 1)" if pad["lead"] == 1 else pad["lead"], pad["signal"],
+                   pad["cell"], f"{pad['x']:.1f}", f"{pad['y']:.1f}", f"{pad['wire']:.0f}"] for pad in pads])
+
+    out += ["Bond diagram", "------------", "",
+            f"The diagram is drawn by ``flow/bond_diagram.py`` from the same DEF and shows the package from the top.", "",
+            ".. image:: bond_diagram.png", "   :width: 100%", ""]
+    open(path, "w").write("\n".join(out))
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: pad_list.py CHIP.def OUT.rst")
+    width, height, pads = load(sys.argv[1], "pad_list")
+    write_rst(sys.argv[2], sys.argv[1], width, height, pads)
+    print(f"pad_list: wrote {sys.argv[2]}")
 
 
 if __name__ == "__main__":
