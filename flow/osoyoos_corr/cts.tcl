@@ -55,7 +55,9 @@ set pad_y [lindex [iterm_center [[pad_of_port CORE_CLK] findITerm p2c]] 1]
 set node [place_buffer $::clock(spine_cell) clock_spine_entry $root_net \
   [odb::dbNet_create $block clock_spine_entry_net] [expr {$core_left + 4.0}] \
   [expr {max(double($pad_y) / $dbu, $core_bottom + 4.0)}]]
-set spine_nets [list $root_net [[$node findITerm X] getNet]]
+set entry_net [[$node findITerm X] getNet]
+set entry_y [expr {max(double($pad_y) / $dbu, $core_bottom + 4.0)}]
+set spine_nets [list $root_net $entry_net]
 set taps {}
 set rows {}
 foreach lane $lanes {
@@ -87,12 +89,16 @@ set top_tap [place_buffer $::clock(spine_cell) clock_tap_top $spine_top $top_net
 set memory_tap [place_buffer $::clock(tap_cell) clock_tap_memories $spine_top $memory_net \
   [expr {$spine_x + 2 * $::clock(tap_offset)}] [expr {$top_y + $::clock(tap_offset)}]]
 
-# Feed the test inputs of the clock muxes from taps of their own, so that
-# in scan shift the sample and SPI registers can be timed to the top's
+# Feed the test inputs of the clock muxes from taps of their own at the
+# spine's entry. In scan shift the sample and SPI registers sit behind the
+# mux and their own tree, so a tap after the whole spine brought them
+# 0.3 to 0.5 ns after the top's registers, and only delay can be added.
 set mux_taps {}
+set column 2
 dict for {mux mux_net} $muxes {
-  set tap [place_buffer $::clock(tap_cell) clock_tap_[string map {. _} [$mux getName]] $spine_top $mux_net \
-    [expr {$spine_x + 3 * $::clock(tap_offset)}] [expr {$top_y + $::clock(tap_offset)}]]
+  set tap [place_buffer $::clock(tap_cell) clock_tap_[string map {. _} [$mux getName]] $entry_net $mux_net \
+    [expr {$core_left + 4.0 + $column * $::clock(tap_offset)}] $entry_y]
+  incr column
   dict set mux_taps $mux $tap
   lappend spine_nets $mux_net
 }
@@ -269,7 +275,7 @@ read_constraints osoyoos_corr $::shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin $::repair(hold_margin)
+repair_timing -hold -hold_margin $::repair(shift_hold_margin)
 detailed_placement
 check_placement
 flow_note [format "osoyoos_corr cts: worst hold %.3f ns in scan shift" [worst_slack -min]]

@@ -92,6 +92,10 @@ set ::cts(fanout_limit) 8
 set ::repair(corners) {slow fast}
 # Keep 0.1 ns of hold slack in hand, which the SRAM inputs needed
 set ::repair(hold_margin) 0.1
+# Keep 0.2 ns in scan shift, where the sample and SPI registers take the
+# test clock over a long wire from the spine's entry: their capture paths
+# into the core lost 0.1 ns of hold from the tree to the routed layout
+set ::repair(shift_hold_margin) 0.2
 
 # Routing
 set ::route(signal_layers) Metal2-Metal5
