@@ -1093,3 +1093,47 @@ proc view_insertion {lib} {
   }
   return [lindex $values 1]
 }
+
+# Extract the routed wires for the timer, and give no wire capacitance to
+# nets that have no wire. Pad nets are joined by abutment, and the
+# extraction counts the metal of their pad and bond pad pins as wire (about
+# 1.6 pF a port), which the pads' Liberty already holds.
+proc extract_routed {level rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  set unwired {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" && [llength [$net getSWires]] == 0} {
+      dict set unwired [$net getName] 1
+    }
+  }
+  set path [file join [level_dir $level] extracted.spef]
+  write_spef $path
+
+  # Zero each capacitance of those nets, and read the file back
+  set in [open $path]
+  set out [open [file join [level_dir $level] unwired.spef] w]
+  set names {}
+  set zeroing 0
+  set zeroed 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> id name]} {
+      dict set names $id [string map {\\ {}} $name]
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> id]} {
+      set name [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
+      set zeroing [dict exists $unwired $name]
+      if {$zeroing} {
+        set line "*D_NET $id 0"
+        incr zeroed
+      }
+    } elseif {[regexp {^\*(RES|END)} $line]} {
+      set zeroing 0
+    } elseif {$zeroing && [regexp {^(\d+ \S+( \S+)?) \S+$} $line -> head]} {
+      set line "$head 0"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  read_spef [file join [level_dir $level] unwired.spef]
+  flow_note "$level: $zeroed nets without wires keep no extracted capacitance"
+}

@@ -64,7 +64,7 @@ write_def [file join $path final.def]
 
 # Time the extracted wires; the databases are written first, because
 # extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+extract_routed osoyoos_corr [file join $::platform_dir rcx_patterns.rules]
 report_stage_timing osoyoos_corr route $::place(derate)
 flow_note [format "osoyoos_corr route: worst hold %.3f ns over both corners" [worst_slack -min]]
 exit 0
