@@ -65,3 +65,5 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: the flow's four tools are installed"
+
+include tools/cells.mk
