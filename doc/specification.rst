@@ -385,6 +385,145 @@ CORE_CLK enters at the lower-left corner. Its pad drives a spine of placed buffe
 
 Signals use Metal1 to Metal5. Each lane has Metal1 rails, Metal5 straps over its macros and its logic, and TopMetal1 straps with its supply pins on TopMetal1. The chip has a TopMetal1 and TopMetal2 mesh with a core ring fed by the 20 core supply pads, and TopMetal2 joins each lane's TopMetal1 pins.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The chip synthesizes to 36,230 standard cells and 666,555 um2 before scan, without pads and SRAM macros. The table below shares them out by unit. It was made by ``make cells-by-unit`` at commit 0b2706f, which writes ``build/cells_by_unit/cells.tsv``. The target synthesizes each level twice with the settings of ``make synth``: once flat, and once with every module kept as an instance while logic is still optimized across the module borders. Both runs give the same cells without buffers and ties (13,189 at the top and 5,477 in a lane), so a unit's row counts these cells as the second run places them. Buffers and ties follow the kept borders (the second run has 97 more at the top and 64 more in a lane), so they are one row taken from the flat run, and the rows add up to the flat total. The unit areas come from the second run and add up to the flat area within 10 um2, because a few cells are sized differently.
+
+.. list-table:: Standard cells of the chip after synthesis, NUM_TAPS 3
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - share
+     - area (um2)
+   * - lanes (4 x ``corr_lane``)
+     - 21,908
+     - 60.5%
+     - 426,633
+   * - ``u_vector_engine``
+     - 8,862
+     - 24.5%
+     - 134,122
+   * - ``u_reg_file``
+     - 1,199
+     - 3.3%
+     - 23,535
+   * - ``corr_core``, between the units
+     - 1,018
+     - 2.8%
+     - 8,916
+   * - ``u_mbist_ctrl``
+     - 420
+     - 1.2%
+     - 6,105
+   * - memory wrappers (``u_param_ram``, ``u_epoch_ram0``, ``u_epoch_ram1``)
+     - 378
+     - 1.0%
+     - 11,202
+   * - ``u_spi_port``
+     - 340
+     - 0.9%
+     - 9,345
+   * - ``u_dump_stage``
+     - 288
+     - 0.8%
+     - 14,036
+   * - ``u_block_receiver``
+     - 198
+     - 0.5%
+     - 5,817
+   * - ``u_epoch_timer``
+     - 177
+     - 0.5%
+     - 4,931
+   * - ``u_sample_capture``
+     - 150
+     - 0.4%
+     - 6,837
+   * - ``u_block_issue``
+     - 135
+     - 0.4%
+     - 4,131
+   * - reset synchronizers (5)
+     - 22
+     - 0.1%
+     - 711
+   * - clock muxes (2)
+     - 2
+     - 0.0%
+     - 40
+   * - buffers and ties
+     - 1,133
+     - 3.1%
+     - 10,191
+   * - total
+     - 36,230
+     - 100%
+     - 666,555
+
+A unit's row holds its submodules and clock gates. ``corr_core`` holds only wiring and a few gates in the RTL, so its row is logic that optimization merged across the borders of the units around it. The vector engine is about twice its planned 4,500 cells, and its two multipliers take 1,724 (``u_multiplier0``) and 1,865 (``u_multiplier1``) of its cells. The lane's 5,611 cells divide as follows.
+
+.. list-table:: Standard cells of one lane after synthesis, NUM_TAPS 3
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - share
+     - area (um2)
+   * - ``u_correlator``
+     - 2,069
+     - 36.9%
+     - 32,049
+   * - ``u_carrier_nco``
+     - 951
+     - 16.9%
+     - 16,581
+   * - ``u_code_nco``
+     - 776
+     - 13.8%
+     - 16,259
+   * - ``u_dump``
+     - 476
+     - 8.5%
+     - 9,028
+   * - ``u_state_port``
+     - 287
+     - 5.1%
+     - 5,070
+   * - ``corr_lane`` itself (sample registers, clock gates, glue)
+     - 278
+     - 5.0%
+     - 8,652
+   * - ``u_sequencer``
+     - 276
+     - 4.9%
+     - 6,645
+   * - memory wrappers (``u_state_ram``, ``u_acc_ram``)
+     - 140
+     - 2.5%
+     - 6,503
+   * - ``u_bist_collar``
+     - 139
+     - 2.5%
+     - 2,090
+   * - ``u_rate_hold``
+     - 81
+     - 1.4%
+     - 3,643
+   * - ``u_reset_sync``
+     - 4
+     - 0.1%
+     - 138
+   * - buffers and ties
+     - 134
+     - 2.4%
+     - 1,214
+   * - total
+     - 5,611
+     - 100%
+     - 107,872
+
 References
 ----------
 
