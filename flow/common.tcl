@@ -1098,7 +1098,10 @@ proc view_insertion {lib} {
 # nets that have no wire. Pad nets are joined by abutment, and the
 # extraction counts the metal of their pad and bond pad pins as wire (about
 # 1.6 pF a port), which the pads' Liberty already holds.
-proc extract_routed {level rules} {
+proc extract_routed {level rules {folder {}}} {
+  if {$folder eq {}} {
+    set folder [level_dir $level]
+  }
   extract_parasitics -for_timing -ext_model_file $rules
   set unwired {}
   foreach net [[ord::get_db_block] getNets] {
@@ -1106,12 +1109,12 @@ proc extract_routed {level rules} {
       dict set unwired [$net getName] 1
     }
   }
-  set path [file join [level_dir $level] extracted.spef]
+  set path [file join $folder extracted.spef]
   write_spef $path
 
   # Zero each capacitance of those nets, and read the file back
   set in [open $path]
-  set out [open [file join [level_dir $level] unwired.spef] w]
+  set out [open [file join $folder unwired.spef] w]
   set names {}
   set zeroing 0
   set zeroed 0
@@ -1134,6 +1137,6 @@ proc extract_routed {level rules} {
   }
   close $in
   close $out
-  read_spef [file join [level_dir $level] unwired.spef]
+  read_spef [file join $folder unwired.spef]
   flow_note "$level: $zeroed nets without wires keep no extracted capacitance"
 }

@@ -187,3 +187,5 @@ flow-check-case: $(FLOW)/check_floorplan.tcl $(CHECK_CASE)
 	else \
 		echo "flow: the check failed the bad floorplan, as it must"; \
 	fi
+
+include $(FLOW)/handoff.mk
