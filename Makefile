@@ -166,27 +166,41 @@ docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/p
 
 # Sign-off of every level, lane first; the chip runs also when the lane
 # fails. The project's own checks follow, each with the bad input that it
-# must fail. An own check whose name stands in signoff/pending is reported
-# open and does not fail the target.
-OWN_CHECKS := scan-sim xcheck xcheck-gates flat-timing utilization current-density antenna pads
-OWN_CASES := scan-sim-case xcheck-case xcheck-gates-case flat-timing-case utilization-case current-density-case antenna-case pads-case
+# must fail: those that read only the layouts run beside the chip's
+# sign-off, and those that read its reports run after it. An own check
+# whose name stands in signoff/pending is reported open and does not fail
+# the target.
+OWN_BESIDE := scan-sim xcheck xcheck-gates utilization antenna pads
+OWN_BESIDE_CASES := scan-sim-case xcheck-case xcheck-gates-case utilization-case antenna-case pads-case
+OWN_AFTER := flat-timing current-density
+OWN_AFTER_CASES := flat-timing-case current-density-case
+OWN_CHECKS := $(OWN_BESIDE) $(OWN_AFTER)
+OWN_CASES := $(OWN_BESIDE_CASES) $(OWN_AFTER_CASES)
+CHIP_SIGNOFF_LOG := $(BUILD)/signoff_osoyoos_corr.log
 
-signoff: chip
-	@lane=0; chip=0; \
-	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) || lane=$$?; \
-	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) || chip=$$?; \
-	echo "make: sign-off exit codes: corr_lane $$lane, osoyoos_corr $$chip"; \
-	own=0; \
-	for check in $(OWN_CHECKS) $(OWN_CASES); do \
+# Run each own check, and note whether it passed
+#   $(call own_checks,CHECKS,STATUS_FILE)
+own_checks = for check in $(1); do \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$check; then \
-			echo "own: PASS $$check"; \
+			echo "own: PASS $$check ($$(( $$(date +%s) - start )) s)"; \
 		elif grep -q "^$$check " signoff/pending; then \
 			echo "own: OPEN $$check, listed in signoff/pending"; \
 		else \
-			echo "own: FAIL $$check"; own=1; \
+			echo "own: FAIL $$check"; echo 1 > $(2); \
 		fi; \
-	done; \
-	test $$lane -eq 0 && test $$chip -eq 0 && test $$own -eq 0
+	done
+
+signoff: chip
+	@lane=0; chip=0; rm -f $(BUILD)/own.status; \
+	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) || lane=$$?; \
+	( $(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) > $(CHIP_SIGNOFF_LOG) 2>&1; \
+		echo $$? > $(CHIP_SIGNOFF_LOG).status ) & \
+	$(call own_checks,$(OWN_BESIDE) $(OWN_BESIDE_CASES),$(BUILD)/own.status); \
+	wait; cat $(CHIP_SIGNOFF_LOG); chip=$$(cat $(CHIP_SIGNOFF_LOG).status); \
+	echo "make: sign-off exit codes: corr_lane $$lane, osoyoos_corr $$chip"; \
+	$(call own_checks,$(OWN_AFTER) $(OWN_AFTER_CASES),$(BUILD)/own.status); \
+	test $$lane -eq 0 && test $$chip -eq 0 && test ! -e $(BUILD)/own.status
 
 clean:
 	rm -rf $(BUILD)/corr_lane $(BUILD)/osoyoos_corr $(BUILD)/signoff
