@@ -86,12 +86,55 @@ medians lie within 0.08 ns of the top's, and the fast corner reads
 Sign-off's own slack on the chip with the lanes' views was +0.501 ns setup
 and +0.083 ns hold.
 
+Scan shift
+----------
+
+In scan shift the SPI and sample registers run on ``CORE_CLK`` through the
+clock muxes. The muxes' test inputs were fed from taps after the whole
+spine, at the foot of the top region, so the registers behind them arrived
+after the top's. The tree step could only add delay to those taps, and the
+flat skew was 0.957 ns at slow, with ``u_spi_port.data_q`` latest at
+3.183 ns.
+
+The taps of the muxes' test inputs now hang on the spine's entry net, five
+buffers earlier, and the tree step delays them to the top registers' mean
+as before. At placement the arrivals behind the muxes moved from 3.12 and
+2.90 ns (SPI, sample) to 2.68 and 2.64 ns, against a top mean of 2.59 ns
+(``build/osoyoos_corr/clock.rpt``). The sample registers now launch earlier
+into the core, and with the shift hold margin of 0.1 ns the routed layout
+missed hold in scan shift at fast by 3 ps on 8 paths from
+``u_sample_capture.block_q`` to ``u_block_receiver.data_q``. The tree step
+now repairs hold in scan shift with 0.2 ns of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - shift skew, slow / fast (ns)
+     - largest insertion, slow (ns)
+     - worst shift hold, fast (ns)
+   * - commit e923d65 (taps after the spine)
+     - 0.957 / not judged
+     - 3.183
+     - passed in sign-off
+   * - taps on the entry, shift hold margin 0.1
+     - 0.588 / 0.323
+     - 2.819
+     - -0.003 (8 paths)
+   * - commit 3c9f112, shift hold margin 0.2
+     - 0.584 / 0.297
+     - 2.820
+     - +0.086
+
+Each row is a ``make flat-timing`` run with sign-off parasitics from
+``signoff run ... --only slack,clocks`` on that layout. On the last layout
+function and BIST mode read 0.584 ns of skew at slow and 0.297 ns at fast,
+and sign-off's own slack on the chip with the lanes' views was +0.446 ns
+setup and +0.114 ns hold. ``make flat-timing`` now judges insertion and
+skew in every mode at the slow and fast corners.
+
 What is not judged
 ------------------
 
-The script judges skew in function and BIST mode. In scan shift the SPI
-and sample registers run on ``CORE_CLK`` through the clock muxes, and the
-skew there was 0.957 ns at slow (``u_spi_port.data_q`` latest); it is
-reported and not held to the 0.6 ns limit, since shift runs at 40 ns and
-sign-off's hold checks in shift mode pass. No constraint sets a clock
-transition limit, so clock slew is reported without a limit.
+No constraint sets a clock transition limit, so the script reports clock
+slew without a limit.
