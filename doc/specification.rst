@@ -363,9 +363,15 @@ The core is square and its side ``W`` follows from the 53% starting utilization,
      - above the lanes, at least 560 um
      - vector engine, register file, SPI (north) and BIST controller in the west part; the three 256x64 macros against the east edge
 
+.. figure:: lane_layout.png
+   :width: 640
+   :alt: corr_lane routed
+
+   The routed lane: its two memories at the west, the logic at the east and the clock port on the west edge (``make docs``).
+
 The lane height follows from its area at 70% final row density. The west channel is 250 um wide because the 430 lane wires need about 620 usable vertical tracks below the top region. No lane bus crosses a macro. The macros are 784 um strips with their pins on one long edge and stay in R0 or MX, because their supply pins run up Metal4 and are joined by Metal5 straps.
 
-CORE_CLK enters at the lower-left corner. Its pad drives a spine of placed buffers up the west channel on Metal4, with taps of equal delay to the clock port of each lane at the middle of its west edge and to the root of the top region's tree. The top's tree allows for the insertion delay inside the lane that the lane's timing views give. Every SRAM clock pin is clocked about 0.4 ns ahead of the flops around it, because the SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and hold repair at both corners covers the rest.
+CORE_CLK enters at the lower-left corner. Its pad drives a spine of placed buffers up the west channel on Metal4, with taps of equal delay to the clock port of each lane at the middle of its west edge and to the root of the top region's tree. The test inputs of the sample and SPI clock muxes take taps of their own from the spine's entry, delayed so that in scan shift the registers behind the muxes meet the top's. The top's tree allows for the insertion delay inside the lane that the lane's timing views give. Every SRAM clock pin is clocked about 0.4 ns ahead of the flops around it, because the SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and hold repair at both corners covers the rest.
 
 .. list-table:: Budgets
    :header-rows: 1

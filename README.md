@@ -4,8 +4,6 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 <img src="doc/chip_layout.png" width="360" alt="osoyoos-corr routed chip: pad ring, four lanes at the south, three memories at the north-east">
 
-<img src="doc/lane_layout.png" width="640" alt="corr_lane routed: two memories at the west, logic at the east, clock port on the west edge">
-
 Both levels are signed off: the lane's whole sign-off run and the chip's each end in SIGNOFF PASS ([runs/chip_signoff.rst](runs/chip_signoff.rst)), and [signoff/pending](signoff/pending) is empty. The RTL is frozen (see below).
 
 ## Targets
