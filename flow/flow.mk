@@ -189,3 +189,5 @@ flow-check-case: $(FLOW)/check_floorplan.tcl $(CHECK_CASE)
 	fi
 
 include $(FLOW)/handoff.mk
+
+include $(FLOW)/correlate.mk
