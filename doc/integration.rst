@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-osoyoos-corr is delivered as a finished chip: the pad ring, the top logic, the three top memories and four hardened ``corr_lane`` instances. This page tells you what the hand-off holds, how the levels fit together, and what you must keep when you place the die in a package or change the flow.
+osoyoos-corr is delivered as a finished chip: the pad ring, the top logic, the three top memories and four hardened ``corr_lane`` instances. This page tells you what the hand-off holds, how the levels fit together, and what you must keep when you place the die in a package or change the flow. For the board and the tester it gives the supplies, the reset, the clocks and port budgets that sign-off assumed, and how each mode is entered and left.
 
 Hand-off views
 --------------
 
-``make chip`` builds both levels under ``build/``, which is never committed. ``make handoff`` then packs the views of the routed levels into ``build/handoff/``. It starts no step of the layout flow and fails when a routed database or final file is missing, so the hand-off always holds the layout that is in ``build/``. Run it after ``make chip`` and sign-off, on the same tree. It took 20 s from an empty folder.
+``make chip`` builds both levels under ``build/``, which is never committed. ``make handoff`` then packs the views of the routed levels into ``build/handoff/``. It starts no step of the layout flow and fails when a routed database or final file is missing, so the hand-off always holds the layout that is in ``build/``. Run it after ``make chip`` and sign-off, on the same tree. It took 20 s from an empty folder. The release record ``runs/release_1.0.rst`` names the run and the commit that built each view.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,195 @@ The figures below were measured by ``make handoff`` on commit 0b2706f, with unco
 
 LVS compares the GDS with the netlist that sign-off writes from the routed layout (``build/signoff/<level>/layout/final.pg.v``), not with the hand-off netlists. The sign-off runs in ``build/`` at the time of these figures were partial and ran no LVS, so the LVS figure is to come from the whole sign-off run.
 
+Supplies and pads
+-----------------
+
+The core runs at 1.2 V on VDD and VSS, and the I/O ring at 3.3 V on IOVDD and IOVSS. Sign-off times the chip at the three corners of the kit's I/O Liberty files that ``signoff/osoyoos_corr.toml`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - VDD
+     - IOVDD
+     - temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical
+     - 1.2 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+
+The 56 pads are 14 a side, counted from the lower-left corner: the west side from south to north, the north side from west to east, the east side from north to south and the south side from east to west. Ten VDD and ten VSS pads feed the core ring, and six IOVDD and six IOVSS pads feed the I/O ring. They are spread by side as below (``doc/pads.rst``, Pin order). Note that the east side has no VSS pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+   * - west
+     - 2
+     - 3
+     - 1
+     - 1
+   * - north
+     - 2
+     - 2
+     - 2
+     - 2
+   * - east
+     - 1
+     - 0
+     - 1
+     - 1
+   * - south
+     - 5
+     - 5
+     - 2
+     - 2
+   * - total
+     - 10
+     - 10
+     - 6
+     - 6
+
+Every pad is a cell of the kit's I/O library with a 70 x 70 um bond pad (``bondpad_70x70``) outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - pins
+     - pads
+   * - ``sg13g2_IOPadIn``
+     - CORE_CLK, RST_N, SAMPLE_CLK, I[1:0], Q[1:0], SCLK, CS_N, MOSI, TEST_MODE, SCAN_EN, SCAN_IN[3:0]
+     - 16
+   * - ``sg13g2_IOPadOut16mA``
+     - MISO, IRQ, EPOCH, BIST_DONE, SCAN_OUT[3:0]
+     - 8
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - VDD, VSS
+     - 10 each
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - IOVDD, IOVSS
+     - 6 each
+
+Sign-off loads every output with 10 pF of board and drives every input from a cell of the strength of ``sg13g2_buf_4`` (``[[timing.port]]`` in ``signoff/osoyoos_corr.toml``, ``set_load`` and ``set_driving_cell`` in ``constraints/osoyoos_corr.sdc``). Into 10 pF the output pad takes about 4.2 ns at the slow corner, the figure in the EPOCH and IRQ budget of the specification (Floorplan and clocking). The 10 pF lie above the capacitance limit in the output pad's Liberty, though inside its delay tables, so a heavier board load has not been timed.
+
+``doc/pads.rst`` lists every pad with its bond-pad centre, its lead and its wire length, and ``doc/bond_diagram.png`` draws the bonds. Both assume a 56-lead QFN of 8 x 8 mm with a 0.5 mm lead pitch and a 4.5 x 4.5 mm paddle, because the specification gives no package drawing (``doc/pads.rst``, Package). Check them against the assembly drawing of the package you choose.
+
+The static drop budget is 2.0% from the pads to the lane pins and top cells, and 1.0% inside each lane. Sign-off gives 29.77 mW for the workload at the typical corner (``runs/chip_signoff.rst``).
+
+Power-up and reset
+------------------
+
+Bring up the supplies with RST_N low, CS_N high and TEST_MODE low. Then start CORE_CLK and SAMPLE_CLK, and keep RST_N low for at least 245 ns (4 SAMPLE_CLK cycles) with both running (``doc/interface.rst``, Resets). SCLK may run during the reset. RST_N does not clear the SPI frame logic, which only CS_N high clears, so the host must hold CS_N high whenever RST_N is low.
+
+RST_N is asynchronous. It resets every domain at once, and each domain's reset synchronizer (``rtl/reset_sync.sv``, two flops) releases it on the domain's own clock. The lanes sit behind the tracking synchronizer and have one of their own, so they need two edges more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - synchronizer
+     - clock
+     - released at, after RST_N rises
+   * - register file, block receiver and issue, memory wrappers, BIST controller
+     - ``u_core_reset_sync``
+     - CORE_CLK
+     - the 2nd rising edge
+   * - epoch timer, dump stage, vector engine
+     - ``u_track_reset_sync``
+     - CORE_CLK
+     - the 2nd rising edge
+   * - lanes
+     - ``u_track_reset_sync``, then ``u_reset_sync`` in each lane
+     - CORE_CLK
+     - the 4th rising edge
+   * - sample capture
+     - ``u_sample_reset_sync``, ``u_capture_reset_sync``
+     - SAMPLE_CLK
+     - the 2nd rising edge
+   * - SPI domain
+     - ``u_spi_reset_sync``
+     - SCLK
+     - the 2nd rising edge, within the first frame
+   * - SPI frame logic
+     - none
+     - CS_N
+     - when CS_N falls
+
+The whole core side is therefore out of reset 4 core cycles (30 ns) after RST_N rises, and the sample side after 2 sample cycles (122 ns). You can start the first frame as soon as RST_N is high, because its request reaches the core only at the 24th SCLK edge. TRACK_RESET and CAPTURE_RESET have their own minimum lengths, given in ``doc/interface.rst`` (Resets).
+
+The testbench (``power_on`` in ``tb/osoyoos_corr_tb.sv``) brings the chip up in two steps:
+
+1. TEST_MODE goes high, RST_N is low for 100 ns and rises, and 100 ns later TEST_MODE goes low.
+2. SCLK gives four cycles with CS_N high, and after 200 ns RST_N is low for 300 ns. The first frame, a read of ID, follows 100 ns later.
+
+Every later reset in the bench is 245 ns long. The first step is there for the simulator, which starts from random register values and clears an asynchronous reset only on an edge (``runs/lane_signoff.rst``). With TEST_MODE high, RST_N reaches every domain and lane directly. The board needs only the second step. The bench fails when RST_N falls with CS_N low or CS_N falls with RST_N low.
+
+Clocks and port timing
+----------------------
+
+The three clocks are asynchronous to each other. The constraints give each a 50% duty cycle, and 0.225 ns of setup and 0.05 ns of hold uncertainty (``constraints/osoyoos_corr.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - function and BIST
+     - scan shift and capture
+   * - CORE_CLK
+     - 7.518 ns (133.0 MHz)
+     - 40 ns (25 MHz)
+   * - SAMPLE_CLK
+     - 61.095 ns (16.368 MHz)
+     - a tester input, the domain runs on CORE_CLK
+   * - SCLK
+     - 40 ns (25 MHz) at most, SPI mode 0, most significant bit first
+     - a tester input, the domain runs on CORE_CLK
+
+Sign-off times the ports in function and BIST mode against the budgets below (``constraints/osoyoos_corr.sdc``, ``signoff/osoyoos_corr.toml`` and ``signoff/osoyoos_corr.limits.toml``). Each time counts from the clock edge at its pad, so the clock insertion inside the chip is part of the output budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - budget
+   * - I[1:0], Q[1:0]
+     - SAMPLE_CLK rising
+     - change from 3.0 to 27.0 ns after the edge, taken at the next rising edge
+   * - MOSI, CS_N
+     - SCLK rising
+     - change from 0 to 20.0 ns after the edge, taken at the next rising edge
+   * - MISO
+     - SCLK
+     - launched at the falling edge, valid 8.0 ns before the next rising edge, where the host takes it
+   * - EPOCH, IRQ
+     - CORE_CLK rising
+     - at most 12 ns from pad to pad into 10 pF
+   * - BIST_DONE, SCAN_OUT[3:0]
+     - CORE_CLK rising
+     - at most 12 ns (``set_max_delay``), not in the chip's timing views
+   * - SCAN_IN[3:0]
+     - CORE_CLK rising
+     - change from 25% to 50% of the period (1.88 to 3.76 ns), the tester budget
+   * - RST_N, TEST_MODE
+     - none
+     - asynchronous and static
+
+Inside the chip, the clock insertion from the CORE_CLK pad to any flop, latch or SRAM must be at most 3.5 ns (specification, Floorplan and clocking), and the skew over all of them at most 0.6 ns. ``make flat-timing`` judges both across the two levels in every mode at the slow and fast corners (``checks/flat.mk``), and ``runs/clock_skew.rst`` gives the figures of the last layout.
+
 Modes
 -----
 
@@ -116,22 +305,115 @@ Modes
      - TEST_MODE 0, SCAN_EN 0, the BIST enable register 1
      - the memories' BIST ports on the functional clock; functional memory controls blocked
 
-Clocks and resets
------------------
+Function
+~~~~~~~~
 
-SAMPLE_CLK and SCLK are asynchronous to CORE_CLK and to each other. RST_N is asynchronous and must be low for at least 245 ns with CORE_CLK and SAMPLE_CLK running. TEST_MODE is static: tie it low on the application board. In TEST_MODE every reset synchronizer is bypassed to RST_N, so that a chain can be shifted with RST_N high and no domain is reset by the data in it.
+On the application board, tie TEST_MODE, SCAN_EN and SCAN_IN[3:0] low and leave SCAN_OUT[3:0] open. After the reset you load the parameter memory, set up the channels and start the capture as ``doc/interface.rst`` (Normal operation) describes.
 
 Scan
-----
+~~~~
 
-There are four chains. Chain ``k`` runs from SCAN_IN[k] through a quarter of the top's flops and through lane ``k``'s chain to SCAN_OUT[k]. The chain lengths and their order are written by the flow to ``build/osoyoos_corr/scan.rpt``. A chain shifts at 25 MHz with TEST_MODE and SCAN_EN at 1. Lockup latches sit where a chain changes clock branch.
+Run CORE_CLK at 25 MHz and set TEST_MODE to 1 for the whole scan session. TEST_MODE does the following:
 
-Power
------
+- The clock muxes at the roots of the sample and SPI domains (``u_sample_clock_mux``, ``u_spi_clock_mux``) pass CORE_CLK in place of SAMPLE_CLK and SCLK.
+- Every reset synchronizer, TRACK_RESET and CAPTURE_RESET are bypassed to the raw RST_N, so that shifting a chain never resets a domain.
+- The SPI frame logic is cleared by RST_N in place of CS_N.
 
-The core runs at 1.2 V (1.08 V at the slow corner) on VDD and VSS, and the I/O at 3.3 V on IOVDD and IOVSS. Ten VDD and ten VSS pads feed the core ring, spread over all four sides as the pad list gives. The static drop budget is 2.0% from the pads to the lane pins and top cells, and 1.0% inside each lane.
+Every register then runs on CORE_CLK, and RST_N alone resets it, at once. Hold RST_N high while you shift and capture. Set SCAN_EN to 1 to shift. SCAN_EN also opens every clock gate through its test enable (``rtl/clock_gate.sv``). Each rising CORE_CLK edge moves the chains one place. Set SCAN_EN to 0 for the capture cycles, which the ``shift`` constraints time at the same 40 ns.
 
-Pads
-----
+To leave scan, set SCAN_EN and TEST_MODE to 0, bring CORE_CLK to 133 MHz and give the reset of the previous section. Pulse RST_N after every change of TEST_MODE, because the clock muxes are plain multiplexers (``rtl/clock_mux.sv``) and can cut a clock pulse short while the clocks run.
 
-The 56 pads are 14 a side, counted from the lower-left corner: the west side from south to north, the north side from west to east, the east side from north to south and the south side from east to west. ``doc/pads.rst`` lists them with their bond-pad centres, written from the chip DEF by ``flow/pad_list.py``.
+With TEST_MODE at 1 and SCAN_EN at 0 the whole chip also works on CORE_CLK alone. The bench's ``test=bist`` run uses this to capture samples and to make an SPI read and a write, each frame started by an RST_N pulse with CS_N high (``run_test_mode`` in ``tb/osoyoos_corr_tb.sv``).
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs under function conditions, with TEST_MODE and SCAN_EN low and CORE_CLK at 133 MHz. Keep TRACK_RESET at 0 and TEST_MODE low during a run. TRACK_RESET holds the lanes in reset, so that their memories fail, and TEST_MODE bypasses it in the lanes (the bench's ``test=bist`` run shows both). You start BIST with a write of 1 to bit 0 of the BIST register (0x0009). A start is ignored while BIST runs or while TRACK_RESET is 1. STATUS (0x0007) bit 1 is set while BIST runs.
+
+The run takes about 2,600 core cycles against the specification's limit of 20,000 (2,573 in the bench run ``test=bist``). When it ends, BIST_DONE rises and stays high until the next start or RST_N, and IRQ_STATUS bit 3 is set, which raises IRQ when IRQ_ENABLE bit 3 is set. Then read the BIST register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - meaning
+   * - 0
+     - running
+   * - 1
+     - done
+   * - 2
+     - pass
+   * - 26..16
+     - fail map, one bit a macro: lane ``k``'s state memory ``2k`` and accumulator memory ``2k+1``, the parameter memory 8, the epoch memories 9 and 10
+
+Every start halts tracking, whether it was running or not, and blocks the functional accesses to the memories. STATUS bit 2 shows the halt. The memory contents afterwards are undefined. To leave BIST, write TRACK_RESET (CONTROL bit 4) to 1 and then to 0, and load the parameter memory and set up the channels again as after RST_N. RST_N also ends the halt and clears BIST_DONE.
+
+Scan test timing
+----------------
+
+The tester timing in scan shift comes from ``[[timing.port]]`` in ``signoff/osoyoos_corr.toml`` and the tester budgets of ``constraints/osoyoos_corr.sdc``. Sign-off times shift and capture against it at 40 ns. Every time counts from the rising CORE_CLK edge at its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - level or time after CORE_CLK rises
+   * - TEST_MODE, RST_N
+     - 1, static
+   * - SCAN_EN, SCAN_IN[3:0], SAMPLE_CLK, I[1:0], Q[1:0], SCLK, MOSI, CS_N
+     - driven from 10 to 20 ns (25% to 50% of the period)
+   * - SCAN_OUT[3:0], MISO, EPOCH, IRQ, BIST_DONE
+     - strobed from 30 to 40 ns (the last 25% before the next rising edge)
+
+There are four chains. Chain ``k`` runs from SCAN_IN[k] through a quarter of the top's flops and through lane ``k``'s chain to SCAN_OUT[k]. Lockup latches sit where a chain changes clock branch, and they add no cycle. The bit taken at one rising edge appears at SCAN_OUT[k] after L - 1 further rising edges, where L is the chain length. ``u_spi_port.miso_q`` takes the falling SCLK edge and is kept out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - SCAN_IN pad
+     - SCAN_OUT pad
+     - top flops
+     - lane flops
+     - length
+   * - 0
+     - 42
+     - 41
+     - 664
+     - 1,377
+     - 2,041
+   * - 1
+     - 40
+     - 39
+     - 664
+     - 1,377
+     - 2,041
+   * - 2
+     - 37
+     - 36
+     - 663
+     - 1,377
+     - 2,040
+   * - 3
+     - 35
+     - 34
+     - 664
+     - 1,377
+     - 2,041
+
+The lengths come from the scan reports of the routed levels (``chain<k>_top_flops`` in ``build/osoyoos_corr/scan.rpt`` and ``chain_length`` in ``build/corr_lane/scan.rpt``), through which ``make scan-sim`` shifted a random pattern on the routed netlists (``doc/design_review.rst``, DR-7). A new layout can change them, so take them from the reports of the build that you release.
+
+The scan bench (``tests/scan/scan_tb.sv``) does not use the tester timing. It changes SCAN_IN at the falling edge, takes SCAN_OUT 1 ns before it and gives every flop a 1 ns delay (``tests/scan/shift_delays.sdf``). It shows that each chain shifts. The tester timing is checked by static timing in the ``shift`` mode only.
+
+Open items
+----------
+
+The following is not covered by the hand-off or its checks:
+
+- The bond pad's 0.1 pF is an estimate from its 70 x 70 um Metal2 plate, since the kit has no timing view of it (``flow/flow.mk``). Every port is timed with it.
+- The package values in ``doc/pads.rst`` are assumed, so the bond table and wire lengths hold only for that package.
+- The project gives no order between VDD and IOVDD at power-up, and no split of the power between the core and the I/O supplies.
+- No simulation with delays from the layout was run. ``make xcheck-gates`` simulates the synthesized netlists, and ``make scan-sim`` the routed netlists with a flat 1 ns flop delay.
+- No capture cycle is simulated, since the scan bench keeps SCAN_EN at 1. Capture at 133 MHz is neither constrained nor simulated, and no test patterns or fault coverage figure come with the chip.
+- The parasitics in the hand-off are the flow's nominal extraction. Sign-off's corner extraction stays in ``build/signoff/<level>/parasitics/``.
+- The chip's timing views carry no 12 ns bound on BIST_DONE and SCAN_OUT, because ``write_timing_model`` leaves out exceptions that name ``-to``.
