@@ -17,6 +17,16 @@ def yaml_list(items):
     return "[" + ", ".join(quote(item) for item in items) + "]"
 
 
+def port_values(items, what):
+    pairs = []
+    for item in items:
+        port, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            sys.exit(f"equiv: {what} '{item}' is not PORT=0 or PORT=1")
+        pairs.append(f"{port}: {value}")
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="work folder; its real path is used")
@@ -27,6 +37,9 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1")
     parser.add_argument("--hints", help="stages folder of the synthesis")
+    parser.add_argument("--mode", default="replace", help="replace, or reset for two designs compared from a reset")
+    parser.add_argument("--reset", action="append", default=[], help="PORT=0|1, held for --reset-cycles ticks")
+    parser.add_argument("--reset-cycles", type=int, default=2)
     parser.add_argument("--key", action="append", default=[], help="further job key as KEY=VALUE")
     parser.add_argument("--budget", type=int, required=True, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -67,19 +80,16 @@ def main():
         f"verilog_design1_top: {quote(options.top)}",
         f"verilog_design2_top: {quote(options.top)}",
         f"liberty_files: {yaml_list([os.path.realpath(lib) for lib in options.lib])}",
-        "mode: replace",
+        f"mode: {options.mode}",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {yaml_list(options.clock)}",
     ]
     if options.constant:
-        pairs = []
-        for item in options.constant:
-            port, _, value = item.partition("=")
-            if value not in ("0", "1"):
-                sys.exit(f"equiv: constant '{item}' is not PORT=0 or PORT=1")
-            pairs.append(f"{port}: {value}")
-        lines.append("constants: {" + ", ".join(pairs) + "}")
+        lines.append("constants: {" + ", ".join(port_values(options.constant, "constant")) + "}")
+    if options.reset:
+        lines.append("reset: {" + ", ".join(port_values(options.reset, "reset")) + "}")
+        lines.append(f"reset_cycles: {options.reset_cycles}")
     if options.hints:
         lines.append("hints: ['in/stages']")
     for item in options.key:

@@ -58,6 +58,14 @@ equiv_job_command = tools/equiv_job.py --tool $(EQUIV) --threads $(EQUIV_THREADS
 	--dir $(1) --top $(2) --reference $(3) --netlist $(4) $(addprefix --lib ,$(5)) $(addprefix --clock ,$(6)) \
 	$(addprefix --constant ,$(7)) $(addprefix --hints ,$(8)) $(addprefix --key ,$(9)) --expect $(if $(10),$(10),0)
 
+# Equivalence from a reset of two RTL copies, the candidate in generic gates,
+# passed only on exit 0 unless another code is expected
+#   $(call equiv_reset_job_command,DIR,TOP,REFERENCE,CANDIDATE,LIBERTY,CLOCKS,CONSTANTS,RESETS,KEYS,EXPECT)
+equiv_reset_job_command = tools/equiv_job.py --tool $(EQUIV) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+	--dir $(1) --top $(2) --reference $(3) --netlist $(4) $(addprefix --lib ,$(5)) $(addprefix --clock ,$(6)) \
+	$(addprefix --constant ,$(7)) --mode reset $(addprefix --reset ,$(8)) --key fine_cells=both \
+	$(addprefix --key ,$(9)) --expect $(if $(10),$(10),0)
+
 # Fail early when a tool of the flow is missing
 .PHONY: check-tools
 check-tools:
