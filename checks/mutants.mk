@@ -1,0 +1,86 @@
+# Mutant proofs
+
+MUTANT_DIR := $(CHECK_DIR)/mutants
+MUTANT_BUDGET_S ?= 600
+MUTANT_LIBS := \
+	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Survivors of the sign-off draw, and a caught mutant of the BIST
+# controller that the job must find. 21, 108 and 12 end undecided (exit 2)
+# within the budget, so mutant-equiv fails on them.
+MUTANT_NUMBERS := 100 21 108 12
+MUTANT_CASE := 98
+
+# Scope of each proof. The top's outputs and the inputs of its black boxes
+# are compared from a reset, with every other input free. SCAN_EN is held at
+# 0 as in the application, because at 1 every clock gate opens.
+MUTANT_TOP_100 := mbist_ctrl
+MUTANT_FILES_100 := rtl/clock_gate.sv rtl/mbist_ctrl.sv
+MUTANT_CLOCKS_100 := clk
+MUTANT_RESETS_100 := rst_n=0
+MUTANT_CONSTANTS_100 := scan_en=0
+MUTANT_TOP_98 := $(MUTANT_TOP_100)
+MUTANT_FILES_98 := $(MUTANT_FILES_100)
+MUTANT_CLOCKS_98 := $(MUTANT_CLOCKS_100)
+MUTANT_RESETS_98 := $(MUTANT_RESETS_100)
+MUTANT_CONSTANTS_98 := $(MUTANT_CONSTANTS_100)
+
+# The SPI request path from the pins to the command stage, with the rest of
+# the core as black boxes, whose outputs are then free
+MUTANT_TOP_21 := corr_core
+MUTANT_FILES_21 = $(filter-out rtl/osoyoos_corr.sv,$(CHIP_RTL))
+MUTANT_BOXES_21 := corr_lane sample_capture block_receiver block_issue epoch_timer dump_stage \
+	vector_engine sram_256x64 mbist_ctrl
+MUTANT_CLOCKS_21 := core_clk sample_clk sclk
+MUTANT_RESETS_21 := rst_n=0
+MUTANT_CONSTANTS_21 := scan_en=0
+MUTANT_KEYS_21 := control_rule=off $(EQUIV_KEYS)
+
+# The whole lane, with its memories as black boxes
+MUTANT_TOP_108 := corr_lane
+MUTANT_FILES_108 = $(LANE_RTL)
+MUTANT_CLOCKS_108 := clk
+MUTANT_RESETS_108 := rst_n=0
+MUTANT_CONSTANTS_108 := scan_en=0
+MUTANT_KEYS_108 := $(EQUIV_KEYS)
+
+# The dump beats' path from the lanes into the epoch bank needs the lanes
+# and the epoch timer, so the whole core is compared
+MUTANT_TOP_12 := corr_core
+MUTANT_FILES_12 = $(filter-out rtl/osoyoos_corr.sv,$(CHIP_RTL))
+MUTANT_CLOCKS_12 := core_clk sample_clk sclk
+MUTANT_RESETS_12 := rst_n=0
+MUTANT_CONSTANTS_12 := scan_en=0
+MUTANT_KEYS_12 := control_rule=off $(EQUIV_KEYS)
+
+# Prove one mutant, or expect another exit code
+#   $(call mutant_equiv,NUMBER,EXPECT)
+define mutant_equiv
+	@echo "mutants: $(1) in $(MUTANT_TOP_$(1)), from the frozen RTL and tests/mutants/$(1).patch"
+	@rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)/prep && cp -r rtl $(MUTANT_DIR)/$(1)/prep/rtl
+	@patch -s -p1 --no-backup-if-mismatch -d $(MUTANT_DIR)/$(1)/prep < tests/mutants/$(1).patch \
+		|| { echo "mutants: tests/mutants/$(1).patch does not apply"; exit 1; }
+	@$(call equiv_ref_command,$(MUTANT_TOP_$(1)),$(MUTANT_DIR)/$(1)/prep/reference.v,$(MUTANT_LIBS),$(MUTANT_FILES_$(1)),$(MUTANT_BOXES_$(1)),) \
+		> $(MUTANT_DIR)/$(1)/prep/reference.log 2>&1 || { tail -n 20 $(MUTANT_DIR)/$(1)/prep/reference.log; exit 1; }
+	@tests/mutants/candidate.py --top $(MUTANT_TOP_$(1)) --boxes $(MUTANT_DIR)/$(1)/prep/reference.v.boxes \
+		$(addprefix --lib ,$(MUTANT_LIBS)) --out $(MUTANT_DIR)/$(1)/prep/candidate.v \
+		$(addprefix $(MUTANT_DIR)/$(1)/prep/,$(filter-out $(addprefix rtl/,$(addsuffix .sv,$(MUTANT_BOXES_$(1)))),$(MUTANT_FILES_$(1))))
+	@$(call equiv_reset_job_command,$(MUTANT_DIR)/$(1),$(MUTANT_TOP_$(1)),$(MUTANT_DIR)/$(1)/prep/reference.v,\
+		$(MUTANT_DIR)/$(1)/prep/candidate.v,$(MUTANT_LIBS),$(MUTANT_CLOCKS_$(1)),$(MUTANT_CONSTANTS_$(1)),\
+		$(MUTANT_RESETS_$(1)),$(MUTANT_KEYS_$(1)),$(2))
+endef
+
+.PHONY: mutant-equiv mutant-equiv-case
+
+mutant-equiv: $(addprefix mutant-equiv-,$(MUTANT_NUMBERS))
+
+mutant-equiv-%: EQUIV_BUDGET_S = $(MUTANT_BUDGET_S)
+mutant-equiv-%:
+	$(call mutant_equiv,$*)
+
+# A caught mutant of the BIST controller, which must end with exit 1
+mutant-equiv-case: EQUIV_BUDGET_S = $(MUTANT_BUDGET_S)
+mutant-equiv-case:
+	$(call mutant_equiv,$(MUTANT_CASE),1)
