@@ -20,3 +20,9 @@ skew,osoyoos_corr,3,place,0.333,0,,,,,runs/clock_skew.rst
 skew,osoyoos_corr,3,cts,0.429,0,,,,,runs/clock_skew.rst
 skew,osoyoos_corr,3,route,-0.691,-1.982,0.077,0,0,,runs/clock_skew.rst
 skew,osoyoos_corr,3,sign-off timing,0.501,0,0.083,,,,runs/clock_skew.rst
+shift taps on the spine entry,osoyoos_corr,3,route,-0.667,-1.952,0.092,0,0,,runs/clock_skew.rst
+pad nets without extracted wire,osoyoos_corr,3,route,0.522,0,0.092,0,0,,runs/flow_correlation.rst
+shift hold margin 0.2,osoyoos_corr,3,cts,0.438,0,0.100,,,,runs/clock_skew.rst
+shift hold margin 0.2,osoyoos_corr,3,global_route,0.371,0,,0,,,runs/clock_skew.rst
+shift hold margin 0.2,osoyoos_corr,3,route,0.498,0,0.106,0,0,,runs/clock_skew.rst
+shift hold margin 0.2,osoyoos_corr,3,sign-off timing,0.446,0,0.114,,,,runs/clock_skew.rst
