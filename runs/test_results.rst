@@ -1,0 +1,272 @@
+Test results of the release
+===========================
+
+The chip tests its 11 SRAM macros with one March C- controller
+(``u_mbist_ctrl``), which the host starts over SPI, and it shifts its flops
+through four scan chains, each through a quarter of the top's flops and one
+lane. The release was built and signed off with ``make signoff`` on a clean
+clone at commit 3fff193, in a build folder of its own (``build/`` below).
+The bench (``tb/``), the scan bench (``tests/scan/``), ``rtl/`` and
+``signoff/`` have not changed since that commit.
+
+The results come from two sources. BIST and the bench's other runs are from
+sign-off's gate simulation (the gatesim group of ``signoff run
+signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES)`` and of the same command on
+``signoff/corr_lane.toml``, both started by ``make signoff``). The scan shift
+is from the project's ``make scan-sim``, which ``make signoff`` runs beside
+the chip's sign-off.
+
+Memory BIST on the final netlists
+---------------------------------
+
+Sign-off runs each of the 11 bench runs that ``design.json`` lists on the
+synthesized and on the final netlist of each level. The final netlist is
+``build/signoff/<level>/layout/final.v``, which sign-off writes from
+``build/<level>/final.def``. Every run starts four times, from three random
+flop states and from all ones. The chip's group ended::
+
+    PASS  gatesim      22 of 22 items passed, 451 s
+
+and the lane's group passed its 22 items too, each of them from ``seed1``,
+``seed2``, ``seed3`` and ``ones``. Note that neither run has both levels as
+gates. In the chip's run the lanes are black boxes in the chip's netlist and
+are simulated from ``rtl/corr_lane.sv``. In the lane's run all four lanes are
+the lane's final netlist inside the chip's RTL. The controller and the top
+memories' wrappers are therefore gates only in the first run, and the lane
+collars only in the second. The macros themselves are the behavioural models
+in ``tb/models/`` in both.
+
+``test=bist`` writes 1 to the BIST register (0x0009) over SPI and counts core
+cycles from the edge after the frame's 88th SCLK edge until BIST_DONE rises.
+It then reads the BIST register, starts BIST a second time, sweeps a TEST_MODE
+release over the lanes' write of w1 at address 63 (``run_test_release``),
+pulses RST_N and runs the chip on CORE_CLK alone (``run_test_mode``). On the chip's
+final netlist the first random start printed
+(``build/signoff/osoyoos_corr/gatesim/final/run.test=bist.seed1.log``)::
+
+    37.2 us BIST done after 2573 core cycles, BIST register 0000000000000006
+    FIGURE bist_cycles 2573
+    73.4 us BIST done after 2573 core cycles, BIST register 0000000000000006
+    101.2 us TEST_MODE released TRACK_RESET at cycle 1668 of BIST: fail map 00000000000
+    132.5 us TEST_MODE released TRACK_RESET at cycle 1669 of BIST: fail map 00000000000
+    163.9 us TEST_MODE released TRACK_RESET at cycle 1670 of BIST: fail map 00000000000
+    195.2 us TEST_MODE released TRACK_RESET at cycle 1671 of BIST: fail map 00000000000
+    226.6 us TEST_MODE released TRACK_RESET at cycle 1672 of BIST: fail map 00011111111
+    257.9 us TEST_MODE released TRACK_RESET at cycle 1673 of BIST: fail map 00011111111
+    305.4 us TEST_MODE capture: 4 EPOCH pulses, 139 blocks dropped
+    run bist: 8 words and 0 dumps compared, 0 model blocks, 0 results, 4 EPOCH pulses, 337.2 us
+    BENCH PASS
+
+The other three starts printed the same lines, as did the synthesized netlist
+and both netlists of the lane. A BIST register of 0x6 is done (bit 1) and
+pass (bit 2) with an empty fail map (bits 26..16). The sweep straddles the
+write, as the bench requires. A late release fails all eight lane memories
+at once and never the top memories.
+
+The bench checks more than it prints. The reads and pins below are compared
+in every run, and a mismatch would print an ``ERROR`` line and end in
+``BENCH FAIL``. None of the runs printed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read or pin
+     - when
+     - required
+     - printed
+   * - STATUS (0x0007) bit 1
+     - after the start
+     - 1 (BIST running)
+     - no
+   * - BIST register bits 1..0
+     - after the start
+     - running 1, done 0
+     - no
+   * - BIST_DONE
+     - end of the run
+     - rises within 40,000 cycles; the count is taken at its rise
+     - as the cycle count
+   * - cycle count
+     - end of each run
+     - 2,560 to 3,000, below the specification's 20,000; the second run within 2 cycles of the first
+     - 2573 both times
+   * - BIST register
+     - after BIST_DONE
+     - done 1, running 0, pass 1, fail map 0
+     - 0000000000000006
+   * - IRQ, IRQ_STATUS (0x0005)
+     - after BIST_DONE, and after bit 3 is cleared
+     - IRQ high and IRQ_STATUS as the model, then IRQ low
+     - no
+   * - BIST_DONE, BIST register bits 1..0
+     - after RST_N
+     - BIST_DONE low, bits 0
+     - no
+
+``test=bist_track`` starts BIST while five channels track, and writes a second
+start while it runs. It requires STATUS bits 2..1 at 11 after the start, BIST
+register bits 2..0 at 110 with an empty fail map after BIST_DONE, no new run
+from a start while TRACK_RESET is 1, and tracking that matches the model after
+the reload. It passed from all four starts on both netlists of both levels.
+It prints no BIST figure.
+
+Stuck bit
+---------
+
+The bench has one stuck-bit run, ``+test=bist +stuck=u_lane2.u_acc_ram
++stuck_addr=37 +stuck_bit=41 +stuck_value=1``. It places one fault, in one
+lane memory. No run places a fault in a top memory (``u_param_ram``,
+``u_epoch_ram0``, ``u_epoch_ram1``, fail map bits 8 to 10), and no run places
+two faults at once. The bench expects a single fail map bit for the macro
+that ``+stuck`` names (``fault_index``), so a run with one lane memory and one
+top memory would need a change to ``tb/osoyoos_corr_tb.sv``, and none was
+made. A fail map that names a top memory has not been seen in any run.
+
+On the chip's final netlist the run printed (``seed1`` log in
+``build/signoff/osoyoos_corr/gatesim/final/``)::
+
+    SRAM osoyoos_corr_tb.dut.u_u_core.u_lane2.u_acc_ram.u_macro.unnamedblk4: bit 41 of word 37 stuck at 1
+    37.2 us BIST done after 2573 core cycles, BIST register 0000000000200002
+    FIGURE bist_cycles 2573
+    73.4 us BIST done after 2573 core cycles, BIST register 0000000000200002
+    run bist: 1 words and 0 dumps compared, 0 model blocks, 0 results, 0 EPOCH pulses, 78.6 us
+    BENCH PASS
+
+The register reads done, not pass, and fail map 0x020, which is bit 5, lane
+2's accumulator memory (``2k+1``). The same lines came from all four starts,
+and from the lane's final netlist, where the fault sits in
+``u_core.u_lane2.u_u_acc_ram.u_macro``. The stuck run skips the TEST_MODE
+sweep and the CORE_CLK run.
+
+Scan shift on the routed netlists
+---------------------------------
+
+``make scan-sim`` writes the netlists of ``build/corr_lane/route.odb`` and
+``build/osoyoos_corr/route.odb``, takes the chain lengths from the two scan
+reports (``tests/scan/chain_lengths.py``), and shifts all four chains at once
+through both netlists with the kit's cell models, in the four-state
+simulator. TEST_MODE and SCAN_EN are held at 1. Each chain gets its own
+random pattern (``$urandom`` from seed 1, the bench's default), 2,169 bits
+long, which is the longest chain plus 128. A bit counts only after it has
+passed the whole chain, and an unknown bit fails the chain as a wrong one
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - pads
+     - top flops
+     - lockup latches
+     - lane flops
+     - length
+     - bits through, wrong, unknown
+   * - 0
+     - SCAN_IN[0] to SCAN_OUT[0]
+     - 664
+     - 3
+     - 1,377
+     - 2,041
+     - 129, 0, 0
+   * - 1
+     - SCAN_IN[1] to SCAN_OUT[1]
+     - 664
+     - 1
+     - 1,377
+     - 2,041
+     - 129, 0, 0
+   * - 2
+     - SCAN_IN[2] to SCAN_OUT[2]
+     - 663
+     - 3
+     - 1,377
+     - 2,040
+     - 130, 0, 0
+   * - 3
+     - SCAN_IN[3] to SCAN_OUT[3]
+     - 664
+     - 1
+     - 1,377
+     - 2,041
+     - 129, 0, 0
+
+The shift clock is CORE_CLK at 40 ns (25 MHz, half high). SCAN_IN changes at
+the falling edge and SCAN_OUT is taken 1 ns before it. The lockup latches add
+no cycle. From ``build/checks/scan/scan.log``::
+
+    scan: chains of 2041, 2041, 2040 and 2041 flops, 2169 shift cycles at 25.0 MHz
+    scan: chain 0: 129 bits came out after 2041 flops
+    scan: chain 1: 129 bits came out after 2041 flops
+    scan: chain 2: 130 bits came out after 2040 flops
+    scan: chain 3: 129 bits came out after 2041 flops
+    scan: PASS, every chain shifts its pattern through
+
+``make scan-sim-case`` gave chain 1 one flop more than the reports, and the
+check failed it, as it must::
+
+    scan: chain 1: 62 wrong and 0 unknown bits after 2042 flops; the pattern came out after 2041
+    scan: the check failed chain 1, as it must
+
+Commands
+--------
+
+All results are from ``make signoff`` at commit 3fff193. The bench commands
+are those of the ``.cmd`` file beside each log, run in the clone's top folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - source
+     - command
+   * - BIST, stuck bit and the other bench runs, chip
+     - sign-off, gatesim of ``signoff/osoyoos_corr.toml``
+     - ``build/signoff/osoyoos_corr/gatesim/final/obj/bench +verilator+seed+1
+       +test=bist +period_ns=7.518`` with ``+verilator+rand+reset+2
+       +verilator+seed+N`` for ``seedN`` and ``+verilator+rand+reset+1``
+       for ``ones``; the stuck run adds its ``+stuck`` arguments after
+       ``+test=bist``
+   * - the same, lane
+     - sign-off, gatesim of ``signoff/corr_lane.toml``
+     - the same arguments to ``build/signoff/corr_lane/gatesim/final/obj/bench``
+   * - scan shift
+     - ``make scan-sim`` (``tests/tests.mk``)
+     - ``sim_sdf_command`` on ``build/checks/scan/files.f``, top ``scan_tb``,
+       with ``tests/scan/shift_delays.sdf`` and ``+chain0=2041 +chain1=2041
+       +chain2=2040 +chain3=2041``
+   * - scan check of a wrong length
+     - ``make scan-sim-case``
+     - the same with ``--adjust 1=1`` (``tests/cases/scan/chain1_long.args``)
+
+What was not simulated
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - delays from the layout
+     - Not simulated. Sign-off's gate simulation has no cell or wire delays,
+       and ``make scan-sim`` gives the 8,163 scan flops and 8 lockup latches
+       a flat 1 ns (``tests/scan/shift_delays.sdf``) and every other cell
+       none. Shift and BIST timing rest on sign-off's static timing in the
+       ``shift`` and ``bist`` modes.
+   * - capture cycles
+     - Not simulated. The scan bench keeps SCAN_EN at 1 throughout.
+   * - at-speed capture
+     - Neither simulated nor constrained. The ``shift`` constraints time
+       capture at 40 ns only.
+   * - ATPG patterns, fault coverage
+     - None. No test patterns were generated and no coverage figure exists.
+   * - both levels as gates in one BIST run
+     - Not run. The chip's gate simulation has the lanes as RTL, and the
+       lane's has the top as RTL.
+   * - a stuck bit in a top memory, or two faults in one run
+     - Not run, since the bench has no such run.
+   * - the macros' own netlists
+     - Not simulated. Every run uses the behavioural models in
+       ``tb/models/``.
+
+This record covers the gatesim groups and ``make scan-sim`` of the release
+run. The other groups of the chip's sign-off are not reported here.
