@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=bist",
       "+test=bist +stuck=u_lane2.u_acc_ram +stuck_addr=37 +stuck_bit=41 +stuck_value=1",
+      "+test=bist +stuck=u_lane1.u_state_ram +stuck_addr=12 +stuck_bit=3 +stuck_value=0 +stuck2=u_epoch_ram1 +stuck2_addr=200 +stuck2_bit=58 +stuck2_value=1",
       "+test=reset_rst",
       "+test=reset_soft",
       "+test=reset_csn",

@@ -6,8 +6,9 @@ The chip tests its 11 SRAM macros with one March C- controller
 through four scan chains, each through a quarter of the top's flops and one
 lane. The release was built and signed off with ``make signoff`` on a clean
 clone at commit 3fff193, in a build folder of its own (``build/`` below).
-The bench (``tb/``), the scan bench (``tests/scan/``), ``rtl/`` and
-``signoff/`` have not changed since that commit.
+The scan bench (``tests/scan/``), ``rtl/`` and ``signoff/`` have not changed
+since that commit. The bench (``tb/``) has changed only by the two-fault run
+of the stuck-bit section, which was run apart from the release.
 
 The results come from two sources. BIST and the bench's other runs are from
 sign-off's gate simulation (the gatesim group of ``signoff run
@@ -113,14 +114,12 @@ It prints no BIST figure.
 Stuck bit
 ---------
 
-The bench has one stuck-bit run, ``+test=bist +stuck=u_lane2.u_acc_ram
-+stuck_addr=37 +stuck_bit=41 +stuck_value=1``. It places one fault, in one
-lane memory. No run places a fault in a top memory (``u_param_ram``,
-``u_epoch_ram0``, ``u_epoch_ram1``, fail map bits 8 to 10), and no run places
-two faults at once. The bench expects a single fail map bit for the macro
-that ``+stuck`` names (``fault_index``), so a run with one lane memory and one
-top memory would need a change to ``tb/osoyoos_corr_tb.sv``, and none was
-made. A fail map that names a top memory has not been seen in any run.
+At commit 3fff193 the bench had one stuck-bit run, ``+test=bist
++stuck=u_lane2.u_acc_ram +stuck_addr=37 +stuck_bit=41 +stuck_value=1``. It
+places one fault, in one lane memory. No run of the release placed a fault in
+a top memory (``u_param_ram``, ``u_epoch_ram0``, ``u_epoch_ram1``, fail map
+bits 8 to 10) or two faults at once, because the bench expected a single fail
+map bit for the macro that ``+stuck`` names (``fault_index``).
 
 On the chip's final netlist the run printed (``seed1`` log in
 ``build/signoff/osoyoos_corr/gatesim/final/``)::
@@ -137,6 +136,78 @@ The register reads done, not pass, and fail map 0x020, which is bit 5, lane
 and from the lane's final netlist, where the fault sits in
 ``u_core.u_lane2.u_u_acc_ram.u_macro``. The stuck run skips the TEST_MODE
 sweep and the CORE_CLK run.
+
+A run with two faults, one in a lane memory and one in a top memory, was added
+after release 1.0's commit (3fff193), in the commit that adds it. The memory
+models take the second fault from ``+stuck2``, ``+stuck2_addr``,
+``+stuck2_bit`` and ``+stuck2_value``, which work as the ``+stuck`` arguments
+do. The bench expects exactly the OR of the two macros' fail map bits, and
+after each BIST run it prints one line for every set bit of the fail map that
+it read, with the macro's name. The run is listed after the first stuck run
+in ``design.json``, ``designs/corr_lane.json`` and ``tb/runs.txt``::
+
+    +test=bist +stuck=u_lane1.u_state_ram +stuck_addr=12 +stuck_bit=3 +stuck_value=0
+        +stuck2=u_epoch_ram1 +stuck2_addr=200 +stuck2_bit=58 +stuck2_value=1
+
+Word 200 lies above the 64 words that the lane collars test, so the fault is
+reached only by the top memories' address range. The run was made with
+``signoff run signoff/osoyoos_corr.toml -j 4 --only bench,gatesim --out
+build/signoff/h_stuck`` on the netlists in the working build folder. On the
+chip's final netlist it printed (``seed1`` log in
+``build/signoff/h_stuck/gatesim/final/``)::
+
+    SRAM osoyoos_corr_tb.dut.u_u_core.u_epoch_ram1.u_macro.unnamedblk4: bit 58 of word 200 stuck at 1
+    SRAM osoyoos_corr_tb.dut.u_u_core.u_lane1.u_state_ram.u_macro.unnamedblk4: bit 3 of word 12 stuck at 0
+    37.2 us BIST done after 2573 core cycles, BIST register 0000000004040002
+    BIST fail map bit 2: u_lane1.u_state_ram failed
+    BIST fail map bit 10: u_epoch_ram1 failed
+    FIGURE bist_cycles 2573
+    73.4 us BIST done after 2573 core cycles, BIST register 0000000004040002
+    BIST fail map bit 2: u_lane1.u_state_ram failed
+    BIST fail map bit 10: u_epoch_ram1 failed
+    BENCH PASS
+
+The fail map reads 0x404, which is bit 2 (lane 1's state memory, ``2k``) and
+bit 10 (``u_epoch_ram1``). The same lines came from all four starts on both
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - group
+     - result
+   * - ``signoff/osoyoos_corr.toml``, ``build/signoff/h_stuck``
+     - bench
+     - 17 of 17 items passed, 174 s
+   * - ``signoff/osoyoos_corr.toml``, ``build/signoff/h_stuck``
+     - gatesim
+     - 24 of 24 items passed, 282 s
+   * - ``signoff/corr_lane.toml``, ``build/signoff/h_stuck_lane``
+     - bench
+     - 15 of 15 items passed, 85 s
+
+The earlier runs kept their arguments and passed in the same groups. The
+lane's gate simulation was not run with the new run.
+
+The check was seen to fail on two bad inputs, both run in the simulator
+(``sim_command``) on the RTL and neither listed. In a scratch copy of the
+bench that swaps the fail map indices of ``u_epoch_ram0`` and
+``u_epoch_ram1``, the run expected bit 9 where the controller set bit 10::
+
+    ERROR 37188.6 ns (bist): BIST fail map 10000000100, expected 01000000100
+    ERROR 73417.8 ns (bist): second BIST fail map 10000000100, expected 01000000100
+    BENCH FAIL bist: 2 errors
+
+With ``+stuck2_addr=300`` the unchanged bench expected bit 10, but the model
+placed no fault, because word 300 does not exist::
+
+    ERROR 37188.6 ns (bist): BIST fail map 00000000100, expected 10000000100
+    BENCH FAIL bist: 2 errors
+
+Note that the models accept an address beyond their last word and print
+their placement line for it without placing a fault. Only the fail map
+comparison catches such a run.
 
 Scan shift on the routed netlists
 ---------------------------------
@@ -263,7 +334,9 @@ What was not simulated
      - Not run. The chip's gate simulation has the lanes as RTL, and the
        lane's has the top as RTL.
    * - a stuck bit in a top memory, or two faults in one run
-     - Not run, since the bench has no such run.
+     - Not run in the release. The two-fault run was added and run
+       afterwards (see the stuck-bit section), on the chip's netlists and
+       in the lane's bench, but not in the lane's gate simulation.
    * - the macros' own netlists
      - Not simulated. Every run uses the behavioural models in
        ``tb/models/``.

@@ -989,6 +989,11 @@ module osoyoos_corr_tb;
     pass = data[2];
     if (data[0] !== 0 || data[1] !== 1) fail($sformatf("BIST %h after BIST_DONE", data));
     $display("%0.1f us BIST done after %0d core cycles, BIST register %h", $realtime / 1000.0, cycles, data);
+
+    // name each failing macro
+    for (int index = 0; index < 11; index++) begin
+      if (map[index]) $display("BIST fail map bit %0d: %s failed", index, macro_name(index));
+    end
   endtask
 
   function automatic bit contains(string text, string part);
@@ -1011,6 +1016,15 @@ module osoyoos_corr_tb;
     return -1;
   endfunction
 
+  // macro that a fail map bit names
+  function automatic string macro_name(int index);
+    if (index < 8) return $sformatf("u_lane%0d.%s", index / 2, index % 2 ? "u_acc_ram" : "u_state_ram");
+    if (index == 8) return "u_param_ram";
+    if (index == 9) return "u_epoch_ram0";
+    if (index == 10) return "u_epoch_ram1";
+    return "no macro";
+  endfunction
+
   task automatic run_bist();
     int cycles;
     int again;
@@ -1018,14 +1032,24 @@ module osoyoos_corr_tb;
     bit pass;
     bit [10:0] expected_map = 0;
     string stuck;
+    string stuck2;
+    bit clean;
     bit [63:0] data;
     watchdog_ns = 500.0e3;
+
+    // expect the fail map bit of each macro that +stuck and +stuck2 name
     if ($value$plusargs("stuck=%s", stuck)) begin
-      // the fail map shows whether the fault went into exactly this macro
       int index = fault_index(stuck);
       if (index < 0) fail($sformatf("+stuck=%s names no macro", stuck));
       else expected_map[index] = 1;
     end
+    if ($value$plusargs("stuck2=%s", stuck2)) begin
+      int index = fault_index(stuck2);
+      if (index < 0) fail($sformatf("+stuck2=%s names no macro", stuck2));
+      else expected_map[index] = 1;
+    end
+    clean = stuck.len() == 0 && stuck2.len() == 0;
+
     write_reg(REG_IRQ_ENABLE, 64'(1 << IRQ_BIST_DONE), GUARD_NONE);
     run_bist_once(cycles, map, pass);
     $display("FIGURE bist_cycles %0d", cycles);
@@ -1042,7 +1066,7 @@ module osoyoos_corr_tb;
     run_bist_once(again, map, pass);
     if (again > cycles + 2 || again < cycles - 2) fail($sformatf("second BIST took %0d cycles, first %0d", again, cycles));
     if (map !== expected_map) fail($sformatf("second BIST fail map %b, expected %b", map, expected_map));
-    if (stuck.len() == 0) run_test_release(cycles);
+    if (clean) run_test_release(cycles);
 
     // RST_N clears BIST_DONE
     pulse_reset();
@@ -1050,7 +1074,7 @@ module osoyoos_corr_tb;
     if (bist_done !== 0) fail("BIST_DONE high after RST_N");
     read_reg(REG_BIST, data);
     if (data[1:0] !== 0) fail($sformatf("BIST %h after RST_N", data));
-    if (stuck.len() == 0) run_test_mode();
+    if (clean) run_test_mode();
   endtask
 
   // TEST_MODE bypasses TRACK_RESET in all four lanes at once. BIST runs with the

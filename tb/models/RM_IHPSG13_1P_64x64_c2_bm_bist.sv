@@ -25,11 +25,11 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   logic [63:0] memory [64];
   logic [63:0] read_data;
 
-  // stuck bit, placed by +stuck=PART_OF_INSTANCE_NAME
-  bit stuck = 0;
-  int stuck_address = 0;
-  int stuck_bit = 0;
-  int stuck_value = 0;
+  // stuck bits, placed by +stuck=PART_OF_INSTANCE_NAME and +stuck2=PART_OF_INSTANCE_NAME
+  bit stuck [2] = '{0, 0};
+  int stuck_address [2] = '{0, 0};
+  int stuck_bit [2] = '{0, 0};
+  int stuck_value [2] = '{0, 0};
 
   // Each dot-separated part of the name must appear in the path, in order,
   // because a netlist may join or prefix the names of flattened levels.
@@ -56,12 +56,38 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 
   initial begin
     string part;
+    int address;
+    int bit_index;
+    int value;
+
+    // first fault
     if ($value$plusargs("stuck=%s", part) && contains_in_order($sformatf("%m"), part)) begin
-      void'($value$plusargs("stuck_addr=%d", stuck_address));
-      void'($value$plusargs("stuck_bit=%d", stuck_bit));
-      void'($value$plusargs("stuck_value=%d", stuck_value));
-      stuck = 1;
-      $display("SRAM %m: bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
+      address = 0;
+      bit_index = 0;
+      value = 0;
+      void'($value$plusargs("stuck_addr=%d", address));
+      void'($value$plusargs("stuck_bit=%d", bit_index));
+      void'($value$plusargs("stuck_value=%d", value));
+      stuck[0] = 1;
+      stuck_address[0] = address;
+      stuck_bit[0] = bit_index;
+      stuck_value[0] = value;
+      $display("SRAM %m: bit %0d of word %0d stuck at %0d", bit_index, address, value);
+    end
+
+    // second fault
+    if ($value$plusargs("stuck2=%s", part) && contains_in_order($sformatf("%m"), part)) begin
+      address = 0;
+      bit_index = 0;
+      value = 0;
+      void'($value$plusargs("stuck2_addr=%d", address));
+      void'($value$plusargs("stuck2_bit=%d", bit_index));
+      void'($value$plusargs("stuck2_value=%d", value));
+      stuck[1] = 1;
+      stuck_address[1] = address;
+      stuck_bit[1] = bit_index;
+      stuck_value[1] = value;
+      $display("SRAM %m: bit %0d of word %0d stuck at %0d", bit_index, address, value);
     end
   end
 
@@ -75,7 +101,9 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   wire [63:0]       mask    = A_BIST_EN ? A_BIST_BM   : A_BM;
 
   function automatic logic [63:0] faulty(logic [63:0] word, int index);
-    if (stuck && index == stuck_address) word[stuck_bit] = stuck_value[0];
+    for (int n = 0; n < 2; n++) begin
+      if (stuck[n] && index == stuck_address[n]) word[stuck_bit[n]] = stuck_value[n][0];
+    end
     return word;
   endfunction
 
