@@ -16,7 +16,7 @@ corr_lane,timed_endpoints,11340
 corr_lane,wire_length_um,631317
 osoyoos_corr,bench_bist_cycles,2573
 osoyoos_corr,bench_lane_block_cycles,110
-osoyoos_corr,cell_area_um2,316205
+osoyoos_corr,cell_area_um2,330553
 osoyoos_corr,core_area_um2,2.77812e+06
 osoyoos_corr,die_area_um2,5.7252e+06
 osoyoos_corr,excepted_endpoints,2850
