@@ -150,8 +150,18 @@ when it ran; no input of the views had changed.
 Repeat
 ------
 
-The repeat of the chip's whole run on the renewed record had not ended
-when this record was written.
+The chip's whole run was repeated on the same clone and layout with the
+renewed record (``signoff run signoff/osoyoos_corr.toml -j 8 --out
+build/signoff/osoyoos_corr.repeat``, 16:38 to 17:50 UTC, 72 minutes, its
+DRC 72 minutes beside other jobs). It ended::
+
+    PASS  drc          3 of 3 items passed, 4305 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS osoyoos_corr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+with the figures of the first run (setup +0.446 ns, hold +0.114 ns,
+29.82 mW). Both levels of release 1.0 are therefore signed off.
 
 After the release
 -----------------

@@ -4,11 +4,11 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 <img src="doc/chip_layout.png" width="360" alt="osoyoos-corr routed chip: pad ring, four lanes at the south, three memories at the north-east">
 
-Both levels were rebuilt and signed off from a clean clone for release 1.0 (below). The lane ends in SIGNOFF PASS. The chip passed 29 sign-off groups, with no DRC violation and all LVS items, and failed only its record of figures, whose cell area had moved 4.5% with the scan-shift clock work; the record was renewed, and [runs/release_1.0.rst](runs/release_1.0.rst) gives the outcome of the chip's repeated run. The RTL is frozen (see below).
+Both levels were rebuilt and signed off from a clean clone for release 1.0 (below). The lane ends in SIGNOFF PASS. The chip's first whole run passed 29 groups, with no DRC violation and all LVS items, and failed only its record of figures, whose cell area had moved 4.5% with the scan-shift clock work; with the record renewed, its repeat ended in SIGNOFF PASS, 30 groups ([runs/release_1.0.rst](runs/release_1.0.rst)). The RTL is frozen (see below).
 
 ## Release 1.0
 
-Release 1.0 is commit 3fff193. On a clean clone of that commit, with `build/` empty, `make signoff` rebuilt both levels to GDS, ran the whole sign-off of each and every own check with its failing case, and `make handoff` then packed the hand-off views ([runs/release_1.0.rst](runs/release_1.0.rst)). The lane ends in SIGNOFF PASS; the chip passed every group but its record of figures, which was renewed (see above). Every own check and case passes, and [signoff/pending](signoff/pending) is empty. What stays open is listed below the targets.
+Release 1.0 is commit 3fff193. On a clean clone of that commit, with `build/` empty, `make signoff` rebuilt both levels to GDS, ran the whole sign-off of each and every own check with its failing case, and `make handoff` then packed the hand-off views ([runs/release_1.0.rst](runs/release_1.0.rst)). Both levels end in SIGNOFF PASS, the chip after its record of figures was renewed (see above). Every own check and case passes, and [signoff/pending](signoff/pending) is empty. What stays open is listed below the targets.
 
 ## Targets
 
