@@ -10,7 +10,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import pad_list as package  # noqa: E402
+import pad_list  # noqa: E402
 
 IMAGE_PIXELS = 2200
 NAME_HEIGHT_UM = 150.0
@@ -63,7 +63,8 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: bond_diagram.py CHIP.def OUT.png")
     def_path, png_path = sys.argv[1:]
-    width, height, pads = package.load(def_path, "bond_diagram")
+    package = pad_list.PACKAGES[pad_list.CHOSEN]
+    width, height, pads = pad_list.load(def_path, "bond_diagram", package)
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -74,11 +75,11 @@ def main():
     box = lambda x1, y1, x2, y2: db.DBox(x1, y1, x2, y2)
 
     # draw the body, its pin-1 dot and the paddle with its chamfer
-    half = package.BODY_UM / 2
+    half = package.body / 2
     shapes["body"].insert(box(-half, -half, half, half))
     shapes["pin 1"].insert(db.DPolygon.ellipse(box(-half + 140, half - 340, -half + 340, half - 140), 48))
-    paddle = package.PADDLE_UM / 2
-    chamfer = package.PADDLE_CHAMFER_UM
+    paddle = package.paddle / 2
+    chamfer = pad_list.PADDLE_CHAMFER_UM
     shapes["paddle"].insert(db.DPolygon([db.DPoint(-paddle, -paddle), db.DPoint(paddle, -paddle),
                                          db.DPoint(paddle, paddle), db.DPoint(-paddle + chamfer, paddle),
                                          db.DPoint(-paddle, paddle - chamfer)]))
@@ -90,29 +91,29 @@ def main():
     shapes["pin 1"].insert(db.DPolygon.ellipse(box(corner[0] - 55, corner[1] - 55, corner[0] + 55, corner[1] + 55), 32))
     write_text(shapes["caption"], dbu, "osoyoos_corr", CAPTION_HEIGHT_UM, (0, 0), ("centre", "centre"))
     write_text(shapes["caption"], dbu, "exposed paddle", CAPTION_HEIGHT_UM, (0, -paddle + 60), ("centre", "bottom"))
-    pad_half = package.BOND_PAD_UM / 2
+    pad_half = pad_list.BOND_PAD_UM / 2
     for pad in pads:
         x, y = pad["start"]
         shapes["bond pads"].insert(box(x - pad_half, y - pad_half, x + pad_half, y + pad_half))
 
     # draw each lead with its number, and the signal name outside the body
     for pad in pads:
-        side, (tip_x, tip_y) = package.lead_geometry(pad["lead"])
+        side, (tip_x, tip_y) = pad_list.lead_geometry(pad["lead"], package)
         along = tip_y if side in ("west", "east") else tip_x
-        lead_half = package.LEAD_WIDTH_UM / 2
-        inner = half - package.LEAD_LENGTH_UM
+        lead_half = package.lead_width / 2
+        inner = half - package.lead_length
         if side == "west":
             shapes["leads"].insert(box(-half, along - lead_half, -inner, along + lead_half))
-            number_at, name_at, align = (-half + package.LEAD_LENGTH_UM / 2, along), (-half - 90, along), ("right", "centre")
+            number_at, name_at, align = (-half + package.lead_length / 2, along), (-half - 90, along), ("right", "centre")
         elif side == "east":
             shapes["leads"].insert(box(inner, along - lead_half, half, along + lead_half))
-            number_at, name_at, align = (half - package.LEAD_LENGTH_UM / 2, along), (half + 90, along), ("left", "centre")
+            number_at, name_at, align = (half - package.lead_length / 2, along), (half + 90, along), ("left", "centre")
         elif side == "south":
             shapes["leads"].insert(box(along - lead_half, -half, along + lead_half, -inner))
-            number_at, name_at, align = (along, -half + package.LEAD_LENGTH_UM / 2), (along, -half - 90), ("centre", "top")
+            number_at, name_at, align = (along, -half + package.lead_length / 2), (along, -half - 90), ("centre", "top")
         else:
             shapes["leads"].insert(box(along - lead_half, inner, along + lead_half, half))
-            number_at, name_at, align = (along, half - package.LEAD_LENGTH_UM / 2), (along, half + 90), ("centre", "bottom")
+            number_at, name_at, align = (along, half - package.lead_length / 2), (along, half + 90), ("centre", "bottom")
         write_text(shapes["numbers"], dbu, str(pad["lead"]), NUMBER_HEIGHT_UM, number_at, ("centre", "centre"))
         kind = {"VDD": "core supply names", "VSS": "core supply names",
                 "IOVDD": "io supply names", "IOVSS": "io supply names"}.get(pad["signal"], "signal names")
@@ -125,10 +126,11 @@ def main():
 
     # write the caption under the south names
     longest = max(pads, key=lambda pad: pad["wire"])
-    caption = [f"osoyoos_corr in a {package.BODY_UM / 1000:g} x {package.BODY_UM / 1000:g} mm "
-               f"{4 * package.LEADS_PER_SIDE}-lead QFN (assumed), top view, pin 1 at the upper left",
-               f"die {width:.0f} um, paddle {package.PADDLE_UM:.0f} um, longest wire {longest['wire']:.0f} um "
-               f"(lead {longest['lead']})",
+    caption = [f"osoyoos_corr in a {package.body / 1000:g} x {package.body / 1000:g} mm "
+               f"{4 * pad_list.LEADS_PER_SIDE}-lead QFN at {package.pitch / 1000:g} mm pitch (assumed), top view",
+               f"pin 1 at the upper left, die {width:.0f} um, paddle {package.paddle:.0f} um",
+               f"longest wire {longest['wire']:.0f} um (lead {longest['lead']}), "
+               f"limit {pad_list.WIRE_LIMIT_UM:.0f} um",
                f"generated by flow/bond_diagram.py from {def_path}"]
     for row, line in enumerate(caption):
         write_text(shapes["caption"], dbu, line, CAPTION_HEIGHT_UM,

@@ -1,20 +1,27 @@
 #!/usr/bin/env python3
 """Pad list and bond table"""
 
+import argparse
+import collections
+import copy
 import math
 import re
 import sys
 
-# Package, assumed: 56-lead QFN, 8 x 8 mm body, 0.5 mm pitch
-BODY_UM = 8000.0
+# Package bodies, nominal sizes of 56-lead QFN outlines (JEDEC MO-220) in um
+Package = collections.namedtuple("Package", "name body pitch lead_width lead_length paddle")
+PACKAGES = {
+    "7x7": Package("7x7", 7000.0, 400.0, 200.0, 400.0, 4500.0),
+    "8x8": Package("8x8", 8000.0, 500.0, 250.0, 400.0, 4500.0),
+}
+CHOSEN = "7x7"
 LEADS_PER_SIDE = 14
-LEAD_PITCH_UM = 500.0
-LEAD_WIDTH_UM = 250.0
-LEAD_LENGTH_UM = 400.0
-PADDLE_UM = 4500.0
 PADDLE_CHAMFER_UM = 300.0
 DIE_MARGIN_UM = 200.0
-WIRE_LIMIT_UM = 4000.0
+
+# Bond wire, 25 um gold; the length limit is the project's own assumption
+WIRE_DIAMETER_UM = 25.0
+WIRE_LIMIT_UM = 3000.0
 
 # Bond pad, bondpad_70x70 with its origin at the lower-left corner
 BOND_PAD_UM = 70.0
@@ -140,12 +147,12 @@ def lead_of_pad(number):
     return (LEADS_PER_SIDE + 1 - number) % total or total
 
 
-def lead_geometry(lead):
-    """Side, centre along the side and inner tip of a lead, in um from the package centre."""
+def lead_geometry(lead, package):
+    """Side and inner tip of a lead, in um from the package centre."""
     side = ("west", "south", "east", "north")[(lead - 1) // LEADS_PER_SIDE]
     step = (lead - 1) % LEADS_PER_SIDE
-    along = (LEADS_PER_SIDE - 1) * LEAD_PITCH_UM / 2 - step * LEAD_PITCH_UM
-    inner = BODY_UM / 2 - LEAD_LENGTH_UM
+    along = (LEADS_PER_SIDE - 1) * package.pitch / 2 - step * package.pitch
+    inner = package.body / 2 - package.lead_length
     tip = {"west": (-inner, along), "south": (-along, -inner),
            "east": (inner, -along), "north": (along, inner)}[side]
     return side, tip
@@ -158,26 +165,37 @@ def crossing(first, second):
     return turn(a, b, c) * turn(a, b, d) < 0 and turn(c, d, a) * turn(c, d, b) < 0
 
 
-def bond_wires(width, height, pads):
+def die_margin(width, height, package):
+    return (package.paddle - max(width, height)) / 2
+
+
+def lead_gap(package):
+    return package.body / 2 - package.lead_length - package.paddle / 2
+
+
+def bond_wires(width, height, pads, package):
     faults = []
     for pad in pads:
         lead = lead_of_pad(pad["number"])
-        side, tip = lead_geometry(lead)
+        side, tip = lead_geometry(lead, package)
         if side != pad["side"]:
             faults.append(f"die pad {pad['number']} on the {pad['side']} side lands on lead {lead} on the {side} side")
         start = (pad["x"] - width / 2, pad["y"] - height / 2)
         pad.update(lead=lead, start=start, tip=tip, wire=math.dist(start, tip))
 
-    # check the die, the paddle and the wires
-    margin = (PADDLE_UM - max(width, height)) / 2
+    # check the die on the paddle and the paddle against the lead tips
+    margin = die_margin(width, height, package)
     if margin < DIE_MARGIN_UM:
         faults.append(f"the die leaves {margin:.0f} um of the paddle round it, less than {DIE_MARGIN_UM:.0f} um")
-    gap = BODY_UM / 2 - LEAD_LENGTH_UM - PADDLE_UM / 2
+    gap = lead_gap(package)
     if gap <= 0:
         faults.append(f"the lead tips overlap the paddle by {-gap:.0f} um")
-    longest = max(pads, key=lambda pad: pad["wire"])
-    if longest["wire"] > WIRE_LIMIT_UM:
-        faults.append(f"the wire to lead {longest['lead']} is {longest['wire']:.0f} um, over {WIRE_LIMIT_UM:.0f} um")
+
+    # check every wire against the limit and against each other
+    for pad in pads:
+        if pad["wire"] > WIRE_LIMIT_UM:
+            faults.append(f"the wire from die pad {pad['number']} ({pad['signal']}) to lead {pad['lead']} "
+                          f"is {pad['wire']:.0f} um, over {WIRE_LIMIT_UM:.0f} um")
     for index, pad in enumerate(pads):
         for other in pads[index + 1:]:
             if crossing((pad["start"], pad["tip"]), (other["start"], other["tip"])):
@@ -185,7 +203,7 @@ def bond_wires(width, height, pads):
     return faults
 
 
-def load(def_path, tag):
+def load(def_path, tag, package):
     width, height, pads = bond_pads(def_path)
     print(f"{tag}: read {len(pads)} bond pads from {def_path}, die {width:.2f} x {height:.2f} um")
 
@@ -199,15 +217,18 @@ def load(def_path, tag):
           + ", ".join(f"{side} {sum(pad['side'] == side for pad in pads)}" for side in SIDES))
 
     # stop on a die or a wire that the package cannot take
-    faults = bond_wires(width, height, pads)
+    print(f"{tag}: package {package.name} mm, {package.pitch:.0f} um pitch, paddle {package.paddle:.0f} um, "
+          f"wire limit {WIRE_LIMIT_UM:.0f} um")
+    faults = bond_wires(width, height, pads, package)
     for fault in faults:
         print(f"{tag}: package: {fault}", file=sys.stderr)
     if faults:
-        sys.exit(f"{tag}: FAIL, the die does not bond in the assumed package ({len(faults)} {'fault' if len(faults) == 1 else 'faults'})")
+        sys.exit(f"{tag}: FAIL, the die does not bond in the {package.name} mm package ({len(faults)} {'fault' if len(faults) == 1 else 'faults'})")
     longest = max(pads, key=lambda pad: pad["wire"])
     shortest = min(pads, key=lambda pad: pad["wire"])
-    print(f"{tag}: wires {shortest['wire']:.0f} um (lead {shortest['lead']}) to "
-          f"{longest['wire']:.0f} um (lead {longest['lead']}), limit {WIRE_LIMIT_UM:.0f} um")
+    print(f"{tag}: {len(pads)} wires from {shortest['wire']:.0f} um (lead {shortest['lead']}) to "
+          f"{longest['wire']:.0f} um (lead {longest['lead']}), all within {WIRE_LIMIT_UM:.0f} um; "
+          f"die margin {die_margin(width, height, package):.0f} um, lead gap {lead_gap(package):.0f} um")
     return width, height, pads
 
 
@@ -219,11 +240,9 @@ def table(header, rows):
     return out + [""]
 
 
-def write_rst(path, def_path, width, height, pads):
+def write_rst(path, def_path, width, height, pads, package):
     longest = max(pads, key=lambda pad: pad["wire"])
     shortest = min(pads, key=lambda pad: pad["wire"])
-    margin = (PADDLE_UM - max(width, height)) / 2
-    gap = BODY_UM / 2 - LEAD_LENGTH_UM - PADDLE_UM / 2
     mm = lambda um: f"{um / 1000:g}"
 
     out = [f".. Generated by flow/pad_list.py from {def_path}; do not edit.", "",
@@ -244,24 +263,56 @@ def write_rst(path, def_path, width, height, pads):
     out += table(["side", "signals", "VDD", "VSS", "IOVDD", "IOVSS"],
                  [[side, ", ".join(SIGNAL_SIDES[side]) or "none"] + list(SUPPLY_COUNTS[side]) for side in SIDES])
 
+    # compare the standard bodies on the same bond pads
+    candidates = []
+    for other in PACKAGES.values():
+        trial = copy.deepcopy(pads)
+        bond_wires(width, height, trial, other)
+        wires = [pad["wire"] for pad in trial]
+        over = sum(wire > WIRE_LIMIT_UM for wire in wires)
+        candidates.append([f"{mm(other.body)} x {mm(other.body)} mm", f"{mm(other.pitch)} mm",
+                           f"{mm(other.paddle)} x {mm(other.paddle)} mm",
+                           f"{die_margin(width, height, other):.0f}", f"{lead_gap(other):.0f}",
+                           f"{min(wires):.0f} to {max(wires):.0f}", over])
+    previous = PACKAGES["8x8"]
+
     out += ["Package", "-------", "",
-            "The specification does not give the package drawing. "
-            "The bond table and the diagram assume the values below, those of a common 56-lead QFN. "
-            "Once you have the assembly drawing of the chosen package, set its values at the top of "
+            "The specification does not give the package. The die is bonded face up into a 56-lead QFN of the "
+            "JEDEC MO-220 family, with the nominal sizes below. They are the project's assumption until you have "
+            "the assembly drawing of the chosen leadframe. Then set its values at the top of "
             "``flow/pad_list.py`` and run ``make docs`` again.", ""]
-    out += table(["dimension", "assumed value"],
-                 [["body", f"{mm(BODY_UM)} x {mm(BODY_UM)} mm, {LEADS_PER_SIDE} leads a side"],
-                  ["lead pitch", f"{mm(LEAD_PITCH_UM)} mm"],
-                  ["lead width and length", f"{mm(LEAD_WIDTH_UM)} mm and {mm(LEAD_LENGTH_UM)} mm"],
-                  ["exposed paddle", f"{mm(PADDLE_UM)} x {mm(PADDLE_UM)} mm, pin-1 chamfer at the upper-left corner"],
-                  ["die placement", "centred on the paddle, face up, its west side towards leads 1 to 14"],
+    out += table(["dimension", "value"],
+                 [["body", f"{mm(package.body)} x {mm(package.body)} mm, {LEADS_PER_SIDE} leads a side"],
+                  ["lead pitch", f"{mm(package.pitch)} mm"],
+                  ["lead width and length", f"{mm(package.lead_width)} mm and {mm(package.lead_length)} mm"],
+                  ["exposed paddle", f"{mm(package.paddle)} x {mm(package.paddle)} mm, "
+                                     "pin-1 chamfer at the upper-left corner"],
+                  ["die placement", "centred on the paddle, its west side towards leads 1 to 14"],
                   ["least paddle margin round the die", f"{DIE_MARGIN_UM:.0f} um"],
-                  ["longest wire allowed", f"{WIRE_LIMIT_UM:.0f} um"]])
-    out += ["Leads are numbered counter-clockwise seen from the top, as JEDEC numbers a QFN, from lead 1 at the "
+                  ["bond wire", f"gold, {WIRE_DIAMETER_UM:.0f} um diameter"],
+                  ["longest wire allowed", f"{WIRE_LIMIT_UM:.0f} um in the package plane"]])
+    out += [f"The wire limit of {mm(WIRE_LIMIT_UM)} mm is the project's assumption and not an assembly house's rule. "
+            "It is kept short because the mould compound sweeps long wires sideways during transfer moulding, "
+            "and a swept wire can touch its neighbour. "
+            "Replace it with the rule of the assembly house once the house is chosen.", "",
+            "Two standard bodies take 56 leads. The table compares them on the same bond pads. "
+            "Die margin is the paddle left on each side of the die, and lead gap is the space between the paddle "
+            "and the lead tips.", ""]
+    out += table(["body", "lead pitch", "paddle", "die margin (um)", "lead gap (um)", "wires (um)",
+                  f"wires over {WIRE_LIMIT_UM:.0f} um"], candidates)
+    out += [f"In the {mm(previous.body)} x {mm(previous.body)} mm body the wires to the leads near the corners "
+            f"are over the limit. The {mm(package.body)} x {mm(package.body)} mm body with its {mm(package.pitch)} mm "
+            "pitch brings the lead tips closer to the die and keeps every wire within the limit, so it is the chosen "
+            f"body. The paddle changes no wire length, and {mm(package.paddle)} mm leaves the die "
+            f"{die_margin(width, height, package):.0f} um of margin and the lead tips {lead_gap(package):.0f} um "
+            "of gap. "
+            "``flow/pad_list.py`` stops without writing when any wire is over the limit, or when the die leaves less "
+            f"than {DIE_MARGIN_UM:.0f} um of paddle round it. ``make pads-case`` shows both failures, with the "
+            f"{mm(previous.body)} x {mm(previous.body)} mm body and with a paddle too small for the die.", "",
+            "Leads are numbered counter-clockwise seen from the top, as JEDEC numbers a QFN, from lead 1 at the "
             "upper end of the west side. Die pad 1 (CORE_CLK) therefore bonds to lead 14 at the lower-left corner. "
-            f"With these values the die leaves {margin:.0f} um of paddle on each side, and {gap:.0f} um separate "
-            f"the paddle from the lead tips. The wires run from {shortest['wire']:.0f} um "
-            f"(lead {shortest['lead']}, {shortest['signal']}) to {longest['wire']:.0f} um "
+            "The wires run from "
+            f"{shortest['wire']:.0f} um (lead {shortest['lead']}, {shortest['signal']}) to {longest['wire']:.0f} um "
             f"(lead {longest['lead']}, {longest['signal']}), and no two of them cross in the package plane.", ""]
 
     out += ["Bond table", "----------", "",
@@ -278,11 +329,19 @@ def write_rst(path, def_path, width, height, pads):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: pad_list.py CHIP.def OUT.rst")
-    width, height, pads = load(sys.argv[1], "pad_list")
-    write_rst(sys.argv[2], sys.argv[1], width, height, pads)
-    print(f"pad_list: wrote {sys.argv[2]}")
+    parser = argparse.ArgumentParser(description="Pad list, bond table and package check")
+    parser.add_argument("--package", choices=sorted(PACKAGES), default=CHOSEN, help="body to bond into")
+    parser.add_argument("--paddle", type=float, help="paddle side in um, in place of the body's own")
+    parser.add_argument("def_path", metavar="CHIP.def")
+    parser.add_argument("rst_path", metavar="OUT.rst")
+    args = parser.parse_args()
+
+    package = PACKAGES[args.package]
+    if args.paddle:
+        package = package._replace(paddle=args.paddle)
+    width, height, pads = load(args.def_path, "pad_list", package)
+    write_rst(args.rst_path, args.def_path, width, height, pads, package)
+    print(f"pad_list: wrote {args.rst_path}")
 
 
 if __name__ == "__main__":
