@@ -177,7 +177,7 @@ Every pad is a cell of the kit's I/O library with a 70 x 70 um bond pad (``bondp
 
 Sign-off loads every output with 10 pF of board and drives every input from a cell of the strength of ``sg13g2_buf_4`` (``[[timing.port]]`` in ``signoff/osoyoos_corr.toml``, ``set_load`` and ``set_driving_cell`` in ``constraints/osoyoos_corr.sdc``). Into 10 pF the output pad takes about 4.2 ns at the slow corner, the figure in the EPOCH and IRQ budget of the specification (Floorplan and clocking). The 10 pF lie above the capacitance limit in the output pad's Liberty, though inside its delay tables, so a heavier board load has not been timed.
 
-``doc/pads.rst`` lists every pad with its bond-pad centre, its lead and its wire length, and ``doc/bond_diagram.png`` draws the bonds. Both assume a 56-lead QFN of 8 x 8 mm with a 0.5 mm lead pitch and a 4.5 x 4.5 mm paddle, because the specification gives no package drawing (``doc/pads.rst``, Package). Check them against the assembly drawing of the package you choose.
+``doc/pads.rst`` lists every pad with its bond-pad centre, its lead and its wire length, and ``doc/bond_diagram.png`` draws the bonds. Because the specification gives no package, both assume a 56-lead QFN of 7 x 7 mm with a 0.4 mm lead pitch, a 4.5 x 4.5 mm exposed paddle and 25 um gold wire, and the project sets its own limit of 3.0 mm on each wire's length in the package plane (``doc/pads.rst``, Package). The 56 wires run from 2013 um (lead 8) to 2703 um (lead 43), and the die leaves 1054 um of paddle on each side. In the previously assumed 8 x 8 mm body 24 wires would be over the limit, the longest at 3513 um (``make pads-case``). These figures come from ``make pads`` at commit 2876b16 on the routed DEF of release 1.0, and ``make pads`` fails when any wire is over the limit or the die leaves less than 200 um of paddle. Check them against the assembly drawing and the wire rules of the package you choose.
 
 The static drop budget is 2.0% from the pads to the lane pins and top cells, and 1.0% inside each lane. Sign-off gives 29.77 mW for the workload at the typical corner (``runs/chip_signoff.rst``).
 
@@ -411,7 +411,7 @@ Open items
 The following is not covered by the hand-off or its checks:
 
 - The bond pad's 0.1 pF is an estimate from its 70 x 70 um Metal2 plate, since the kit has no timing view of it (``flow/flow.mk``). Every port is timed with it.
-- The package values in ``doc/pads.rst`` are assumed, so the bond table and wire lengths hold only for that package.
+- The package sizes and the 3.0 mm wire limit in ``doc/pads.rst`` are assumed, not taken from a leadframe drawing or an assembly house's rules, so the bond table and wire lengths hold only for that package. Loop height and wire sweep are not modelled.
 - The project gives no order between VDD and IOVDD at power-up, and no split of the power between the core and the I/O supplies.
 - No simulation with delays from the layout was run. ``make xcheck-gates`` simulates the synthesized netlists, and ``make scan-sim`` the routed netlists with a flat 1 ns flop delay.
 - No capture cycle is simulated, since the scan bench keeps SCAN_EN at 1. Capture at 133 MHz is neither constrained nor simulated, and no test patterns or fault coverage figure come with the chip.
