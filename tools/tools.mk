@@ -8,6 +8,7 @@ EQUIV_THREADS ?= 4
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
 SIM ?= poppy
 EQUIV ?= eqcheck
 
@@ -31,7 +32,7 @@ synth_command = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) threads=$(SY
 
 # Place and route: runs one Tcl script of OpenROAD commands
 #   $(call pnr_command,SCRIPT,LOG)
-pnr_command = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
+pnr_command = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
 
 # Simulation: compiles and runs a file list at once
 #   $(call sim_command,FILELIST,TOP,PLUSARGS)
@@ -44,6 +45,21 @@ equiv_command = $(EQUIV) --config $(1)
 # Gate-level simulation with one SDF file annotated on a scope
 #   $(call sim_sdf_command,FILELIST,TOP,SCOPE,SDF,PLUSARGS)
 sim_sdf_command = $(SIM) sim --threads $(SIM_THREADS) -sdf typ:$(3)=$(4) -f $(1) --top $(2) $(5)
+
+# Gate-level simulation with the layout's delays and the cells' timing checks
+#   $(call sim_sdf_checks_command,FILELIST,TOP,SCOPE,SDF,DELAYS,MACROS,VIOLATIONS,PLUSARGS)
+# DELAYS takes min, typ or max of each SDF triple, and MACROS (space-separated)
+# are modules without specify blocks, which take their SDF delays at their
+# pins. Negative limits act, a violation makes the cell's state unknown, and
+# every violation goes to the file VIOLATIONS.
+sim_comma := ,
+sim_space := $(subst ,, )
+sim_sdf_checks_command = $(SIM) sim --threads $(SIM_THREADS) -sdf $(5):$(3)=$(4) +neg_tchk -tchk_xgen -tchk_report $(7) \
+	-sdf_macro $(subst $(sim_space),$(sim_comma),$(strip $(6))) -f $(1) --top $(2) $(8)
+
+# Figures of such a run: annotation counts and the violations in ns
+#   $(call sim_sdf_summary_command,LOG,VIOLATIONS,VIOLATIONS_NS,FIGURES)
+sim_sdf_summary_command = tools/sim_sdf_summary.py --log $(1) --violations $(2) --out $(3) --figures $(4)
 
 # Equivalence reference of one level, written from its RTL
 #   $(call equiv_ref_command,TOP,OUT,LIBERTY,RTL,BLACKBOXES,REMOVED_PORTS)
