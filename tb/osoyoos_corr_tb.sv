@@ -1074,7 +1074,9 @@ module osoyoos_corr_tb;
     if (bist_done !== 0) fail("BIST_DONE high after RST_N");
     read_reg(REG_BIST, data);
     if (data[1:0] !== 0) fail($sformatf("BIST %h after RST_N", data));
-    if (clean) run_test_mode();
+    // +no_test_mode_run leaves out the run on CORE_CLK alone, whose frames and
+    // EPOCH count take the outputs at the clock edge itself
+    if (clean && !$test$plusargs("no_test_mode_run")) run_test_mode();
   endtask
 
   // TEST_MODE bypasses TRACK_RESET in all four lanes at once. BIST runs with the
@@ -1121,6 +1123,10 @@ module osoyoos_corr_tb;
       @(negedge core_clk);
       test_mode = 0;
 
+      // Keep CS_N high for 100 ns after TEST_MODE falls. A frame that starts
+      // at once races the SPI domain's return to SCLK and to its CS_N reset,
+      // and with the layout's delays its frame logic is then not cleared.
+      #100;
       read_reg(REG_BIST, data);
       map = data[26:16];
       $display("%0.1f us TEST_MODE released TRACK_RESET at cycle %0d of BIST: fail map %b",
