@@ -15,7 +15,9 @@ sign-off's gate simulation (the gatesim group of ``signoff run
 signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES)`` and of the same command on
 ``signoff/corr_lane.toml``, both started by ``make signoff``). The scan shift
 is from the project's ``make scan-sim``, which ``make signoff`` runs beside
-the chip's sign-off.
+the chip's sign-off. The runs with the layout's delays come from ``make
+sdf-sim``, which runs apart from both, after the release, on a copy of its
+layouts.
 
 Memory BIST on the final netlists
 ---------------------------------
@@ -278,6 +280,218 @@ check failed it, as it must::
     scan: chain 1: 62 wrong and 0 unknown bits after 2042 flops; the pattern came out after 2041
     scan: the check failed chain 1, as it must
 
+Simulation with the layout's delays
+-----------------------------------
+
+``make sdf-sim`` simulates both routed netlists together, with the delays of
+the layout. ``checks/sdf_write.tcl`` links the chip's final netlist
+(``build/signoff/osoyoos_corr/layout/final.v``) with the lane's final netlist
+under each of the four lane instances, reads the corner's Liberty of the
+standard cells, SRAMs, pads and bond pads, and sign-off's parasitics of both
+levels (each lane's with ``read_spef -path``). It gives the ports the
+board's drive and 10 pF load and writes one SDF file of the corner with
+OpenSTA. The slow corner (1.08 V, 125 C) is simulated with the largest value
+of each SDF triple and the fast corner (1.32 V, -40 C, SRAMs at -55 C) with
+the smallest.
+
+The simulator of the team annotated these files, so no other simulator was
+used. It matched every cell of the SDF and applied every cell delay and
+every check of the standard cells. It left out 32 wire delays, fewer than
+the 40 at the chip's ports, and the SRAMs' conditional checks (see below). The standard cells run on the kit's Verilog models
+with their specify blocks, with negative limits acting, and a violation
+makes the cell's state unknown. The SRAMs are the models in ``tb/models/``
+and take their clock-to-output delay from the SDF at their pins (about
+5.2 ns at the slow corner). The pads are the kit's models.
+
+The runs were made with ``make sdf-sim BUILD=/var/cache/osoyoos/s3/build``
+at commit 79cc5d8. That folder is a copy of the layouts of release 1.0
+(commit 3fff193) and their sign-off folders. The run will be repeated on the
+release build. Both corners took about a minute and a half together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+   * - SDF entries: instances, wires, timing checks
+     - 47,448, 126,921, 152,350
+     - the same
+   * - annotated cells, cell delays
+     - 47,449 of 47,449, 175,759 of 175,759
+     - the same
+   * - annotated wires, timing checks
+     - 126,889 of 126,921, 140,334 of 152,350
+     - the same
+   * - BIST: cycles counted by the bench, BIST register
+     - 2574 twice, 0x6 twice
+     - 2573 twice, 0x6 twice
+   * - BIST: TEST_MODE sweep, fail map
+     - cycles 1669 to 1671 pass, 1672 to 1674 fail all 8 lane memories
+     - cycles 1668 to 1671 pass, 1672 and 1673 fail all 8 lane memories
+   * - BIST: simulated time, violations
+     - 267.4 us (about 35,600 CORE_CLK cycles), 190
+     - 267.4 us, 11
+   * - scan shift: cycles, chains through
+     - 2,169 at 40 ns, 4 of 4
+     - 2,169 at 40 ns, 4 of 4
+   * - scan shift: violations
+     - 0
+     - 0
+   * - result
+     - PASS
+     - PASS
+
+BIST runs twice over SPI at 7.518 ns, as the bench's ``+test=bist`` run
+does in sign-off's gate simulation, then the TEST_MODE sweep and an RST_N
+pulse. Both starts read the BIST register as 0x6 (done and pass, empty fail
+map) on both corners, and the bench passed. From ``build/checks/sdf/slow/bist.log``::
+
+    37.2 us BIST done after 2574 core cycles, BIST register 0000000000000006
+    73.4 us BIST done after 2574 core cycles, BIST register 0000000000000006
+    BENCH PASS
+
+At the slow corner the bench counts one cycle more than the chip runs
+(2573), because it counts to the CORE_CLK edge at which it sees BIST_DONE,
+and BIST_DONE reaches the pin more than one period after its flop's clock
+edge (the output pad alone takes 4.55 ns into the 10 pF load). The
+constraints allow 12 ns for it. The sweep moves with the count, and it
+still straddles the lanes' write of w1 at address 63.
+
+The scan run is ``make scan-sim``'s bench on the same netlists, with all four
+chains shifted at once at 40 ns. From ``build/checks/sdf/fast/scan.log``::
+
+    scan: chains of 2041, 2041, 2040 and 2041 flops, 2169 shift cycles at 25.0 MHz
+    scan: chain 0: 129 bits came out after 2041 flops
+    scan: chain 1: 129 bits came out after 2041 flops
+    scan: chain 2: 130 bits came out after 2040 flops
+    scan: chain 3: 129 bits came out after 2041 flops
+    scan: PASS, every chain shifts its pattern through
+
+Bench changes
+~~~~~~~~~~~~~
+
+The first run failed six reads in the TEST_MODE sweep at the slow corner,
+each of which read the BIST register as 0. The bench started each read at
+the instant at which it lowered TEST_MODE. With the delays, CS_N's fall then
+reaches the SPI logic before TEST_MODE has returned the SPI domain to SCLK and
+to its CS_N reset, so the frame logic is not cleared from the count that it
+took on CORE_CLK. The bench now keeps CS_N high for 100 ns after TEST_MODE
+falls (commit 0b8485d). The sweep then gave the same pattern as without
+delays, and the bench and gate simulation without delays are unchanged
+(checked with the simulator on the RTL and on both netlists, not yet in
+sign-off's gate simulation).
+
+The run on CORE_CLK alone (``run_test_mode``) is left out with
+``+no_test_mode_run``. It read the ID one bit late (``27a9a7ac80008001``
+for ``4f534f5900010003``) and counted 63 core cycles of EPOCH instead of 64,
+because it samples MISO and EPOCH at the CORE_CLK edge itself, and their
+paths from the CORE_CLK pin through the output pads are longer than one
+7.518 ns period at the slow corner. That run was not simulated with delays.
+
+Timing-check violations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every violation is counted and kept (``build/checks/sdf/<corner>/bist_causes.tsv``).
+``checks/sdf_checks.py`` sorts each by the changes of TEST_MODE and RST_N
+at the pins, which ``tests/sdf/pin_events.sv`` prints, and fails a run with
+any violation that fits no cause. None did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - slow
+     - fast
+   * - before the first release of RST_N (101 ns), from the unknown start
+     - 105 setup, 17 recovery
+     - 0
+   * - RST_N rising at 101 ns with TEST_MODE high
+     - 3 recovery
+     - 4 recovery
+   * - TEST_MODE falling at the end of each of the six sweep steps
+     - 51 setup
+     - 0
+   * - RST_N falling at the end of the run
+     - 0
+     - 4 setup
+   * - sample registers (``u_sample_capture.iq_q``) while TEST_MODE is high
+     - 14 setup
+     - 3 setup
+   * - none of these
+     - 0
+     - 0
+
+None of these is a path that static timing times, and none is on a path
+that sign-off reports as failing. Sign-off's worst slacks in the ``bist``
+mode are 0.446 ns (setup) and 0.521 ns (hold) at the slow corner and
+2.244 ns and 0.169 ns at the fast corner, and no timed path failed in
+simulation.
+
+* The first reset step of the bench holds TEST_MODE high and releases RST_N
+  at 101 ns, unaligned to CORE_CLK, straight to the flops (integration
+  notes, Power-up and reset). Every register is unknown before it. The board
+  never releases RST_N with TEST_MODE high. With TEST_MODE low, each domain
+  releases its reset through its synchronizer, whose recovery paths sign-off
+  times.
+* TEST_MODE is held at a constant by ``set_case_analysis`` in every mode, so
+  no path from it is timed. At the slow corner its fall reaches the lanes'
+  reset bypass 6 ns after the falling CORE_CLK edge at which the bench drives
+  it, and eight or nine lane registers (``u_sequencer.acc_addr_q[5]``,
+  ``u_sequencer.wait_q[1]``, ``u_bist_collar.addr_q[4]`` and others) see their
+  inputs move inside the setup window, as the fall puts the lanes back into
+  the reset that TRACK_RESET holds. Their own timed paths meet: the same
+  script's ``report_checks`` in the ``bist`` mode gives 1.821 ns of setup and
+  0.771 ns of hold slack into ``u_core.u_lane1/u_sequencer.acc_addr_q[5]``,
+  and 4.352 ns and 0.792 ns into ``u_core.u_lane2/u_sequencer.wait_q[1]``.
+  The integration notes ask for an RST_N pulse after every change of
+  TEST_MODE. The sweep cannot give one, since it would clear the result.
+* RST_N's fall asserts every reset at once and unaligned. The lane registers
+  whose inputs move inside the setup window are themselves held in reset by
+  it. Sign-off times only the assertion's delay (``set_max_delay`` of one
+  core period from RST_N).
+* With TEST_MODE high the sample domain runs on CORE_CLK, while the bench
+  keeps driving I and Q on SAMPLE_CLK, so they arrive at any phase. Sign-off
+  times I and Q against CORE_CLK only in the ``shift`` mode, at 40 ns and with
+  the tester's input budget.
+
+The scan runs had no violation at either corner.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - SRAM input checks
+     - Not applied: 12,016 of the SRAMs' 12,126 checks, the conditional
+       ones (address, data, mask, read and write enables). The 110 that were
+       applied only report, and none fired. Flat timing's memory margins
+       cover these paths statically.
+   * - port wires
+     - 32 wire delays were not applied, 24 of them reported unresolved. The
+       check accepts up to the 40 at the chip's ports (port to pad, port to
+       bond pad, pad to output port), but does not prove that the 32 are
+       among them. An input may therefore lack the board driver's delay into
+       its pad (0.34 to 0.39 ns at the slow corner), which is the same on
+       every input.
+   * - the run on CORE_CLK alone
+     - Not simulated with delays (``+no_test_mode_run``), as above.
+   * - typical corner, other benches
+     - Not simulated. Only ``+test=bist`` and the scan shift were run, at the
+       slow and fast corners.
+   * - random start states
+     - Not run. The simulator starts every register unknown, and the bench's
+       first reset clears it.
+   * - ``make sdf-sim-case``
+     - A flop of lane 1 (``u_sequencer.wait_q[1]``) given 45 ns from clock to
+       output in the slow corner's SDF failed chain 1, as it must::
+
+           scan: chain 1: 44 wrong and 1 unknown bits after 2041 flops; the pattern never came out whole
+           sdf: the check failed chain 1, as it must
+
 Commands
 --------
 
@@ -308,6 +522,13 @@ are those of the ``.cmd`` file beside each log, run in the clone's top folder.
    * - scan check of a wrong length
      - ``make scan-sim-case``
      - the same with ``--adjust 1=1`` (``tests/cases/scan/chain1_long.args``)
+   * - BIST and scan shift with the layout's delays
+     - ``make sdf-sim BUILD=/var/cache/osoyoos/s3/build`` at commit 79cc5d8
+       (``checks/sdf_sim.mk``)
+     - the simulator's ``sim_sdf_checks_command`` on
+       ``build/checks/sdf/<corner>/bist.f`` with ``+test=bist
+       +period_ns=7.518 +no_test_mode_run``, and on ``scan.f`` with the
+       chain lengths, each with ``osoyoos_corr.sdf`` of the corner
 
 What was not simulated
 ----------------------
@@ -318,11 +539,12 @@ What was not simulated
    * - item
      - state
    * - delays from the layout
-     - Not simulated. Sign-off's gate simulation has no cell or wire delays,
-       and ``make scan-sim`` gives the 8,163 scan flops and 8 lockup latches
-       a flat 1 ns (``tests/scan/shift_delays.sdf``) and every other cell
-       none. Shift and BIST timing rest on sign-off's static timing in the
-       ``shift`` and ``bist`` modes.
+     - Not simulated in the release run. Sign-off's gate simulation has no
+       cell or wire delays, and ``make scan-sim`` gives the 8,163 scan flops
+       and 8 lockup latches a flat 1 ns (``tests/scan/shift_delays.sdf``)
+       and every other cell none. BIST and the scan shift were simulated
+       with the layout's delays afterwards (see the section on the layout's
+       delays).
    * - capture cycles
      - Not simulated. The scan bench keeps SCAN_EN at 1 throughout.
    * - at-speed capture
@@ -331,8 +553,9 @@ What was not simulated
    * - ATPG patterns, fault coverage
      - None. No test patterns were generated and no coverage figure exists.
    * - both levels as gates in one BIST run
-     - Not run. The chip's gate simulation has the lanes as RTL, and the
-       lane's has the top as RTL.
+     - Not run in sign-off's gate simulation, where the chip's run has the
+       lanes as RTL and the lane's has the top as RTL. ``make sdf-sim`` runs
+       BIST on both final netlists together.
    * - a stuck bit in a top memory, or two faults in one run
      - Not run in the release. The two-fault run was added and run
        afterwards (see the stuck-bit section), on the chip's netlists and
