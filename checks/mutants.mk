@@ -9,7 +9,8 @@ MUTANT_LIBS := \
 
 # Survivors of the sign-off draw, and a caught mutant of the BIST
 # controller that the job must find. 21, 108 and 12 end undecided (exit 2)
-# within the budget, so mutant-equiv fails on them.
+# within the budget at these scopes, so mutant-equiv fails on them. Their
+# proofs at smaller scopes are the mutant-prove targets below.
 MUTANT_NUMBERS := 100 21 108 12
 MUTANT_CASE := 98
 
@@ -84,3 +85,78 @@ mutant-equiv-%:
 mutant-equiv-case: EQUIV_BUDGET_S = $(MUTANT_BUDGET_S)
 mutant-equiv-case:
 	$(call mutant_equiv,$(MUTANT_CASE),1)
+
+# Proofs with the open tools (tests/mutants/prove.py): the frozen and the
+# mutated RTL, each inside a unit from tests/mutants/ that states the rules
+# the enclosing logic keeps on its inputs, are compared in a miter from a
+# reset, with a property-directed reachability engine. A unit given with
+# --frozen-only proves its own assertions on the frozen RTL alone. Each run
+# has MUTANT_BUDGET_S, and only a proof passes.
+MUTANT_PROVE = tests/mutants/prove.py --budget $(MUTANT_BUDGET_S)
+MUTANT_PROOFS := 12 21 21-take 108 100
+MUTANT_PROOF_CASES := 12-free 21-port 21-take-sampled 98
+
+MUTANT_SPI_RTL := rtl/corr_lane_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/spi_port.sv
+MUTANT_LANE_RTL := rtl/corr_lane_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/lane_sequencer.sv \
+	rtl/lane_state_port.sv rtl/lane_carrier_nco.sv rtl/lane_correlator.sv rtl/lane_dump.sv
+
+# The epoch bank writer, with no dump beat in the cycle of word_urgent
+MUTANT_PROOF_12 := --number 12 --unit tests/mutants/unit_12.sv \
+	rtl/corr_lane_pkg.sv rtl/clock_gate.sv rtl/engine_dump_writer.sv
+
+# The SPI port with req_write compared from the first request on, and the
+# register file, which takes req_write only from then on
+MUTANT_PROOF_21 := --number 21 --unit tests/mutants/unit_21.sv --multiclock $(MUTANT_SPI_RTL)
+MUTANT_PROOF_21-take := --number 21 --frozen-only --unit tests/mutants/unit_21_take.sv --multiclock \
+	$(MUTANT_SPI_RTL) rtl/reg_file.sv
+
+# The lane without its memories, code oscillator and rate holding register
+MUTANT_PROOF_108 := --number 108 --unit tests/mutants/unit_108.sv $(MUTANT_LANE_RTL)
+
+# The BIST controller, proved by the equivalence checker too
+MUTANT_PROOF_100 := --number 100 --unit tests/mutants/unit_bist.sv rtl/clock_gate.sv rtl/mbist_ctrl.sv
+
+# Cases that must end not equivalent or disproved: each unit without its
+# rule, and the caught BIST mutant 98
+MUTANT_PROOF_12-free := $(MUTANT_PROOF_12) --define FREE_INPUTS
+MUTANT_PROOF_21-port := $(MUTANT_PROOF_21) --define WHOLE_PORT
+MUTANT_PROOF_21-take-sampled := $(MUTANT_PROOF_21-take) --define SAMPLED_ONLY
+MUTANT_PROOF_98 := --number 98 --unit tests/mutants/unit_bist.sv rtl/clock_gate.sv rtl/mbist_ctrl.sv
+
+.PHONY: mutant-prove mutant-prove-case
+
+mutant-prove: $(addprefix mutant-prove-,$(MUTANT_PROOFS))
+
+mutant-prove-case: $(addprefix mutant-prove-case-,$(MUTANT_PROOF_CASES))
+
+mutant-prove-case-%:
+	@$(MUTANT_PROVE) --dir $(MUTANT_DIR)/prove-case-$* --expect fail $(MUTANT_PROOF_$*)
+
+mutant-prove-%:
+	@$(MUTANT_PROVE) --dir $(MUTANT_DIR)/prove-$* $(MUTANT_PROOF_$*)
+
+# Bench runs in the simulator, which must see no dump beat at the engine in
+# the cycle that an epoch's last block is issued (the rule of unit_12).
+# Sign-off's bench check runs the same bench in Verilator.
+MUTANT_BENCH_DIR := $(MUTANT_DIR)/bench
+MUTANT_BENCH_FILES = $(CHIP_RTL) $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) \
+	model/corr_model_pkg.sv tb/gps_signal_pkg.sv tb/spi_host.sv tb/osoyoos_corr_tb.sv
+
+.PHONY: mutant-bench-12
+
+mutant-bench-12:
+	@rm -rf $(MUTANT_BENCH_DIR) && mkdir -p $(MUTANT_BENCH_DIR)
+	@printf '%s\n' $(MUTANT_BENCH_FILES) > $(MUTANT_BENCH_DIR)/files.f
+	@status=0; number=0; \
+	while read -r arguments; do \
+		number=$$((number + 1)); log=$(MUTANT_BENCH_DIR)/run$$number.log; \
+		$(call sim_command,$(MUTANT_BENCH_DIR)/files.f,osoyoos_corr_tb,$$arguments) > $$log 2>&1; \
+		code=$$?; \
+		issues=$$(grep -o "^[0-9]* issues of an epoch's last block" $$log | cut -d' ' -f1); \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && [ -n "$$issues" ]; then \
+			echo "mutants: bench run $$number ($$arguments): PASS, $$issues last-block issues, none with a dump beat"; \
+		else \
+			echo "mutants: bench run $$number ($$arguments): FAIL, see $$log"; grep '^ERROR' $$log | head -n 5; status=1; \
+		fi; \
+	done < tb/runs.txt; \
+	exit $$status
