@@ -94,7 +94,7 @@ mutant-equiv-case:
 # has MUTANT_BUDGET_S, and only a proof passes.
 MUTANT_PROVE = tests/mutants/prove.py --budget $(MUTANT_BUDGET_S)
 MUTANT_PROOFS := 12 21 21-take 108 100
-MUTANT_PROOF_CASES := 12-free 21-port 21-take-sampled 98
+MUTANT_PROOF_CASES := 12-free 21-port 21-take-sampled 108-port 98
 
 MUTANT_SPI_RTL := rtl/corr_lane_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/spi_port.sv
 MUTANT_LANE_RTL := rtl/corr_lane_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/lane_sequencer.sv \
@@ -110,8 +110,11 @@ MUTANT_PROOF_21 := --number 21 --unit tests/mutants/unit_21.sv --multiclock $(MU
 MUTANT_PROOF_21-take := --number 21 --frozen-only --unit tests/mutants/unit_21_take.sv --multiclock \
 	$(MUTANT_SPI_RTL) rtl/reg_file.sv
 
-# The lane without its memories, code oscillator and rate holding register
-MUTANT_PROOF_108 := --number 108 --unit tests/mutants/unit_108.sv $(MUTANT_LANE_RTL)
+# The sequencer with each control compared where the lane reads it, and the
+# lane without its memories, code oscillator and rate holding register
+MUTANT_PROOF_108 := --number 108 --unit tests/mutants/unit_108.sv \
+	rtl/corr_lane_pkg.sv rtl/clock_gate.sv rtl/lane_sequencer.sv
+MUTANT_PROOF_108-lane := --number 108 --unit tests/mutants/unit_108_lane.sv $(MUTANT_LANE_RTL)
 
 # The BIST controller, proved by the equivalence checker too
 MUTANT_PROOF_100 := --number 100 --unit tests/mutants/unit_bist.sv rtl/clock_gate.sv rtl/mbist_ctrl.sv
@@ -121,6 +124,7 @@ MUTANT_PROOF_100 := --number 100 --unit tests/mutants/unit_bist.sv rtl/clock_gat
 MUTANT_PROOF_12-free := $(MUTANT_PROOF_12) --define FREE_INPUTS
 MUTANT_PROOF_21-port := $(MUTANT_PROOF_21) --define WHOLE_PORT
 MUTANT_PROOF_21-take-sampled := $(MUTANT_PROOF_21-take) --define SAMPLED_ONLY
+MUTANT_PROOF_108-port := $(MUTANT_PROOF_108) --define WHOLE_PORT
 MUTANT_PROOF_98 := --number 98 --unit tests/mutants/unit_bist.sv rtl/clock_gate.sv rtl/mbist_ctrl.sv
 
 .PHONY: mutant-prove mutant-prove-case

@@ -217,6 +217,11 @@ def main():
     verdict = {"PASS": "proved", "FAIL": "disproved"}.get(status, "undecided")
     if not options.frozen_only:
         verdict = {"PASS": "equivalent", "FAIL": "not equivalent"}.get(status, "undecided")
+
+    # A bounded search proves nothing, so only its counterexample counts.
+    if options.mode == "bmc" and status == "PASS":
+        verdict = f"no difference within {options.depth} cycles, which is no proof"
+        status = "BOUNDED"
     print(f"{label}: {verdict} ({status or 'no status'}) after {seconds:.0f} s")
     if options.expect == "pass" and status == "PASS":
         print(f"{label}: PASS")

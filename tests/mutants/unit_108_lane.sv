@@ -1,6 +1,6 @@
 // Correlator lane without its memories, code oscillator and rate hold
 
-module unit_108
+module unit_108_lane
   import corr_lane_pkg::*;
 (
   input  logic        clk,
