@@ -24,6 +24,7 @@ CORNERS := slow typ fast
 
 PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+include flow/views.mk
 
 SYNTH_NETLIST_corr_lane := $(BUILD)/corr_lane/synth/corr_lane.v
 SYNTH_NETLIST_osoyoos_corr := $(BUILD)/osoyoos_corr/synth/osoyoos_corr.v
@@ -67,13 +68,8 @@ LANE_RTL := $(call design_files,designs/corr_lane.json)
 CHIP_RTL := $(call design_files,design.json)
 
 # Slow-corner views for synthesis, standard cells first and macros last
-SYNTH_LIBS_corr_lane := \
-	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-SYNTH_LIBS_osoyoos_corr := \
-	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_LIBS_corr_lane := $(VIEW_CELLS_slow) $(VIEW_RM_IHPSG13_1P_64x64_c2_bm_bist_slow)
+SYNTH_LIBS_osoyoos_corr := $(VIEW_CELLS_slow) $(VIEW_PADS_slow) $(VIEW_RM_IHPSG13_1P_256x64_c2_bm_bist_slow)
 SYNTH_LEFS := \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef

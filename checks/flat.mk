@@ -34,7 +34,7 @@ FLAT_SIGNOFF_REPORTS ?= corr_lane=$(BUILD)/signoff/corr_lane/report.json osoyoos
 #   $(call flat_session,OUTDIR,MODE,CORNER,LANE_NETLIST)
 flat_session = dir=$(1)/$(2)_$(3); rm -rf $$dir; mkdir -p $$dir; \
 	echo "flat: $(2) mode, $(3) corner"; \
-	FLAT_MODE=$(2) FLAT_CORNER=$(3) KIT=$(KIT) FLAT_OUT=$$dir FLAT_SDC=$(SDC_osoyoos_corr_$(2)) \
+	FLAT_MODE=$(2) FLAT_CORNER=$(3) KIT=$(KIT) $(VIEW_ENV) FLAT_OUT=$$dir FLAT_SDC=$(SDC_osoyoos_corr_$(2)) \
 	FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_CHIP_SPEF=$(FLAT_CHIP_SPEF_$(3)) \
 	FLAT_LANE_NETLIST=$(4) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(3)) \
 	FLAT_LANES="$(FLAT_LANES)" FLAT_MEMORY_COUNT=$(FLAT_MEMORY_COUNT) \

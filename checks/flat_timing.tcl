@@ -23,7 +23,6 @@ proc fail {message} {
 
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
-set kit [setting KIT]
 set out_dir [setting FLAT_OUT]
 set sdc [need [setting FLAT_SDC] "constraints of mode $mode"]
 set chip_netlist [need [setting FLAT_CHIP_NETLIST] "chip netlist"]
@@ -48,19 +47,17 @@ foreach {kind path} [list sdc $sdc chip_netlist $chip_netlist chip_spef $chip_sp
   emit input $kind $path
 }
 
-# Read the corner's views
+# Read the corner's views, as flow/views.mk names them
 # The lane is read as its netlist, so its Liberty view is never loaded.
-set suffixes [dict get {
-  slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_3p0V_125C}
-  typ {typ_1p20V_25C typ_1p20V_25C typ_1p2V_3p3V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C}
-} $corner]
-lassign $suffixes cells memories pads
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$memories.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$memories.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_$pads.lib]
+set libraries {}
+foreach kind {CELLS RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist PADS} {
+  set name VIEW_${kind}_$corner
+  if {![info exists ::env($name)]} {
+    puts "flat: $name is not set"
+    exit 1
+  }
+  lappend libraries $::env($name)
+}
 foreach library $libraries {
   read_liberty [need $library "Liberty of corner $corner"]
 }

@@ -2,10 +2,7 @@
 
 MUTANT_DIR := $(CHECK_DIR)/mutants
 MUTANT_BUDGET_S ?= 600
-MUTANT_LIBS := \
-	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+MUTANT_LIBS := $(VIEW_CELLS_slow) $(foreach memory,$(VIEW_MEMORIES),$(VIEW_$(memory)_slow))
 
 # Survivors of the sign-off draw, and a caught mutant of the BIST
 # controller that the job must find. 21, 108 and 12 end undecided (exit 2)
@@ -141,10 +138,12 @@ mutant-prove-%:
 
 # Bench runs in the simulator, which must see no dump beat at the engine in
 # the cycle that an epoch's last block is issued (the rule of unit_12).
-# Sign-off's bench check runs the same bench in Verilator.
+# The monitor is bound into the RTL by tests/mutants/epoch_end_monitor.sv,
+# outside the bench, which also runs on netlists.
 MUTANT_BENCH_DIR := $(MUTANT_DIR)/bench
 MUTANT_BENCH_FILES = $(CHIP_RTL) $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) \
-	model/corr_model_pkg.sv tb/gps_signal_pkg.sv tb/spi_host.sv tb/osoyoos_corr_tb.sv
+	model/corr_model_pkg.sv tb/gps_signal_pkg.sv tb/spi_host.sv tb/osoyoos_corr_tb.sv \
+	tests/mutants/epoch_end_monitor.sv
 
 .PHONY: mutant-bench-12
 
@@ -164,3 +163,27 @@ mutant-bench-12:
 		fi; \
 	done < tb/runs.txt; \
 	exit $$status
+
+# Show that the monitor fails when its trigger is any dump beat. No beat
+# meets any block issue in the workload run, so the issues cannot serve.
+MUTANT_BENCH_CASE_DIR := $(MUTANT_DIR)/bench_case
+
+.PHONY: mutant-bench-12-case
+
+mutant-bench-12-case:
+	@rm -rf $(MUTANT_BENCH_CASE_DIR) && mkdir -p $(MUTANT_BENCH_CASE_DIR)
+	@sed 's/\.last_issue(last_issue)/.last_issue(|lane_dump_valid)/' tests/mutants/epoch_end_monitor.sv \
+		> $(MUTANT_BENCH_CASE_DIR)/epoch_end_monitor.sv
+	@grep -q 'last_issue(|lane_dump_valid)' $(MUTANT_BENCH_CASE_DIR)/epoch_end_monitor.sv \
+		|| { echo "mutants: the monitor's bind was not rewritten"; exit 1; }
+	@printf '%s\n' $(filter-out tests/mutants/epoch_end_monitor.sv,$(MUTANT_BENCH_FILES)) \
+		$(MUTANT_BENCH_CASE_DIR)/epoch_end_monitor.sv > $(MUTANT_BENCH_CASE_DIR)/files.f
+	@echo "mutants: the epoch-end monitor triggered on every dump beat, which must fail"
+	@if $(call sim_command,$(MUTANT_BENCH_CASE_DIR)/files.f,osoyoos_corr_tb,+test=workload) \
+		> $(MUTANT_BENCH_CASE_DIR)/run.log 2>&1; then \
+		echo "mutants: the monitor passed a trigger that meets dump beats"; exit 1; \
+	elif grep -q 'a dump beat reached the engine' $(MUTANT_BENCH_CASE_DIR)/run.log; then \
+		echo "mutants: the monitor failed the run, as it must"; \
+	else \
+		tail -n 5 $(MUTANT_BENCH_CASE_DIR)/run.log; echo "mutants: the run failed otherwise"; exit 1; \
+	fi

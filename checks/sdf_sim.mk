@@ -29,7 +29,7 @@ SDF_DELAYS_fast := min
 SDF_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 SDF_MODELS = $(CELL_MODELS) $(PAD_MODELS) $(MEMORY_MODELS) tb/models/bondpad_70x70.sv \
 	$(SDF_LANE_NETLIST) $(SDF_CHIP_NETLIST) tests/sdf/pin_events.sv
-SDF_FILES_bist = $(SDF_MODELS) $(SDF_BENCH) tests/sdf/rtl_probes.sv
+SDF_FILES_bist = $(SDF_MODELS) $(SDF_BENCH)
 SDF_FILES_scan = $(SDF_MODELS) tests/scan/scan_tb.sv
 SDF_TOP_bist := osoyoos_corr_tb
 SDF_TOP_scan := scan_tb
@@ -43,7 +43,7 @@ SDF_CASE ?= tests/cases/sdf/lane1_flop_45ns.sed
 define sdf_write
 	@mkdir -p $(SDF_DIR)/$(1)
 	@echo "sdf: $(1) corner, delays of $(SDF_CHIP_NETLIST) with four lanes of $(SDF_LANE_NETLIST)"
-	@SDF_CORNER=$(1) KIT=$(KIT) SDF_OUT=$(SDF_DIR)/$(1) SDF_CHIP_NETLIST=$(SDF_CHIP_NETLIST) \
+	@SDF_CORNER=$(1) $(VIEW_ENV) SDF_OUT=$(SDF_DIR)/$(1) SDF_CHIP_NETLIST=$(SDF_CHIP_NETLIST) \
 		SDF_CHIP_SPEF=$(call sdf_chip_spef,$(1)) SDF_LANE_NETLIST=$(SDF_LANE_NETLIST) SDF_LANE_SPEF=$(call sdf_lane_spef,$(1)) \
 		SDF_BONDPAD_LIB=$(call sdf_bondpad_lib,$(1)) SDF_LANES="$(SDF_LANES)" SDF_MEMORY_COUNT=$(SDF_MEMORY_COUNT) \
 		$(SDF_TIMER) -no_init -no_splash -threads $(SDF_THREADS) -exit $(SDF_SCRIPT) > $(SDF_DIR)/$(1)/sdf.log 2>&1 \

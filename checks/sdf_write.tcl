@@ -22,7 +22,6 @@ proc fail {message} {
 }
 
 set corner [setting SDF_CORNER]
-set kit [setting KIT]
 set out_dir [setting SDF_OUT]
 set chip_netlist [need [setting SDF_CHIP_NETLIST] "chip netlist"]
 set chip_spef [need [setting SDF_CHIP_SPEF] "chip parasitics"]
@@ -33,19 +32,12 @@ set lanes [setting SDF_LANES]
 set memory_count [setting SDF_MEMORY_COUNT]
 file mkdir $out_dir
 
-# Read the corner's views
-set suffixes [dict get {
-  slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_3p0V_125C}
-  typ {typ_1p20V_25C typ_1p20V_25C typ_1p2V_3p3V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C}
-} $corner]
-lassign $suffixes cells memories pads
-set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$memories.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$memories.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_$pads.lib \
-  $bondpad_lib]
+# Read the corner's views, as flow/views.mk names them
+set libraries {}
+foreach kind {CELLS RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist PADS} {
+  lappend libraries [setting VIEW_${kind}_$corner]
+}
+lappend libraries $bondpad_lib
 foreach library $libraries {
   read_liberty [need $library "Liberty of corner $corner"]
 }

@@ -389,6 +389,33 @@ CORE_CLK enters at the lower-left corner. Its pad drives a spine of placed buffe
    * - static IR drop
      - 1.0% in the lane and 2.0% from the pads to the lane pins and top cells, 3% in all
 
+Timing views and corners
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every step that times the design or writes a view reads one set of Liberty files for each corner: the kit's own views of the standard cells, the SRAMs and the I/O cells in ``libs.ref`` of the IHP SG13G2 PDK. Synthesis, placement, the clock tree, every repair, the route stage's reports, the lane's and the chip's timing views, flat timing and sign-off all read them. ``flow/views.mk`` names the files for the flow and the project's scripts, and the ``[[corner]]`` and memory ``[[macro]]`` entries of ``signoff/*.toml`` name the same files for sign-off. The kit's views are chosen because they are the PDK's released characterization (standard cells 0.1.4), which the flow had closed on from its first synthesis. The flow platform carries an older copy (0.1.3), whose pin capacitances and tables differ, and it is no longer read for timing. The flow platform still gives the technology, cell and SRAM LEF, because the kit's technology LEF names its top via rules differently and a layout made with it does not read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells and I/O
+     - SRAMs
+     - extracted capacitance
+   * - slow
+     - ``slow_1p08V_125C``, I/O ``slow_1p08V_3p0V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 times nominal
+   * - typical
+     - ``typ_1p20V_25C``, I/O ``typ_1p2V_3p3V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``fast_1p32V_m40C``, I/O ``fast_1p32V_3p6V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 times nominal
+
+The routed levels are extracted once with the platform's OpenRCX rules, the same rules file that sign-off reads, and each corner reads that extraction with its capacitance scaled as sign-off scales its corners (maximum RC at slow, minimum at fast, resistance nominal). Nets without wires, the pad nets that abut, keep no extracted capacitance. The route stages time both corners on these files, the lane's timing views are written one corner a session from them, and the hand-off SPEF of each corner is the same file. The bond pad's generated view (0.1 pF) is read from placement on, so the clock and port paths through the pads carry its load in the flow as in sign-off.
+
 Signals use Metal1 to Metal5. Each lane has Metal1 rails, Metal5 straps over its macros and its logic, and TopMetal1 straps with its supply pins on TopMetal1. The chip has a TopMetal1 and TopMetal2 mesh with a core ring fed by the 20 core supply pads, and TopMetal2 joins each lane's TopMetal1 pins.
 
 Cells by unit

@@ -12,6 +12,12 @@ set ::threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set_thread_count $::threads
 
+# Take the router's own settings from its hook, where the make include names one
+set ::pnr_cts_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 proc flow_fail {message} {
   puts "ERROR: $message"
   exit 1
@@ -44,22 +50,25 @@ proc need_file {path what} {
 # Libraries
 
 proc corner_libraries {corner macros} {
-  set suffix [dict get {
-    slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_3p0V_125C}
-    typ {typ_1p20V_25C typ_1p20V_25C typ_1p2V_3p3V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C}
-  } $corner]
-  lassign $suffix cells memories pads
-  set files [list [file join $::kit_dir sg13g2_stdcell lib sg13g2_stdcell_$cells.lib]]
+  set files [list [view_file CELLS $corner]]
   foreach macro $macros {
     if {[string match RM_IHPSG13_* $macro]} {
-      lappend files [file join $::kit_dir sg13g2_sram lib ${macro}_$memories.lib]
+      lappend files [view_file $macro $corner]
     }
   }
   if {"pads" in $macros} {
-    lappend files [file join $::kit_dir sg13g2_io lib sg13g2_io_$pads.lib]
+    lappend files [view_file PADS $corner]
   }
   return $files
+}
+
+# Take each corner's views from flow/views.mk, which sign-off's corners match
+proc view_file {kind corner} {
+  set name VIEW_${kind}_$corner
+  if {![info exists ::env($name)]} {
+    flow_fail "$name is not set; run the flow through make"
+  }
+  return [need_file $::env($name) "$kind view of corner $corner"]
 }
 
 # Read the platform's technology, cell and memory views, which sign-off
@@ -82,6 +91,7 @@ proc read_physical {macros {extra_lefs {}}} {
 }
 
 proc read_timing {corner macros {extra_libs {}}} {
+  set ::timing_corners [list $corner]
   foreach lib [corner_libraries $corner $macros] {
     read_liberty $lib
   }
@@ -93,6 +103,7 @@ proc read_timing {corner macros {extra_libs {}}} {
 # Load several corners for repair, each with its own libraries
 proc read_timing_corners {corners macros {extra_libs {}}} {
   define_corners {*}$corners
+  set ::timing_corners $corners
   foreach corner $corners {
     foreach lib [corner_libraries $corner $macros] {
       read_liberty -corner $corner $lib
@@ -103,8 +114,31 @@ proc read_timing_corners {corners macros {extra_libs {}}} {
   }
 }
 
+# Estimate wires with the platform's values, their capacitance scaled for
+# each loaded corner as extraction scales it, so that placement, the clock
+# tree and repair see the slow corner's wires as the routed layout does
 proc set_wire_values {} {
-  source [file join $::platform_dir setRC.tcl]
+  set in [open [file join $::platform_dir setRC.tcl]]
+  set lines [split [read $in] \n]
+  close $in
+  foreach corner $::timing_corners {
+    set scale [env_or RC_SCALE_$corner {}]
+    if {![string is double -strict $scale]} {
+      flow_fail "RC_SCALE_$corner is not set; run the flow through make"
+    }
+    set scope [expr {[llength $::timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line -> command]} {
+        continue
+      }
+      set words [lrange $line 1 end]
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      }
+      $command {*}$words {*}$scope
+    }
+  }
 }
 
 # Stage databases
@@ -900,6 +934,34 @@ proc delay_branch {name driver count master} {
   $input connect $net
 }
 
+# Try a tap and the last delay buffer ahead of it in each size, and keep
+# the pair whose sink pin arrives nearest the target
+proc trim_tap {tap pin target} {
+  set driver [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+  set driver_sizes [list [[$driver getMaster] getName]]
+  if {[[$driver getMaster] getName] eq $::clock(delay_cell)} {
+    set driver_sizes $::clock(delay_trim_cells)
+  }
+  set before [pin_arrival $pin]
+  set best [list [[$tap getMaster] getName] [[$driver getMaster] getName] [expr {abs($before - $target)}]]
+  foreach tap_size $::clock(tap_trim_cells) {
+    foreach driver_size $driver_sizes {
+      $tap swapMaster [[ord::get_db] findMaster $tap_size]
+      $driver swapMaster [[ord::get_db] findMaster $driver_size]
+      estimate_parasitics -placement
+      set error [expr {abs([pin_arrival $pin] - $target)}]
+      if {$error < [lindex $best 2]} {
+        set best [list $tap_size $driver_size $error]
+      }
+    }
+  }
+  $tap swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  flow_note [format "%s: tap %s after %s, %.3f ns, was %.3f, target %.3f" \
+    $pin [lindex $best 0] [lindex $best 1] [pin_arrival $pin] $before $target]
+}
+
 # Children of a clock net: its flops, and the nets behind buffers,
 # inverters and clock gates on it
 proc clock_children {net} {
@@ -984,7 +1046,7 @@ proc balance_branches {root target tolerance step master {given 0.0}} {
       set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
       lassign [inst_center [lindex $flops 0]] x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set driver [place_buffer $master $name $root $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set driver [place_buffer $::clock(split_cell) $name $root $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       foreach inst $flops {
         set pin [$inst findITerm [sink_clock_pin $inst]]
         $pin disconnect
@@ -1033,18 +1095,24 @@ proc hoist_late_sinks {root target tolerance fanout_limit} {
     if {$net eq $root} {
       continue
     }
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
-    set loads 0
-    foreach iterm [$parent getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+    # Climb past full buffers to a net with room: two levels at most for a
+    # clock gate, one for a register, whose pin would otherwise hang on a
+    # long upper net (167 ps of slew at the typical corner)
+    set parent ""
+    set current $net
+    set levels [expr {[string match sg13g2_*lgcp_* [[[$pin getInst] getMaster] getName]] ? 2 : 1}]
+    for {set level 0} {$level < $levels && $current ne $root} {incr level} {
+      set driver [[$current getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set current [[$driver findITerm A] getNet]
+      if {[input_loads $current] < $fanout_limit} {
+        set parent $current
+        break
       }
     }
-    if {$loads >= $fanout_limit} {
+    if {$parent eq ""} {
       continue
     }
     $pin disconnect
@@ -1052,6 +1120,49 @@ proc hoist_late_sinks {root target tolerance fanout_limit} {
     incr moved
   }
   return $moved
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Remove the clock buffers that lifting left without a load, and then
+# their drivers, which would otherwise stay as wires to nothing
+proc remove_idle_clock_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
 }
 
 # Arrival that most of a clock's flops reach below a net
@@ -1098,11 +1209,13 @@ proc view_insertion {lib} {
 # nets that have no wire. Pad nets are joined by abutment, and the
 # extraction counts the metal of their pad and bond pad pins as wire (about
 # 1.6 pF a port), which the pads' Liberty already holds.
-proc extract_routed {level rules {folder {}}} {
+# Each corner then reads its own copy, whose capacitance unit carries the
+# corner's scale (RC_SCALE_* of flow/views.mk), as sign-off's parasitics do.
+proc extract_routed {level rules corners {folder {}}} {
   if {$folder eq {}} {
     set folder [level_dir $level]
   }
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract_parasitics -ext_model_file $rules
   set unwired {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] eq "NULL" && [llength [$net getSWires]] == 0} {
@@ -1112,9 +1225,9 @@ proc extract_routed {level rules {folder {}}} {
   set path [file join $folder extracted.spef]
   write_spef $path
 
-  # Zero each capacitance of those nets, and read the file back
+  # Zero each capacitance of those nets
   set in [open $path]
-  set out [open [file join $folder unwired.spef] w]
+  set out [open [file join $folder nominal.spef] w]
   set names {}
   set zeroing 0
   set zeroed 0
@@ -1137,6 +1250,34 @@ proc extract_routed {level rules {folder {}}} {
   }
   close $in
   close $out
-  read_spef [file join $folder unwired.spef]
   flow_note "$level: $zeroed nets without wires keep no extracted capacitance"
+
+  # Write and read each corner's copy
+  foreach corner $corners {
+    set scale [env_or RC_SCALE_$corner {}]
+    if {![string is double -strict $scale]} {
+      flow_fail "RC_SCALE_$corner is not set; run the flow through make"
+    }
+    set in [open [file join $folder nominal.spef]]
+    set out [open [file join $folder $corner.spef] w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT (\S+) (\S+)$} $line -> unit name]} {
+        set line "*C_UNIT [expr {$unit * $scale}] $name"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      flow_fail "no capacitance unit in [file join $folder nominal.spef]"
+    }
+    if {[llength $corners] == 1} {
+      read_spef [file join $folder $corner.spef]
+    } else {
+      read_spef -corner $corner [file join $folder $corner.spef]
+    }
+    flow_note "$level: $corner corner reads the extracted capacitance times $scale"
+  }
 }

@@ -3,7 +3,7 @@
 THREADS ?= $(PNR_THREADS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW := flow
-FLOW_LIBRARY := $(FLOW)/common.tcl
+FLOW_LIBRARY := $(FLOW)/common.tcl $(FLOW)/views.mk $(PNR_HOOKS)
 LANE_DIR := $(BUILD)/corr_lane
 CHIP_DIR := $(BUILD)/osoyoos_corr
 CHIP_PLAN := $(CHIP_DIR)/plan.rpt
@@ -13,7 +13,7 @@ OPENROAD ?= openroad
 FLOW_ENV = BUILD_DIR=$(BUILD) KIT=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	CORR_LANE_NETLIST=$(SYNTH_NETLIST_corr_lane) CORR_LANE_SDC=$(SDC_corr_lane_func) \
 	OSOYOOS_CORR_NETLIST=$(SYNTH_NETLIST_osoyoos_corr) OSOYOOS_CORR_SDC=$(SDC_osoyoos_corr_func) \
-	OSOYOOS_CORR_SHIFT_SDC=$(SDC_osoyoos_corr_shift)
+	OSOYOOS_CORR_SHIFT_SDC=$(SDC_osoyoos_corr_shift) $(VIEW_ENV)
 
 # Run one stage script with its log, and stamp its inputs by content
 #   $(call flow_run,LEVEL,STAGE,SCRIPT)
@@ -108,6 +108,17 @@ lane-route: $(LAYOUT_DEF_corr_lane) $(LAYOUT_GDS_corr_lane)
 
 lane-abstract: $(LANE_LEF) $(foreach corner,$(CORNERS),$(LANE_LIB_$(corner)))
 
+# Bond pad timing views. The kit has none; the pad is a plate with one pin,
+# whose capacitance is estimated from its 70 x 70 um Metal2 plate over
+# about 1.5 um of oxide (0.1 pF).
+BONDPAD_CAPACITANCE := 0.1
+BONDPAD_LIBS := $(foreach corner,$(CORNERS),$(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
+
+$(CHIP_DIR)/views/bondpad_70x70_%.lib: $(FLOW)/bondpad_lib.py
+	@mkdir -p $(dir $@)
+	@python3 $(FLOW)/bondpad_lib.py --corner $* --source $(VIEW_PADS_$*) \
+		--capacitance $(BONDPAD_CAPACITANCE) --out $@
+
 # Chip stages
 CHIP_SETUP := $(FLOW_LIBRARY) $(FLOW)/osoyoos_corr/setup.tcl
 
@@ -120,15 +131,18 @@ $(CHIP_DIR)/floorplan.odb: $(CHIP_DIR)/floorplan.sha
 $(CHIP_DIR)/pdn.odb: $(CHIP_DIR)/floorplan.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/pdn.tcl
 	$(call flow_run,osoyoos_corr,pdn,$(FLOW)/osoyoos_corr/pdn.tcl)
 
-$(CHIP_DIR)/place.odb: $(CHIP_DIR)/pdn.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/place.tcl $(SDC_FILES_osoyoos_corr) $(LANE_LIB_slow)
+$(CHIP_DIR)/place.odb: $(CHIP_DIR)/pdn.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/place.tcl $(SDC_FILES_osoyoos_corr) $(LANE_LIB_slow) \
+		$(CHIP_DIR)/views/bondpad_70x70_slow.lib
 	$(call flow_run,osoyoos_corr,place,$(FLOW)/osoyoos_corr/place.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/place_timing.rpt
 
-$(CHIP_DIR)/cts.odb: $(CHIP_DIR)/place.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/cts.tcl $(foreach corner,slow fast,$(LANE_LIB_$(corner)))
+$(CHIP_DIR)/cts.odb: $(CHIP_DIR)/place.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/cts.tcl \
+		$(foreach corner,slow fast,$(LANE_LIB_$(corner)) $(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
 	$(call flow_run,osoyoos_corr,cts,$(FLOW)/osoyoos_corr/cts.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/cts_timing.rpt
 
-$(CHIP_DIR)/route.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/cts.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/route.tcl
+$(CHIP_DIR)/route.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/cts.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/route.tcl \
+		$(foreach corner,slow fast,$(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
 	$(call flow_run,osoyoos_corr,route,$(FLOW)/osoyoos_corr/route.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/route_timing.rpt
 
@@ -140,20 +154,6 @@ $(LAYOUT_GDS_osoyoos_corr): $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_corr_lane) $
 	@$(CHIP_FINISH_ENV) klayout -n sg13g2 -zz -rd input=$(CHIP_MERGED_GDS) -rd output=$@ -r $(FLOW)/finish_gds.py \
 		> $(CHIP_DIR)/logs/finish.out 2>&1 || { tail -n 20 $(CHIP_DIR)/logs/finish.out; exit 1; }
 	@grep '^finish: wrote' $(CHIP_DIR)/logs/finish.out
-
-# Bond pad timing views. The kit has none; the pad is a plate with one pin,
-# whose capacitance is estimated from its 70 x 70 um Metal2 plate over
-# about 1.5 um of oxide (0.1 pF).
-BONDPAD_CAPACITANCE := 0.1
-BONDPAD_SOURCE_slow := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-BONDPAD_SOURCE_typ := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-BONDPAD_SOURCE_fast := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-BONDPAD_LIBS := $(foreach corner,$(CORNERS),$(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
-
-$(CHIP_DIR)/views/bondpad_70x70_%.lib: $(FLOW)/bondpad_lib.py
-	@mkdir -p $(dir $@)
-	@python3 $(FLOW)/bondpad_lib.py --corner $* --source $(BONDPAD_SOURCE_$*) \
-		--capacitance $(BONDPAD_CAPACITANCE) --out $@
 
 chip-route: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_osoyoos_corr) $(BONDPAD_LIBS)
 

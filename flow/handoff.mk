@@ -76,12 +76,17 @@ $(HANDOFF)/osoyoos_corr_%.lib $(HANDOFF)/osoyoos_corr_%.spef: $(call built,$(CHI
 
 # The manifest is written afresh on every call, since it names the commit
 HANDOFF_NOTES := \
-	--note '*.spef=extracted by the flow, not by sign-off: extract_parasitics with the platform rules rcx_patterns.rules, which hold one nominal model, in a session with this corner of the cell views loaded' \
-	--note 'osoyoos_corr_*.lib=timed on the chip extraction (extract_parasitics -for_timing) with the func-mode constraints less set_driving_cell, the same corner of the lane and bond pad views loaded alone' \
+	--note '*.spef=extracted by the flow with the platform rules rcx_patterns.rules (the file that sign-off reads), pad nets without wires at zero; each corner is the one extraction with its capacitance unit scaled as sign-off scales its corners: slow 1.12, typ 1.0, fast 0.88, resistance nominal' \
+	--note '*.lib=written in a session with this corner alone, on the same corner SPEF as the hand-off, from the constraints less set_driving_cell' \
 	--note 'sdc/corr_lane.sdc=sources /opt/signoff/sdc.tcl for at_mean_arrival, which is not part of the hand-off' \
 	--note '*_pg.v=with supply pins'
 
-HANDOFF_CHECKS = --def osoyoos_corr=$(LAYOUT_DEF_osoyoos_corr) --def corr_lane=$(LAYOUT_DEF_corr_lane)
+HANDOFF_SIGNOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_SIGNOFF_CORNER_typ := typ_1p20V_25C
+HANDOFF_SIGNOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_CHECKS = --def osoyoos_corr=$(LAYOUT_DEF_osoyoos_corr) --def corr_lane=$(LAYOUT_DEF_corr_lane) \
+	$(foreach corner,$(CORNERS),--scale $(corner)=$(RC_SCALE_$(corner)) \
+		$(foreach level,$(LEVELS),--signoff-spef $(level)_$(corner)=$(BUILD)/signoff/$(level)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef))
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 	python3 $(HANDOFF_MANIFEST) --dir $(HANDOFF) --commands $(HANDOFF_COMMANDS) $(HANDOFF_NOTES) $(HANDOFF_CHECKS) \
@@ -111,4 +116,5 @@ handoff-case: handoff
 	@$(call handoff_case,a chip abstract with a wider SIZE,osoyoos_corr.lef,sed 's/^\(  SIZE [0-9.]*\) BY/\11 BY/' $$built > $$spoilt,LEF SIZE)
 	@$(call handoff_case,a chip netlist short of one instance,osoyoos_corr.v,awk '!gone && /sg13g2_antennanp/ { gone = 1; next } 1' $$built > $$spoilt,netlist instances equal)
 	@$(call handoff_case,a fast chip view that is the slow one,osoyoos_corr_fast.lib,sed 's/osoyoos_corr_slow/osoyoos_corr_fast/' $(HANDOFF)/osoyoos_corr_slow.lib > $$spoilt,views of the corners differ)
+	@$(call handoff_case,a fast lane SPEF at the nominal scale,corr_lane_fast.spef,sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $$built > $$spoilt,capacitance scale)
 	@rm -rf $(HANDOFF_CASE) $(HANDOFF_CASE).out

@@ -39,6 +39,8 @@ if {$step ne "corner"} {
 
 # Load one corner alone, so that no view takes another corner's delays
 set corner $::env(CORNER)
+set extraction [file join $logs extract_${level}_$corner]
+file mkdir $extraction
 if {$level eq "osoyoos_corr"} {
   set pad_view [file join $::build_dir osoyoos_corr views bondpad_70x70_$corner.lib]
   read_timing $corner $::macros [list [file join $::lane_views corr_lane_$corner.lib] $pad_view]
@@ -71,7 +73,7 @@ if {$level eq "osoyoos_corr"} {
   read_constraints handoff_logs/${level}_$corner [file join $copies [file tail $::sdc]]
   set_wire_values
   set_propagated_clock [all_clocks]
-  extract_routed $level $rules $logs
+  extract_routed $level $rules [list $corner] $extraction
   write_timing_model -library_name ${level}_$corner [file join $out ${level}_$corner.lib]
   flow_note "wrote the $corner view of $level"
 }
@@ -79,8 +81,8 @@ if {$level eq "osoyoos_corr"} {
 # Extract the routed wires with the platform's rules and write them out,
 # with no wire capacitance on the pad nets, which are joined by abutment
 if {$level ne "osoyoos_corr"} {
-  extract_routed $level $rules $logs
+  extract_routed $level $rules [list $corner] $extraction
 }
-file copy -force [file join $logs unwired.spef] [file join $out ${level}_$corner.spef]
+file copy -force [file join $extraction $corner.spef] [file join $out ${level}_$corner.spef]
 flow_note "wrote the $corner parasitics of $level"
 exit 0

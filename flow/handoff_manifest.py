@@ -16,7 +16,7 @@ import sys
 import klayout.db
 
 PHYSICAL_ONLY = ["sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_Filler*", "sg13g2_Corner"]
-HEADER_KEYS = ("*DATE", "*VERSION", "*PROGRAM", "*VENDOR")
+HEADER_KEYS = ("*DATE", "*VERSION", "*PROGRAM", "*VENDOR", "*C_UNIT")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1"}
 
 
@@ -135,6 +135,21 @@ def spef_difference(first, second):
     return lines, changed
 
 
+def spef_capacitance(path):
+    unit = None
+    total = 0.0
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                unit = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2].upper()]
+            elif line.startswith("*D_NET"):
+                total += float(line.split()[2])
+    if unit is None:
+        raise ValueError(f"{path} has no *C_UNIT")
+    return unit, total * unit
+
+
 def library_body_digest(path, name):
     digest = hashlib.sha256()
     for line in open(path):
@@ -144,7 +159,7 @@ def library_body_digest(path, name):
 
 # Consistency of the views of one level
 
-def level_checks(folder, level, def_path, corners):
+def level_checks(folder, level, def_path, corners, scales, signoff):
     checks = []
 
     def check(name, passed, detail):
@@ -184,11 +199,24 @@ def level_checks(folder, level, def_path, corners):
           f"{sum(instances_pg.values())} instances against {sum(components.values())} components")
 
     first = folder / f"{level}_{corners[0]}.spef"
-    for corner in corners[1:]:
-        lines, changed = spef_difference(first, folder / f"{level}_{corner}.spef")
-        detail = f"{changed} of {lines} lines differ from {corners[0]}, header aside"
-        checks.append({"name": f"{level}: SPEF of {corner} against {corners[0]}", "result": "figure", "detail": detail})
-        note(f"FIGURE {level}: SPEF of {corner}: {detail}")
+    for corner in corners:
+        path = folder / f"{level}_{corner}.spef"
+        unit, total = spef_capacitance(path)
+        wanted = scales.get(corner)
+        check(f"SPEF of {corner} carries the corner's capacitance scale",
+              wanted is not None and abs(unit - wanted) < 1e-6,
+              f"C_UNIT {unit:g} PF, corner scale {wanted}")
+        if corner != corners[0]:
+            lines, changed = spef_difference(first, path)
+            check(f"SPEF of {corner} is the extraction of {corners[0]}, scaled", changed == 0,
+                  f"{changed} of {lines} lines differ, header and C_UNIT aside")
+        reference = signoff.get(f"{level}_{corner}")
+        if reference and reference.is_file():
+            theirs = spef_capacitance(reference)[1]
+            detail = (f"total {total:.2f} pF against sign-off's {theirs:.2f} pF "
+                      f"({100.0 * (total / theirs - 1.0):+.1f}%) in {reference}")
+            checks.append({"name": f"{level}: SPEF of {corner} against sign-off", "result": "figure", "detail": detail})
+            note(f"FIGURE {level}: SPEF of {corner} against sign-off: {detail}")
 
     views = {corner: library_body_digest(folder / f"{level}_{corner}.lib", f"{level}_{corner}") for corner in corners}
     check("timing views of the corners differ", len(set(views.values())) == len(corners),
@@ -203,6 +231,8 @@ def main():
     parser.add_argument("--note", action="append", default=[], help="GLOB=TEXT")
     parser.add_argument("--def", dest="defs", action="append", default=[], help="LEVEL=DEF")
     parser.add_argument("--corners", default="slow typ fast")
+    parser.add_argument("--scale", action="append", default=[], help="CORNER=FACTOR of the extracted capacitance")
+    parser.add_argument("--signoff-spef", action="append", default=[], help="LEVEL_CORNER=sign-off's SPEF, for a figure")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("views", nargs="+")
     args = parser.parse_args()
@@ -247,7 +277,9 @@ def main():
         for entry in args.defs:
             level, def_path = entry.split("=", 1)
             try:
-                checks += level_checks(args.dir, level, pathlib.Path(def_path), corners)
+                checks += level_checks(args.dir, level, pathlib.Path(def_path), corners,
+                                       {key: float(value) for key, value in (entry.split("=", 1) for entry in args.scale)},
+                                       {key: pathlib.Path(value) for key, value in (entry.split("=", 1) for entry in args.signoff_spef)})
             except (OSError, ValueError) as error:
                 problems.append(f"{level}: {error}")
         problems += [check["name"] for check in checks if check["result"] == "fail"]

@@ -1,8 +1,19 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 3fff193. The closure run was made on a clean clone of
-that commit, with an empty ``build/`` folder, on 2026-12-24 from 15:11 UTC::
+Release 1.0 was cut at commit 3fff193, but that commit did not pass in one
+run: ``make signoff`` on a clean clone of it failed the chip's ``record``
+group, and the chip passed only on a repeat after the record was renewed in
+commit 3babc50, with the testbench changed again in commit da10f6e. The
+first commit on which one ``make signoff`` from a clean clone gave SIGNOFF
+PASS at both levels, with every own check and case passing, is e15903f (lane
+30 groups, chip 31 with ``lock``, 133 minutes, of which the chip's DRC took
+103, with the same figures as below). Release 1.0.1
+(``runs/release_1.0.1.rst``) is the first release cut from one commit that
+passed in one run.
+
+The closure run of 3fff193 was made on a clean clone of that commit, with an
+empty ``build/`` folder, on 2026-12-24 from 15:11 UTC::
 
     make signoff     # both levels to GDS, both whole sign-off runs, every own check and case
     make handoff     # the hand-off views into build/handoff/

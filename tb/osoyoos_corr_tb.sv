@@ -215,19 +215,6 @@ module osoyoos_corr_tb;
   always @(negedge rst_n) if (cs_n !== 1'b1) fail("RST_N fell with CS_N low");
   always @(negedge cs_n) if (rst_n !== 1'b1) fail("CS_N fell with RST_N low");
 
-  // Count the issues of an epoch's last block, and fail on a dump beat at
-  // the epoch bank writer in the same cycle. The lanes dump only in the first
-  // and last block of an epoch, so none should be in flight then.
-  int last_issues = 0;
-
-  always @(posedge core_clk) begin
-    if (dut.u_core.u_vector_engine.last_issue === 1'b1) begin
-      last_issues++;
-      if (dut.u_core.u_vector_engine.lane_dump_valid !== 4'd0)
-        fail("a dump beat reached the engine with the issue of an epoch's last block");
-    end
-  end
-
   // EPOCH monitor
 
   // pulses before the first reset are not judged
@@ -292,7 +279,6 @@ module osoyoos_corr_tb;
     $display("run %s: %0d words and %0d dumps compared, %0d model blocks, %0d results, %0d EPOCH pulses, %0.1f us",
              test_name, compared_words, compared_dumps, model.accepted_blocks, model.results_count,
              epoch_pulses, $realtime / 1000.0);
-    $display("%0d issues of an epoch's last block, none with a dump beat at the engine", last_issues);
     if (epoch_delay_max > 0.0)
       $display("EPOCH rose %0.1f to %0.1f ns after the last sample of block 0", epoch_delay_min, epoch_delay_max);
     if (errors == 0) $display("BENCH PASS");

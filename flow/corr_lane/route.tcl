@@ -45,7 +45,7 @@ write_def [file join $path final.def]
 
 # Time the extracted wires; the databases are written first, because
 # extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+extract_routed corr_lane [file join $::platform_dir rcx_patterns.rules] $::repair(corners)
 report_stage_timing corr_lane route $::place(derate)
 flow_note [format "corr_lane route: worst hold %.3f ns over both corners" [worst_slack -min]]
 exit 0

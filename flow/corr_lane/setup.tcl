@@ -54,11 +54,11 @@ set ::clock(tap_cell) sg13g2_buf_8
 set ::clock(tap_offset) 8.0
 set ::clock(delay_cell) sg13g2_buf_2
 set ::clock(delay_step) 0.12
-# Lead the registers' mean by 0.28 ns at the placement estimate. Flat
-# timing of the extracted layout reads the lead about 0.1 ns longer (0.388
-# here gave 0.46 to 0.51 ns), which would leave no room under the chip's
-# 0.6 ns skew; 0.28 comes out near the planned 0.4 ns.
-set ::clock(memory_lead) 0.28
+# Lead the registers' mean by 0.25 ns at the placement estimate. Flat
+# timing of the extracted layout reads the lead about 0.1 ns longer (0.28
+# gave 0.35 to 0.39 ns, and 0.388 gave 0.46 to 0.51 ns), and the lane's
+# memories set the chip's earliest clock arrival.
+set ::clock(memory_lead) 0.25
 
 # Clock tree and repair
 set ::cts(cluster_size) 8

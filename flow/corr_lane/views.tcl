@@ -34,7 +34,9 @@ if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "route"} {
-  extract_parasitics -for_timing -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  set extraction [file join $views extract_$corner]
+  file mkdir $extraction
+  extract_routed corr_lane [file join $::platform_dir rcx_patterns.rules] [list $corner] $extraction
 } else {
   estimate_parasitics -placement
 }

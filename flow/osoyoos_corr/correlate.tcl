@@ -19,14 +19,14 @@ flow_note "correlate: $mode mode, $corner corner, $check"
 # Load the routed chip with this corner's views alone
 read_physical $::macros [list $::lane_lef]
 read_timing $corner $::macros [list [file join $::lane_views corr_lane_$corner.lib] \
-  [file join $::build_dir osoyoos_corr views bondpad_70x70_$corner.lib]]
+  [file join $::bondpad_views bondpad_70x70_$corner.lib]]
 load_stage osoyoos_corr route
 set ::clock_tree_built 1
 read_constraints $work $sdc
 set_propagated_clock [all_clocks]
 
 # Extract into a folder of its own, to keep the route stage's SPEF files
-extract_routed $work [file join $::platform_dir rcx_patterns.rules]
+extract_routed $work [file join $::platform_dir rcx_patterns.rules] [list $corner]
 set_timing_derate -late [expr {1.0 + $::place(derate)}]
 set_timing_derate -early [expr {1.0 - $::place(derate)}]
 

@@ -3,7 +3,8 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_physical $::macros [list $::lane_lef]
-read_timing_corners $::repair(corners) $::macros [list [file join $::lane_views corr_lane_%corner%.lib]]
+read_timing_corners $::repair(corners) $::macros [list [file join $::lane_views corr_lane_%corner%.lib] \
+  [file join $::bondpad_views bondpad_70x70_%corner%.lib]]
 load_stage osoyoos_corr place
 read_constraints osoyoos_corr $::sdc
 set_wire_values
@@ -122,7 +123,8 @@ set names {}
 foreach tree_net $tree_nets {
   lappend names [$tree_net getName]
 }
-clock_tree_synthesis -clk_nets $names -sink_clustering_size $::cts(cluster_size) -max_skew $::cts(max_skew)
+clock_tree_synthesis -clk_nets $names -sink_clustering_size $::cts(cluster_size) -max_skew $::cts(max_skew) \
+  {*}$::pnr_cts_options
 set_propagated_clock [all_clocks]
 flow_note "built trees on [llength $names] nets"
 
@@ -139,6 +141,8 @@ for {set round 1} {$round <= $::cts(hoist_rounds)} {incr round} {
     break
   }
 }
+
+flow_note "removed [remove_idle_clock_buffers] clock buffers left without a load"
 
 # Even out each tree, twice to correct the first guess of a buffer's delay
 set roots [list $top_net]
@@ -177,12 +181,12 @@ for {set round 1} {$round <= 4} {incr round} {
     set latest_lane [expr {max($latest_lane, [dict get $arrivals $lane])}]
   }
   set delays {}
-  set top_late [expr {$latest_lane + $lane_insertion - $mean}]
+  set top_late [expr {$latest_lane + $lane_insertion - $::clock(lane_lag) - $mean}]
   if {$top_late > $step / 2} {
     dict set delays top [list $top_tap $top_late]
     set mean [expr {$mean + $top_late}]
   }
-  set lane_target [expr {$mean - $lane_insertion}]
+  set lane_target [expr {$mean - $lane_insertion + $::clock(lane_lag)}]
   dict for {lane tap} $taps {
     dict set delays $lane [list $tap [expr {$lane_target - [dict get $arrivals $lane]}]]
   }
@@ -223,6 +227,17 @@ for {set round 1} {$round <= 4} {incr round} {
     set step [expr {([pin_arrival $probe/clk] - [dict get $arrivals $probe]) / $probe_count}]
   }
 }
+
+# Trim each lane's tap and the memories' tap, since one delay buffer is a
+# step of about 0.11 ns
+estimate_parasitics -placement
+set mean [dict get [register_arrivals core_clk] mean]
+set lane_target [expr {$mean - $lane_insertion + $::clock(lane_lag)}]
+dict for {lane tap} $taps {
+  trim_tap $tap $lane/clk $lane_target
+}
+trim_tap $memory_tap $memory_pin [expr {$mean - $::clock(memory_lead)}]
+detailed_placement
 
 # Report the arrivals that the plan sets
 estimate_parasitics -placement
@@ -274,7 +289,7 @@ flow_note [format "osoyoos_corr cts: worst hold %.3f ns over both corners" $hold
 read_constraints osoyoos_corr $::shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $::repair(shift_design_margin) -slew_margin $::repair(shift_design_margin)
 repair_timing -hold -hold_margin $::repair(shift_hold_margin)
 detailed_placement
 check_placement

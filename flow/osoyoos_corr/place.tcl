@@ -3,7 +3,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_physical $::macros [list $::lane_lef]
-read_timing slow $::macros [list [file join $::lane_views corr_lane_slow.lib]]
+read_timing slow $::macros [list [file join $::lane_views corr_lane_slow.lib] [file join $::bondpad_views bondpad_70x70_slow.lib]]
 load_stage osoyoos_corr pdn
 read_constraints osoyoos_corr $::sdc
 set_wire_values

@@ -3,7 +3,8 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_physical $::macros [list $::lane_lef]
-read_timing_corners $::repair(corners) $::macros [list [file join $::lane_views corr_lane_%corner%.lib]]
+read_timing_corners $::repair(corners) $::macros [list [file join $::lane_views corr_lane_%corner%.lib] \
+  [file join $::bondpad_views bondpad_70x70_%corner%.lib]]
 load_stage osoyoos_corr cts
 set ::clock_tree_built 1
 read_constraints osoyoos_corr $::sdc
@@ -42,6 +43,10 @@ global_route -congestion_report_file [file join $path congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $::repair(hold_margin)
+
+# Repair slew and load on the routes as well, since the repairs above may
+# load the scan enable's nets, which sign-off judges in scan shift only
+repair_design -cap_margin $::repair(shift_design_margin) -slew_margin $::repair(shift_design_margin)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -64,7 +69,7 @@ write_def [file join $path final.def]
 
 # Time the extracted wires; the databases are written first, because
 # extraction drops the router's patches
-extract_routed osoyoos_corr [file join $::platform_dir rcx_patterns.rules]
+extract_routed osoyoos_corr [file join $::platform_dir rcx_patterns.rules] $::repair(corners)
 report_stage_timing osoyoos_corr route $::place(derate)
 flow_note [format "osoyoos_corr route: worst hold %.3f ns over both corners" [worst_slack -min]]
 exit 0

@@ -9,6 +9,7 @@ set ::sdc [env_or OSOYOOS_CORR_SDC constraints/osoyoos_corr_func.sdc]
 set ::shift_sdc [env_or OSOYOOS_CORR_SHIFT_SDC constraints/osoyoos_corr_shift.sdc]
 set ::lane_views [file join $::build_dir corr_lane views]
 set ::lane_lef [file join $::lane_views corr_lane.lef]
+set ::bondpad_views [file join $::build_dir osoyoos_corr views]
 set ::dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllr* sg13g2_sdfbbp_1}
 
 # Chip plan
@@ -77,9 +78,20 @@ set ::clock(tap_cell) sg13g2_buf_8
 set ::clock(tap_offset) 8.0
 set ::clock(delay_cell) sg13g2_buf_2
 set ::clock(delay_step) 0.12
-# Lead the registers' mean by 0.35 ns. A lead of 0.4 came out at 0.41 to
-# 0.52 ns in flat timing and left no room under the 0.6 ns skew.
-set ::clock(memory_lead) 0.35
+# Registers split off a net that also feeds a later gate get their own
+# driver; a delay cell there gave 184 ps of clock slew at seven registers
+set ::clock(split_cell) sg13g2_buf_4
+set ::clock(tap_trim_cells) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock(delay_trim_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+# Lead the registers' mean by 0.27 ns at the placement estimate. Flat
+# timing of the extracted layout reads the lead about 0.09 ns longer (0.35
+# gave 0.43 ns, 0.30 gave 0.39 to 0.42 ns), and the memories set the chip's
+# earliest clock arrival.
+set ::clock(memory_lead) 0.27
+# Aim the lanes 0.03 ns after the top's mean less their insertion. Flat
+# timing read the lane registers' medians 0.02 to 0.09 ns before the top's
+# with the taps aimed at the mean, and 0.07 to 0.10 ns after with 0.08
+set ::clock(lane_lag) 0.03
 
 # Clock tree and repair
 set ::cts(cluster_size) 8
@@ -96,6 +108,10 @@ set ::repair(hold_margin) 0.1
 # test clock over a long wire from the spine's entry: their capture paths
 # into the core lost 0.1 ns of hold from the tree to the routed layout
 set ::repair(shift_hold_margin) 0.2
+# Keep a fifth of each slew and load limit in hand in scan shift, which is
+# repaired only here: routed and extracted at the slow corner, a scan enable
+# net came to 324 fF on a 300 fF limit
+set ::repair(shift_design_margin) 20
 
 # Routing
 set ::route(signal_layers) Metal2-Metal5
