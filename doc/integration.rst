@@ -40,7 +40,7 @@ Hand-off views
      - ``write_verilog -include_pwr_gnd``, every cell
    * - parasitics
      - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
-     - ``extract_parasitics`` and ``write_spef`` on the routed level, one session a corner
+     - one ``extract_parasitics`` of the routed level, its capacitance scaled for each corner
    * - constraints
      - ``sdc/<level>.sdc``, ``sdc/<level>_func.sdc``, ``sdc/<level>_shift.sdc``, ``sdc/<level>_bist.sdc``
      - copies of ``constraints/``
@@ -55,7 +55,7 @@ The timing views of both levels are each written in a session with one corner lo
 
 The netlists without supplies leave out the cells that hold no logic: the row fill (``sg13g2_fill_1``, ``sg13g2_fill_2``), the pad ring fill (``sg13g2_Filler400``, ``sg13g2_Filler4000``) and the corner cells (``sg13g2_Corner``). The flow places no decap or tap cells. In these netlists the bond pads on supply pads are tied to ``1'b1`` or ``1'b0``. Use the netlists with supplies for anything that compares with the layout.
 
-The parasitics come from the flow's own extraction with the platform's rules, which hold one nominal model. Sign-off extracts afresh, with the largest RC at the slow corner and the least at the fast one, and writes its files under ``build/signoff/<level>/parasitics/``. The three files of one level therefore carry the same nominal wires, apart from a few values near cell pins in the chip's files.
+The parasitics are the ones that every timing view of the hand-off was written from. The flow extracts each routed level once, with the platform's rules file (the one sign-off reads) and the via resistances of the technology LEF, and gives the pad nets that abut no wire capacitance. Each corner's file is that extraction with its capacitance unit scaled as sign-off scales its corners: 1.12 at slow, 1.0 at typical and 0.88 at fast, with resistance nominal. The lane's views and the chip's views were written in one session a corner on these files. Sign-off extracts afresh in the same way and keeps its files under ``build/signoff/<level>/parasitics/``; the manifest gives each hand-off file's total capacitance against sign-off's file of the same corner.
 
 Each mode's constraints source the level's common file from their own folder, so keep the ``sdc/`` folder together. The lane's common file also sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which comes with the sign-off installation and is not part of the hand-off.
 
@@ -413,7 +413,7 @@ The following is not covered by the hand-off or its checks:
 - The bond pad's 0.1 pF is an estimate from its 70 x 70 um Metal2 plate, since the kit has no timing view of it (``flow/flow.mk``). Every port is timed with it.
 - The package sizes and the 3.0 mm wire limit in ``doc/pads.rst`` are assumed, not taken from a leadframe drawing or an assembly house's rules, so the bond table and wire lengths hold only for that package. Loop height and wire sweep are not modelled.
 - The project gives no order between VDD and IOVDD at power-up, and no split of the power between the core and the I/O supplies.
-- No simulation with delays from the layout was run. ``make xcheck-gates`` simulates the synthesized netlists, and ``make scan-sim`` the routed netlists with a flat 1 ns flop delay.
+- Simulation with delays from the layout covers the March C- BIST over SPI and the scan shift, at the slow and fast corners (``make sdf-sim``, ``runs/test_results.rst``). The functional runs of the bench are simulated without delays only.
 - No capture cycle is simulated, since the scan bench keeps SCAN_EN at 1. Capture at 133 MHz is neither constrained nor simulated, and no test patterns or fault coverage figure come with the chip.
-- The parasitics in the hand-off are the flow's nominal extraction. Sign-off's corner extraction stays in ``build/signoff/<level>/parasitics/``.
+- The corner SPEF files scale one extraction, as sign-off does, rather than extracting with corner rules: the platform's rules hold one nominal model.
 - The chip's timing views carry no 12 ns bound on BIST_DONE and SCAN_OUT, because ``write_timing_model`` leaves out exceptions that name ``-to``.

@@ -115,12 +115,14 @@ proc read_timing_corners {corners macros {extra_libs {}}} {
 }
 
 # Estimate wires with the platform's values, their capacitance scaled for
-# each loaded corner as extraction scales it, so that placement, the clock
-# tree and repair see the slow corner's wires as the routed layout does
+# each loaded corner as extraction scales it and their vias at the
+# technology LEF's resistance, so that placement, the clock tree and repair
+# see the slow corner's wires as the routed layout does
 proc set_wire_values {} {
   set in [open [file join $::platform_dir setRC.tcl]]
   set lines [split [read $in] \n]
   close $in
+  set cuts [cut_resistances [file join $::platform_dir lef sg13g2_tech.lef]]
   foreach corner $::timing_corners {
     set scale [env_or RC_SCALE_$corner {}]
     if {![string is double -strict $scale]} {
@@ -135,6 +137,15 @@ proc set_wire_values {} {
       set index [lsearch -exact $words -capacitance]
       if {$index >= 0} {
         lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      }
+
+      # Take each via's resistance from the technology LEF, which
+      # extraction and sign-off use (20 ohm a cut, ten times the
+      # platform's estimate), in the estimate's kilohms
+      set via [lsearch -exact $words -via]
+      set index [lsearch -exact $words -resistance]
+      if {$via >= 0 && $index >= 0 && [dict exists $cuts [lindex $words [expr {$via + 1}]]]} {
+        lset words [expr {$index + 1}] [expr {[dict get $cuts [lindex $words [expr {$via + 1}]]] / 1000.0}]
       }
       $command {*}$words {*}$scope
     }
@@ -1205,6 +1216,32 @@ proc view_insertion {lib} {
   return [lindex $values 1]
 }
 
+# Resistance of each cut layer in a technology LEF
+proc cut_resistances {lef} {
+  set in [open $lef]
+  set values {}
+  set layer ""
+  set cut 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $in
+  if {[dict size $values] == 0} {
+    flow_fail "no cut layer resistance in $lef"
+  }
+  return $values
+}
+
 # Extract the routed wires for the timer, and give no wire capacitance to
 # nets that have no wire. Pad nets are joined by abutment, and the
 # extraction counts the metal of their pad and bond pad pins as wire (about
@@ -1214,6 +1251,13 @@ proc view_insertion {lib} {
 proc extract_routed {level rules corners {folder {}}} {
   if {$folder eq {}} {
     set folder [level_dir $level]
+  }
+
+  # Give each via layer the resistance of the technology LEF, as sign-off
+  # does: the database read back from a stage holds none, and without them
+  # the extraction read a third to a fifth of sign-off's wire resistance
+  dict for {name ohms} [cut_resistances [file join $::platform_dir lef sg13g2_tech.lef]] {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
   }
   extract_parasitics -ext_model_file $rules
   set unwired {}

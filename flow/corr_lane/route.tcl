@@ -23,6 +23,35 @@ repair_timing -setup
 free_scan_enable $::scan(enable) {*}$::scan(enable_budget)
 repair_timing -hold -hold_margin $::repair(hold_margin)
 hold_scan_enable $::scan(enable)
+
+# Repair slew and load on the routes as well
+repair_design -cap_margin $::repair(cap_margin) -slew_margin $::repair(slew_margin)
+
+# Buffer at the pin each memory output whose load comes near the memories'
+# own 64 fF limit, which repair leaves alone: extracted at the slow corner,
+# outputs whose repair buffer stood 240 um away reached 72 fF
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set buffered 0
+foreach memory [insts_of_master RM_IHPSG13_*] {
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    lassign [iterm_center $iterm] x y
+    set timed [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+    if {[llength $timed] != 1} {
+      flow_fail "memory output net [$net getName] not found by the timer"
+    }
+    if {[get_property $timed capacitance] > $::route(memory_output_load)} {
+      insert_buffer -net [$net getName] -buffer_cell $::route(memory_output_buffer) \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name memory_output -net_name memory_output
+      incr buffered
+    }
+  }
+}
+flow_note "buffered $buffered memory outputs at their pins"
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -54,11 +54,12 @@ set ::clock(tap_cell) sg13g2_buf_8
 set ::clock(tap_offset) 8.0
 set ::clock(delay_cell) sg13g2_buf_2
 set ::clock(delay_step) 0.12
-# Lead the registers' mean by 0.25 ns at the placement estimate. Flat
+# Lead the registers' mean by 0.28 ns at the placement estimate. Flat
 # timing of the extracted layout reads the lead about 0.1 ns longer (0.28
-# gave 0.35 to 0.39 ns, and 0.388 gave 0.46 to 0.51 ns), and the lane's
-# memories set the chip's earliest clock arrival.
-set ::clock(memory_lead) 0.25
+# gave 0.35 to 0.39 ns, and 0.388 gave 0.46 to 0.51 ns), which would leave
+# no room under the chip's 0.6 ns skew. A lead of 0.25 left the memory read
+# paths 0.35 ns of setup slack, under their 0.4 ns margin.
+set ::clock(memory_lead) 0.28
 
 # Clock tree and repair
 set ::cts(cluster_size) 8
@@ -66,9 +67,18 @@ set ::cts(max_skew) 0.3
 set ::repair(corners) {slow fast}
 # Keep 0.1 ns of hold slack in hand, which the SRAM inputs needed
 set ::repair(hold_margin) 0.1
+# Keep a fifth of each slew limit and half of each load limit in hand at
+# the route stage: extracted at the slow corner, a 630 um wire that the
+# global routes gave under 240 fF came to 328 fF on a 300 fF limit
+set ::repair(slew_margin) 20
+set ::repair(cap_margin) 50
 
 # Routing
 set ::route(signal_layers) Metal2-Metal5
 set ::route(clock_layers) Metal2-Metal5
 set ::route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Memory outputs loaded at the estimate with more than 56% of their limit get
+# a buffer at the pin, in pF: one at 70% came to 64.2 fF extracted
+set ::route(memory_output_load) 0.036
+set ::route(memory_output_buffer) sg13g2_buf_4
 set ::route(end_iteration) 64
