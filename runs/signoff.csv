@@ -1,31 +1,31 @@
 name,figure,value
 corr_lane,bench_bist_cycles,2573
 corr_lane,bench_lane_block_cycles,110
-corr_lane,cell_area_um2,146319
+corr_lane,cell_area_um2,149256
 corr_lane,core_area_um2,333663
 corr_lane,die_area_um2,345199
 corr_lane,excepted_endpoints,448
 corr_lane,exceptions,6
-corr_lane,hold_slack_ns,0.105897
+corr_lane,hold_slack_ns,0.098016
 corr_lane,max_delays_ns,47.518
 corr_lane,period_ns,7.518
-corr_lane,power_mw,6.21222
-corr_lane,setup_slack_ns,0.713221
+corr_lane,power_mw,6.56057
+corr_lane,setup_slack_ns,0.537059
 corr_lane,synth_cells,5611
 corr_lane,timed_endpoints,11340
-corr_lane,wire_length_um,631317
+corr_lane,wire_length_um,670209
 osoyoos_corr,bench_bist_cycles,2573
 osoyoos_corr,bench_lane_block_cycles,110
-osoyoos_corr,cell_area_um2,330553
+osoyoos_corr,cell_area_um2,339153
 osoyoos_corr,core_area_um2,2.77812e+06
 osoyoos_corr,die_area_um2,5.7252e+06
 osoyoos_corr,excepted_endpoints,2850
 osoyoos_corr,exceptions,15
-osoyoos_corr,hold_slack_ns,0.082735
+osoyoos_corr,hold_slack_ns,0.080437
 osoyoos_corr,max_delays_ns,59.518
 osoyoos_corr,period_ns,7.518
-osoyoos_corr,power_mw,29.7672
-osoyoos_corr,setup_slack_ns,0.447633
+osoyoos_corr,power_mw,31.366
+osoyoos_corr,setup_slack_ns,0.389433
 osoyoos_corr,synth_cells,13786
 osoyoos_corr,timed_endpoints,24742
-osoyoos_corr,wire_length_um,1.74445e+06
+osoyoos_corr,wire_length_um,1.81079e+06
