@@ -316,3 +316,77 @@ endpoints in the last table, in probe sessions that are not part of
 ``make correlate``. The before figure is from a session that reproduces the
 route stage's set-up before the fix on the present route database. The
 figure of the route run that first showed the gap is not kept.
+
+One set of views, corner extraction, bond pad and vias
+------------------------------------------------------
+
+The three causes found above were removed, and a fourth was found on the
+way:
+
+1. Every step now reads the kit's own Liberty, and sign-off reads the same
+   files through ``[[corner]]`` and the memories' ``[[macro]]`` entries
+   (``flow/views.mk``).
+2. The route stages, the lane's views, the hand-off and the correlation
+   read each corner's copy of one extraction with its capacitance scaled as
+   sign-off scales it (1.12 at slow, 0.88 at fast).
+3. The chip's placement, tree and route stages read the bond pad view.
+4. The flow's extraction left the vias out. Sign-off sets each via layer's
+   resistance from the technology LEF before it extracts. The database read
+   back from a stage holds none, and the flow's SPEF carried a third to a
+   fifth of sign-off's wire resistance at equal capacitance (signal nets,
+   median 3.2 times; clock nets 5.1 times; ``core_clk_top`` 576 against
+   1,065 ohm). ``extract_routed`` now sets the LEF's cut resistances (22 ohm
+   a contact, 20 a via, 4 and 2.2 on the top vias) before it extracts, and
+   the resistances then agree within 0.5%. The placement estimates take the
+   same via resistance.
+
+Results on the layout of commit f1a0bed (``make correlate`` after
+``signoff run ... --only slack,clocks,electrical``; the same layout is
+release 1.0.1's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - worst slack, flow / sign-off (ns)
+     - endpoints over 50 ps, before (layout of 3c9f112) / now
+   * - function, slow, setup
+     - +0.318 / +0.389
+     - 9 / 7
+   * - scan shift, slow, setup
+     - +1.854 / +1.856
+     - 10 / 0
+   * - BIST, slow, setup
+     - +0.318 / +0.389
+     - 9 / 7
+   * - function, fast, hold
+     - +0.111 / +0.116
+     - 0 / 0
+   * - scan shift, fast, hold
+     - +0.074 / +0.080
+     - 3 / 0
+   * - BIST, fast, hold
+     - +0.155 / +0.154
+     - (not counted) / 0
+
+Every hold and scan-shift endpoint of the worst ten now lies within 50 ps
+of sign-off. Seven of the worst ten at the slow corner in function and
+BIST mode do not, and in each the flow reads 61 to 77 ps less slack than
+sign-off, so the flow errs on the safe side:
+
+- The four lockup-latch paths into the lanes' ``scan_in`` (-0.061 to
+  -0.077 ns). They launch on the falling edge and are captured on the
+  rising edge. The data arrivals agree within 19 ps (8.343 against 8.324 ns
+  at ``u_lane2/scan_in``), and the difference is the clock reconvergence
+  pessimism that each timer removes on the shared clock path of opposite
+  edges: 0.098 ns in the flow against 0.167 ns in sign-off.
+- Three multiplier paths from ``u_multiplier0.a_q[1]`` (-0.072 to -0.077 ns).
+  They are not among either side's five worst path reports, so their stages
+  were not compared on this layout. On the layout of the run before, the same
+  kind of path (``u_multiplier1.a_q[1]`` to ``product_q[29]``) read 0.091 ns
+  later data arrival in the flow over its 30 stages, with the launch clock
+  0.018 ns later, so the router's timer reads about 3 ps a stage more than
+  sign-off's on such long logic paths.
+
+Both are differences of the two timers on the same parasitics and the same
+views, and neither is corrected in the flow.
