@@ -349,28 +349,29 @@ release 1.0.1's):
 
    * - mode and corner
      - worst slack, flow / sign-off (ns)
-     - endpoints over 50 ps, before (layout of 3c9f112) / now
+     - of the worst ten, endpoints over 50 ps apart
    * - function, slow, setup
      - +0.318 / +0.389
-     - 9 / 7
+     - 7
    * - scan shift, slow, setup
      - +1.854 / +1.856
-     - 10 / 0
+     - 0
    * - BIST, slow, setup
      - +0.318 / +0.389
-     - 9 / 7
+     - 7
    * - function, fast, hold
      - +0.111 / +0.116
-     - 0 / 0
+     - 0
    * - scan shift, fast, hold
      - +0.074 / +0.080
-     - 3 / 0
+     - 0
    * - BIST, fast, hold
      - +0.155 / +0.154
-     - (not counted) / 0
+     - 0
 
-Every hold and scan-shift endpoint of the worst ten now lies within 50 ps
-of sign-off. Seven of the worst ten at the slow corner in function and
+Before, 28 endpoints of the worst ten lists differed by more than 50 ps
+(tables above). Every hold and scan-shift endpoint of the worst ten now
+lies within 50 ps of sign-off. Seven of the worst ten at the slow corner in function and
 BIST mode do not, and in each the flow reads 61 to 77 ps less slack than
 sign-off, so the flow errs on the safe side:
 
