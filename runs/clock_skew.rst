@@ -133,6 +133,84 @@ and sign-off's own slack on the chip with the lanes' views was +0.446 ns
 setup and +0.114 ns hold. ``make flat-timing`` now judges insertion and
 skew in every mode at the slow and fast corners.
 
+Views, extraction and the tree's margin
+---------------------------------------
+
+With the flow reading one set of views, the bond pad view from placement
+on and the corner-scaled extraction (``doc/specification.rst``, timing
+views and corners), the first rebuild read 0.719 ns of flat skew at slow.
+Three causes were found in the breakdown by level and kind of sink.
+
+1. The top's tree came out a level deeper, and the router's tree builder
+   held it back a further 224 ps to wait for a later tree (its message
+   CTS-0957). The chip's own balancing delays the lanes and the top onto
+   one another afterwards, so the trees are now built as early as they can
+   be (``tools/pnr_hooks.tcl``).
+2. The placement estimates used the platform's nominal wire values, while
+   the routed layout is read with the slow corner's 1.12 capacitance and
+   the technology LEF's 20 ohm a via. Extraction moved the top's registers
+   about 0.17 ns later against the estimate and the lanes' taps only 0.03
+   ns. The estimates now scale capacitance by corner and take the LEF's
+   via resistance.
+3. One delay buffer is a step of about 0.11 ns, so the lane taps and the
+   memories' tap landed up to 55 ps from their targets. Each tap and the
+   last delay buffer ahead of it are now tried in each size, and the pair
+   nearest the target is kept.
+
+The lanes now aim 0.03 ns after the top's mean, the memories lead by 0.27
+ns at the estimate (0.25 in the lane), and late clock gates may climb two
+levels past full buffers. Registers split off a net that feeds a later gate
+get a ``sg13g2_buf_4``, since a delay cell there gave 184 ps of clock slew.
+
+The flow's extraction then took the vias' resistance (``runs/flow_correlation.rst``),
+and the lane's route stage repairs slew and load on the routes. Each row is
+a ``make chip`` run followed by ``signoff run ... --only slack,clocks,electrical``
+on both levels and ``make flat-timing``, at the slow corner in function mode
+(every mode reads the same skew).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - skew slow / fast (ns)
+     - largest insertion (ns)
+     - sign-off of the timing groups
+   * - release 1.0 (commit 3c9f112)
+     - 0.584 / 0.297
+     - 2.820
+     - pass
+   * - one set of views, bond pad view, corner extraction
+     - 0.719 / 0.356
+     - 3.187
+     - chip fails one load in scan shift
+   * - trees built without waiting, estimates scaled by corner
+     - 0.611 / 0.352
+     - 3.067
+     - pass
+   * - taps and memory tap trimmed, lanes 0.03 ns late, split nets on ``sg13g2_buf_4``, memory leads 0.27 and 0.25 (commit 436fcd4)
+     - 0.536 / 0.318
+     - 3.041
+     - pass
+   * - vias in extraction and estimates, lane memory lead 0.25
+     - 0.458 / 0.242
+     - 2.891
+     - lane fails: two repair buffers drive 313 and 328 fF, limit 300
+   * - the same, with half of each load limit kept in the lane's route repair
+     - not measured
+     - not measured
+     - lane fails: one memory output at 64.2 fF, limit 64
+   * - lane memory lead back at 0.28 (commit f1a0bed, release 1.0.1)
+     - 0.600 / 0.314
+     - 2.888
+     - pass
+
+On the released layout the least arrival is lane 3's state memory (2.288 ns)
+and the largest lane 0's registers (2.888 ns). The lanes' own register
+spread came out at 0.21 to 0.22 ns, against about 0.14 ns with the lane
+lead at 0.25, and lanes 1 and 3 arrive about 0.08 ns before lanes 0 and 2.
+The skew meets the 0.6 ns limit with no margin; the 0.55 ns aimed at was
+reached only on layouts whose lane failed its load limits, and is not met.
+
 What is not judged
 ------------------
 
