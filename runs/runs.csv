@@ -26,3 +26,15 @@ shift hold margin 0.2,osoyoos_corr,3,cts,0.438,0,0.100,,,,runs/clock_skew.rst
 shift hold margin 0.2,osoyoos_corr,3,global_route,0.371,0,,0,,,runs/clock_skew.rst
 shift hold margin 0.2,osoyoos_corr,3,route,0.498,0,0.106,0,0,,runs/clock_skew.rst
 shift hold margin 0.2,osoyoos_corr,3,sign-off timing,0.446,0,0.114,,,,runs/clock_skew.rst
+one set of views,osoyoos_corr,3,route,0.145,0,,,,,runs/clock_skew.rst
+one set of views,osoyoos_corr,3,sign-off timing,0.076,0,0.015,,,,runs/clock_skew.rst
+trees without waiting,osoyoos_corr,3,sign-off timing,0.539,0,0.019,,,,runs/clock_skew.rst
+estimates scaled by corner,corr_lane,3,sign-off timing,0.689,0,0.087,,,,runs/clock_skew.rst
+estimates scaled by corner,osoyoos_corr,3,sign-off timing,0.881,0,0.042,,,,runs/clock_skew.rst
+trimmed taps,osoyoos_corr,3,sign-off timing,0.807,0,0.060,,,,runs/clock_skew.rst
+vias in extraction,corr_lane,3,sign-off timing,0.415,0,0.073,,,,runs/flow_correlation.rst
+vias in extraction,osoyoos_corr,3,sign-off timing,0.614,0,0.087,,,,runs/flow_correlation.rst
+lane memory lead 0.28,corr_lane,3,route,0.497,0,,,,,runs/clock_skew.rst
+lane memory lead 0.28,corr_lane,3,sign-off timing,0.537,0,0.098,,,149256,runs/clock_skew.rst
+lane memory lead 0.28,osoyoos_corr,3,route,0.318,0,,,,,runs/clock_skew.rst
+lane memory lead 0.28,osoyoos_corr,3,sign-off timing,0.389,0,0.080,,,339153,runs/clock_skew.rst
