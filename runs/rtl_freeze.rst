@@ -170,12 +170,19 @@ most one further block, a block that arrives meanwhile being dropped
 (Overrun). When block ``EPOCH_BLOCKS - 1`` is issued, the lanes therefore
 work on block ``EPOCH_BLOCKS - 2`` at the latest, which makes no dump, and
 the last block's own beats pass the edge register, the start offset and the
-dump stage after its issue. The rule is not proved at the core's scope. The
-bench checks it instead: it counts each issue of a last block and fails on
+dump stage after its issue. The rule is not proved at the core's scope. A
+monitor checks it instead: it counts each issue of a last block and fails on
 a beat at the engine in the same cycle. Over the 12 runs of
-``tb/runs.txt`` it saw 586 issues and no beat, in the simulator
-(``make mutant-bench-12``) and in Verilator (``signoff run
-signoff/osoyoos_corr.toml --only bench``, 17 of 17 items, 76 s).
+``tb/runs.txt`` it saw 586 issues and no beat (``make mutant-bench-12``,
+53 s in the simulator). The monitor was first written into the bench and
+also passed there in Verilator (``signoff run signoff/osoyoos_corr.toml
+--only bench``, 17 of 17 items, 76 s). Because the bench also runs on the
+netlists, which have no ``vector_engine``, the monitor now stands in
+``tests/mutants/epoch_end_monitor.sv`` and is bound into the RTL by
+``make mutant-bench-12`` alone. ``make mutant-bench-12-case`` triggers it on
+every dump beat, and the run fails with its message as it must. No dump
+beat met any block issue at all in the workload run, so a trigger on every
+issue could not serve as that case.
 
 Each proof has a case that must fail (``make mutant-prove-case``), and all
 fail as required:
