@@ -59,7 +59,7 @@ The parasitics are the ones that every timing view of the hand-off was written f
 
 Each mode's constraints source the level's common file from their own folder, so keep the ``sdc/`` folder together. The lane's common file also sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which comes with the sign-off installation and is not part of the hand-off.
 
-The manifest lists every file with its size, SHA-256, the command that made it and the commit, marked ``-dirty`` when the tree holds uncommitted changes. ``make handoff`` fails when a view is missing or empty, when the folder holds a file that the manifest does not list, or when one of the consistency checks below fails. ``make handoff-case`` shows it failing on five spoilt copies: an empty pad list, a lane abstract with a renamed pin, a chip abstract one nanometre wider than its die, a chip netlist short of one instance and a fast chip view that is the slow one.
+The manifest lists every file with its size, SHA-256, the command that made it and the commit, marked ``-dirty`` when the tree holds uncommitted changes. ``make handoff`` fails when a view is missing or empty, when the folder holds a file that the manifest does not list, or when one of the consistency checks below fails. ``make handoff-case`` shows it failing on six spoilt copies: an empty pad list, a lane abstract with a renamed pin, a chip abstract one nanometre wider than its die, a chip netlist short of one instance, a fast chip view that is the slow one and a fast lane SPEF at the nominal capacitance scale.
 
 The figures below were measured by ``make handoff`` on commit 0b2706f, with uncommitted flow changes in the tree, and are recorded in the manifest's ``checks``.
 
