@@ -61,7 +61,7 @@ Each mode's constraints source the level's common file from their own folder, so
 
 The manifest lists every file with its size, SHA-256, the command that made it and the commit, marked ``-dirty`` when the tree holds uncommitted changes. ``make handoff`` fails when a view is missing or empty, when the folder holds a file that the manifest does not list, or when one of the consistency checks below fails. ``make handoff-case`` shows it failing on six spoilt copies: an empty pad list, a lane abstract with a renamed pin, a chip abstract one nanometre wider than its die, a chip netlist short of one instance, a fast chip view that is the slow one and a fast lane SPEF at the nominal capacitance scale.
 
-The figures below were measured by ``make handoff`` on commit 0b2706f, with uncommitted flow changes in the tree, and are recorded in the manifest's ``checks``.
+The figures below were measured by ``make handoff`` on commit 0b2706f, with uncommitted flow changes in the tree, and are recorded in the manifest's ``checks``. Release 1.0.1's manifest (commit c3a92c4) passed the same checks and gives its SPEF totals against sign-off's files: +0.9% at the chip and +2.3% at the lane at every corner (``runs/release_1.0.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +88,8 @@ The figures below were measured by ``make handoff`` on commit 0b2706f, with unco
      - 3
      - 3
    * - SPEF lines of the typical and fast files that differ from the slow file
-     - 42 and 42 of 1,150,270
-     - none of 479,234
+     - 42 and 42 of 1,150,270 (64 and 70 of 1,268,002 at release 1.0.1)
+     - none of 479,234 (45 and 48 of 549,528 at release 1.0.1)
 
 LVS compares the GDS with the netlist that sign-off writes from the routed layout (``build/signoff/<level>/layout/final.pg.v``), not with the hand-off netlists. The sign-off runs in ``build/`` at the time of these figures were partial and ran no LVS, so the LVS figure is to come from the whole sign-off run.
 

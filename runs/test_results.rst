@@ -303,10 +303,22 @@ makes the cell's state unknown. The SRAMs are the models in ``tb/models/``
 and take their clock-to-output delay from the SDF at their pins (about
 5.2 ns at the slow corner). The pads are the kit's models.
 
-The runs were made with ``make sdf-sim BUILD=/var/cache/osoyoos/s3/build``
-at commit 79cc5d8. That folder is a copy of the layouts of release 1.0
-(commit 3fff193) and their sign-off folders. The run will be repeated on the
-release build. Both corners took about a minute and a half together.
+The runs below were made with ``make sdf-sim BUILD=/var/cache/osoyoos/s3/build``
+at commit 79cc5d8, on a copy of the layouts of release 1.0 (commit 3fff193)
+and their sign-off folders. Both corners took about a minute and a half
+together.
+
+Release 1.0.1 (commit c3a92c4) runs ``make sdf-sim`` inside ``make signoff``.
+On its layouts the BIST was done and passed twice at both corners (2,574
+cycles seen by the bench at slow, 2,573 at fast), every chain shifted at
+both corners with no violation, and the fast BIST run's 93 violations were
+all placed. The slow BIST run gave 212 violations, of which 206 were placed
+(136 before the first release of RST_N, 56 in the windows after a change of
+TEST_MODE or RST_N, 14 at sample registers in TEST_MODE) and six were not:
+setup checks at lane 0's ``u_sequencer.rate_shadow_load_q``, each 1 ps short
+of its 0.355 ns limit, one in each TEST_MODE sweep step. ``make sdf-sim``
+therefore failed, and the miss stands in ``signoff/pending``
+(``runs/release_1.0.1.rst``).
 
 .. list-table::
    :header-rows: 1
