@@ -15,7 +15,8 @@ Both levels end in SIGNOFF PASS. Every own check and case passed but
 place, so ``make signoff`` ended with exit 2. The miss stands in
 ``signoff/pending``. ``.ci/run`` passed on a clean clone of commit 3185155 in
 11 minutes 7 seconds, which differs from c3a92c4 only in records and in the
-hand-off manifest script, which ``make test`` does not run.
+hand-off manifest script, which ``make test`` does not run, and on a clean
+clone of 5a1dfb6, which records this release, in 10 minutes 31 seconds.
 
 Times
 -----
