@@ -62,6 +62,9 @@ include tests/tests.mk
 # The project's own sign-off scripts
 include $(wildcard checks/*.mk)
 
+# The functional ECO on the released chip
+include eco/eco.mk
+
 # RTL file lists, as the design files give them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/corr_lane.json)

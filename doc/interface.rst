@@ -140,7 +140,7 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
    * - 0x0005
      - IRQ_STATUS
      - R/W1C
-     - bit 0 RESULTS, bit 1 OVERRUN, bit 2 SETUP_DROPPED, bit 3 BIST_DONE, bit 4 EPOCH_MISSED
+     - bit 0 RESULTS, bit 1 OVERRUN, bit 2 SETUP_DROPPED, bit 3 BIST_DONE, bit 4 EPOCH_MISSED, bit 5 SAMPLE_LOST (release 1.1)
    * - 0x0006
      - IRQ_ENABLE
      - RW
@@ -182,6 +182,45 @@ Normal operation
 After RST_N you load the parameter memory, set up each channel through the SETUP window, write LOOP_GAINS and IRQ_ENABLE, enable the channels, and set CAPTURE_EN. The capture starts with the sample taken at the third rising SAMPLE_CLK edge after CAPTURE_EN has reached the register file, when SAMPLE_CLK is stopped during the write (with a running clock, the second or third edge). From then on, each epoch's results raise RESULTS. You then read the host bank through the EPOCH window, check that its words 0 and 255 hold the same epoch number, and clear RESULTS.
 
 An enable change takes effect at the first block issued to the lanes after the write, or at the block after it when that block is the first of an epoch. A block is issued shortly after its last sample has been captured. A write whose 88th bit is taken between 200 ns after the first sample of block n and the last sample of block n therefore takes effect at block n, or at block n+1 when block n is the first of an epoch.
+
+Sample loss
+-----------
+
+From release 1.1, SAMPLE_LOST (IRQ_STATUS bit 5) tells you within about 4 us that blocks have stopped reaching the core, for example because the front-end's SAMPLE_CLK has stopped. The register file watches the blocks that reach the core-side block receiver. Every block counts, whether it is then issued to the lanes, discarded (TRACK_RESET, halted tracking) or dropped as an overrun. Capture is enabled for the watch while CONTROL holds CAPTURE_EN = 1 and CAPTURE_RESET = 0.
+
+The watch is a count of core cycles, updated at every rising CORE_CLK edge by the first rule that applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - in the cycle that ends at the edge
+     - count after the edge
+     - SAMPLE_LOST
+   * - RST_N (the core's reset) is asserted
+     - 0
+     - cleared with IRQ_STATUS
+   * - capture is not enabled
+     - 0
+     - unchanged
+   * - a block reaches the receiver (its one-cycle arrival strobe)
+     - 0
+     - unchanged
+   * - the count is below 511
+     - count + 1
+     - unchanged
+   * - the count is 511
+     - 512
+     - set at this edge
+   * - the count is 512
+     - 512
+     - unchanged
+
+SAMPLE_LOST is therefore set at the edge that ends the 512th consecutive cycle with capture enabled and no arrival, and one stop sets it once. It is set again only after blocks have arrived and stopped again, or after capture has been disabled or reset and enabled again without blocks following. The count starts when capture is enabled, so a SAMPLE_CLK that is missing at CAPTURE_EN also sets the bit, 512 cycles after the write takes effect. The first block normally arrives about 160 cycles after it.
+
+At the pins, a block arrives when the block toggle has crossed into the core domain. The toggle moves at the SAMPLE_CLK rising edge after the one that takes the block's 16th sample. The synchronizer passes it at the second or third CORE_CLK rising edge after that, the receiver registers the arrival at the next edge, and its strobe is high in the cycle that ends at the edge after, which leaves the count at 0 (the fourth or fifth edge). SAMPLE_LOST is then set at the 516th or 517th CORE_CLK rising edge after the toggle's SAMPLE_CLK edge, and IRQ, with IRQ_ENABLE bit 5 set, rises after the next edge (the 517th or 518th, about 3.9 us) plus the output pad's delay. The bit is cleared by writing 1 to it, and an event in the same cycle as that write leaves it set, as for every bit of IRQ_STATUS.
+
+The watch runs in every mode on CORE_CLK. TRACK_RESET, a BIST run and FREEZE leave it unchanged, because blocks keep reaching the receiver while tracking is reset or halted. CAPTURE_RESET and CAPTURE_EN = 0 hold the count at 0. In scan shift its count and status bits are chain registers like any other, so apply RST_N after a scan test.
 
 Resets
 ------
@@ -237,6 +276,8 @@ Requests that meet
    * - CHAN_ENABLE write
      - Taken at block granularity as given under Normal operation.
    * - IRQ_STATUS write and a new event
-     - An event in the same cycle as a write of 1 to its bit leaves the bit set.
+     - An event in the same cycle as a write of 1 to its bit leaves the bit set. This holds for SAMPLE_LOST too.
+   * - block arrival and the 512th cycle of the sample-loss watch
+     - An arrival in the cycle that would end the 512th restarts the watch, and SAMPLE_LOST is not set.
    * - BLOCK_CYCLES write and lane reports
      - The write clears the register; lane figures are taken again from 128 cycles after the next block issue.
