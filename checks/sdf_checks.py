@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+RESET_INTERVAL = re.compile(r"^reset (\S+)\.u_sdf_reset_watch ([0-9.]+) ([0-9.]+|end)$")
+WATCHERS = re.compile(r"^watchers (\d+)$")
 PIN_EVENT = re.compile(r"^sdf: pin (TEST_MODE|SCAN_EN|RST_N) ([01xz]) at ([0-9.]+) ns$")
 COLUMNS = ["event_ns", "instance", "cell", "check", "reference_ns", "limit_ns", "short_ns"]
 
@@ -13,6 +15,7 @@ COLUMNS = ["event_ns", "instance", "cell", "check", "reference_ns", "limit_ns", 
 CAUSES = {
     "start": "before the first release of RST_N, while the registers leave their unknown start state",
     "pin": "within the window after a change of TEST_MODE or RST_N at its pin, which no mode times",
+    "reset": "a setup or hold check at a clock edge while the flop's RESET_B holds it, after an asynchronous reset assertion",
     "sample": "a sample register in TEST_MODE, where CORE_CLK takes I and Q that the bench drives on SAMPLE_CLK",
 }
 
@@ -34,6 +37,30 @@ def read_pin_events(path):
     if not any(pin == "TEST_MODE" for _, pin, _ in events) or not any(pin == "RST_N" for _, pin, _ in events):
         fail(f"{path} names no value of TEST_MODE or RST_N: the pin monitor did not run")
     return sorted(events)
+
+
+# Each flop's intervals with RESET_B at 0, from the bound watchers
+def read_reset_intervals(path):
+    intervals = collections.defaultdict(list)
+    watchers = None
+    try:
+        with open(path) as table:
+            for number, line in enumerate(table, 1):
+                count = WATCHERS.match(line.strip())
+                if count:
+                    watchers = int(count.group(1))
+                    continue
+                match = RESET_INTERVAL.match(line.strip())
+                if not match:
+                    fail(f"{path}:{number}: line not understood: {line.strip()}")
+                end = float("inf") if match.group(3) == "end" else float(match.group(3))
+                intervals[match.group(1)].append((float(match.group(2)), end))
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not watchers:
+        fail(f"{path} counts no watcher: the flops' watchers did not run")
+    print(f"sdf: {path}: {watchers} flops watched, {sum(len(spans) for spans in intervals.values())} reset intervals")
+    return intervals
 
 
 def read_violations(path):
@@ -110,7 +137,13 @@ def value_at(events, pin, time):
     return value
 
 
-def cause(row, events, window, first_release):
+def held_in_reset(row, intervals):
+    if row["check"] not in ("setup", "hold"):
+        return False
+    return any(fell <= row["reference_ns"] <= rose for fell, rose in intervals.get(row["instance"], []))
+
+
+def cause(row, events, window, first_release, intervals):
     # Take the later of the two times, since a hold or removal check ends at the data edge
     time = max(row["event_ns"], row["reference_ns"])
     if time < first_release:
@@ -118,6 +151,8 @@ def cause(row, events, window, first_release):
     for at, pin, _ in events:
         if pin in ("TEST_MODE", "RST_N") and at <= time <= at + window:
             return "pin"
+    if held_in_reset(row, intervals):
+        return "reset"
     if ".u_sample_capture." in row["instance"] and value_at(events, "TEST_MODE", time) == "1":
         return "sample"
     return None
@@ -129,6 +164,7 @@ def main():
     parser.add_argument("--violations", required=True, help="violations, one a line, in ns")
     parser.add_argument("--out", required=True, help="the violations with their causes")
     parser.add_argument("--name", required=True, help="run name for the messages")
+    parser.add_argument("--resets", required=True, help="the flops' reset intervals from the run")
     parser.add_argument("--window", type=float, default=15.0, help="ns after a pin change")
     parser.add_argument("--figures", required=True, help="the run's annotation figures")
     parser.add_argument("--counts", required=True, help="the SDF file's entries by kind")
@@ -137,6 +173,7 @@ def main():
     annotated = annotation(arguments.name, read_pairs(arguments.figures), read_pairs(arguments.counts))
     events = read_pin_events(arguments.log)
     rows = read_violations(arguments.violations)
+    intervals = read_reset_intervals(arguments.resets)
     # A bench that never pulls RST_N low starts at once
     first_release = 0.0
     low = False
@@ -153,7 +190,7 @@ def main():
     with open(arguments.out, "w") as out:
         out.write("cause\t" + "\t".join(COLUMNS) + "\n")
         for row in rows:
-            found = cause(row, events, arguments.window, first_release)
+            found = cause(row, events, arguments.window, first_release, intervals)
             counts[found or "unexplained"] += 1
             kinds[found or "unexplained"][row["check"]] += 1
             if found is None:

@@ -35,6 +35,7 @@ SDF_TOP_bist := osoyoos_corr_tb
 SDF_TOP_scan := scan_tb
 SDF_ARGS_bist := +test=bist +period_ns=7.518 +no_test_mode_run
 SDF_CASE ?= tests/cases/sdf/lane1_flop_45ns.sed
+SDF_RESET_CASE_FLOP := osoyoos_corr_tb.dut.u_core.u_lane0.u_sequencer.rate_shadow_load_q$$_DFF_PN0_
 
 .PHONY: sdf-sim sdf-sim-case
 
@@ -56,15 +57,16 @@ endef
 define sdf_run
 	@echo "sdf: $(3), $(1) corner, $(SDF_DELAYS_$(1)) delays of $(4)"
 	@printf '%s\n' $(SDF_FILES_$(2)) > $(SDF_DIR)/$(1)/$(3).f
-	@rm -f $(SDF_DIR)/$(1)/$(3).violations
+	@rm -f $(SDF_DIR)/$(1)/$(3).violations $(SDF_DIR)/$(1)/$(3).resets
 	@$(call sim_sdf_checks_command,$(SDF_DIR)/$(1)/$(3).f,$(SDF_TOP_$(2)),$(SDF_TOP_$(2)).dut,$(4),$(SDF_DELAYS_$(1)),\
-		$(SDF_MACROS),$(SDF_DIR)/$(1)/$(3).violations,$(SDF_ARGS_$(2)) $(5)) > $(SDF_DIR)/$(1)/$(3).log 2>&1; \
+		$(SDF_MACROS),$(SDF_DIR)/$(1)/$(3).violations,$(SDF_ARGS_$(2)) +sdf_resets=$(SDF_DIR)/$(1)/$(3).resets $(5)) \
+		> $(SDF_DIR)/$(1)/$(3).log 2>&1; \
 	echo "status $$?" >> $(SDF_DIR)/$(1)/$(3).log
 	@grep -E '^(scan: [A-Zc]|BENCH|ERROR|FATAL|[0-9.]+ us )' $(SDF_DIR)/$(1)/$(3).log | head -n 40
 	@$(call sim_sdf_summary_command,$(SDF_DIR)/$(1)/$(3).log,$(SDF_DIR)/$(1)/$(3).violations,\
 		$(SDF_DIR)/$(1)/$(3)_violations.tsv,$(SDF_DIR)/$(1)/$(3)_annotation.tsv)
 	@checks/sdf_checks.py --log $(SDF_DIR)/$(1)/$(3).log --violations $(SDF_DIR)/$(1)/$(3)_violations.tsv \
-		--out $(SDF_DIR)/$(1)/$(3)_causes.tsv --name "$(3) $(1)" --window $(SDF_WINDOW_NS) \
+		--resets $(SDF_DIR)/$(1)/$(3).resets --out $(SDF_DIR)/$(1)/$(3)_causes.tsv --name "$(3) $(1)" --window $(SDF_WINDOW_NS) \
 		--figures $(SDF_DIR)/$(1)/$(3)_annotation.tsv --counts $(SDF_DIR)/$(1)/counts.tsv \
 		|| echo "$(3) $(1)" >> $(SDF_DIR)/failed
 endef
@@ -109,7 +111,8 @@ sdf-sim:
 	@echo "sdf: PASS, BIST and scan shift at the $(SDF_CORNERS) corners, every violation sorted"
 
 # Shift through a slow-corner SDF in which one flop of lane 1 takes 45 ns
-# from clock to output, which must fail chain 1
+# from clock to output, which must fail chain 1, and sort the slow BIST run's
+# violations with one added inside a flop's reset and one outside, which must fail
 sdf-sim-case:
 	$(call sdf_write,slow)
 	@sed -f $(SDF_CASE) $(SDF_DIR)/slow/osoyoos_corr.sdf > $(SDF_DIR)/slow/case.sdf
@@ -125,3 +128,17 @@ sdf-sim-case:
 	else \
 		echo "sdf: the run failed, but not on chain 1"; exit 1; \
 	fi
+	@test -f $(SDF_DIR)/slow/bist_violations.tsv -a -f $(SDF_DIR)/slow/bist.resets \
+		|| { echo "sdf: the slow BIST run of make sdf-sim is missing"; exit 1; }
+	@tests/cases/sdf/reset_case.py --violations $(SDF_DIR)/slow/bist_violations.tsv --resets $(SDF_DIR)/slow/bist.resets \
+		--flop '$(SDF_RESET_CASE_FLOP)' --out $(SDF_DIR)/slow/reset_case_violations.tsv
+	@if checks/sdf_checks.py --log $(SDF_DIR)/slow/bist.log --violations $(SDF_DIR)/slow/reset_case_violations.tsv \
+		--resets $(SDF_DIR)/slow/bist.resets --out $(SDF_DIR)/slow/reset_case_causes.tsv --name "reset case" \
+		--window $(SDF_WINDOW_NS) --figures $(SDF_DIR)/slow/bist_annotation.tsv --counts $(SDF_DIR)/slow/counts.tsv \
+		> $(SDF_DIR)/slow/reset_case.out 2>&1; then \
+		echo "sdf: the check passed a setup violation outside the flop's reset"; exit 1; \
+	fi
+	@cat $(SDF_DIR)/slow/reset_case.out
+	@tests/cases/sdf/reset_case.py --flop '$(SDF_RESET_CASE_FLOP)' --verify $(SDF_DIR)/slow/reset_case_causes.tsv \
+		--violations $(SDF_DIR)/slow/bist_violations.tsv --resets $(SDF_DIR)/slow/bist.resets
+	@echo "sdf: the check failed the setup violation outside the flop's reset, as it must"
