@@ -308,7 +308,7 @@ at commit 79cc5d8, on a copy of the layouts of release 1.0 (commit 3fff193)
 and their sign-off folders. Both corners took about a minute and a half
 together.
 
-Release 1.0.1 (commit c3a92c4) runs ``make sdf-sim`` inside ``make signoff``.
+Release candidate c3a92c4 ran ``make sdf-sim`` inside ``make signoff``.
 On its layouts the BIST was done and passed twice at both corners (2,574
 cycles seen by the bench at slow, 2,573 at fast), every chain shifted at
 both corners with no violation, and the fast BIST run's 93 violations were
@@ -317,8 +317,40 @@ all placed. The slow BIST run gave 212 violations, of which 206 were placed
 TEST_MODE or RST_N, 14 at sample registers in TEST_MODE) and six were not:
 setup checks at lane 0's ``u_sequencer.rate_shadow_load_q``, each 1 ps short
 of its 0.355 ns limit, one in each TEST_MODE sweep step. ``make sdf-sim``
-therefore failed, and the miss stands in ``signoff/pending``
-(``runs/release_1.0.1.rst``).
+therefore failed (``runs/release_1.0.1.rst``).
+
+**Cause of the six.** Each came 3.88 us before TEST_MODE rose, at the write
+of TRACK_RESET that the sweep makes about 1,150 cycles into each BIST run.
+TRACK_RESET reaches the lanes through the core's track reset synchronizer
+and the lane's own, both of which assert at once, and the lane's flops then
+clear at any time in the cycle. A probe of the slow run on the same SDF read,
+for the first step::
+
+    probe lane_rst 0 at 85619.535        (lane's u_reset_sync output)
+    probe valid_rst 0 at 85620.396       (reset pin of smp_valid_q)
+    probe flop_rst 0 at 85620.987        (reset pin of rate_shadow_load_q)
+    probe flop_clk rise at 85621.511     (its clock leaf)
+
+The data pin moved at 85621.172 ns because ``smp_valid_q`` and its
+neighbours, which feed it, had just been cleared, and the flop itself had
+been held by its reset since 85620.987 ns, so the edge could not change it.
+Static timing does not follow a reset's assertion through the clear arcs,
+and its one timed path into this pin starts at ``smp_valid_q`` with 5.504 ns
+of slack (flat timing, ``bist`` mode, slow corner, on the same layout). The
+kit's flop models check setup and hold at every edge whatever the reset pin
+holds. ``make sdf-sim`` now binds a watcher into every flop with a reset pin,
+which writes the intervals in which that pin is 0, and accepts a setup or
+hold violation at an edge inside such an interval. With the code of commit
+92a5582 on the layouts of c3a92c4 (``make sdf-sim sdf-sim-case``, the reset
+part of the case repeated by its own commands after the case's choice of
+interval was corrected), the six were placed so and nothing else changed,
+both corners passed, and the case that adds one violation inside a reset
+interval and one 100 ns before it failed on the second, as it must::
+
+    sdf: bist slow: 6 a setup or hold check at a clock edge while the flop's RESET_B holds it, after an asynchronous reset assertion (6 setup)
+    sdf: PASS, BIST and scan shift at the slow fast corners, every violation sorted
+    sdf: reset case: unexplained setup at 85520.691 ns on osoyoos_corr_tb.dut.u_core.u_lane0.u_sequencer.rate_shadow_load_q$_DFF_PN0_
+    sdf: case: the violation inside the reset was sorted as reset, the one outside left unexplained
 
 .. list-table::
    :header-rows: 1
