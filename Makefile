@@ -62,9 +62,6 @@ include tests/tests.mk
 # The project's own sign-off scripts
 include $(wildcard checks/*.mk)
 
-# The functional ECO on the released chip
-include eco/eco.mk
-
 # RTL file lists, as the design files give them
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL := $(call design_files,designs/corr_lane.json)
@@ -76,6 +73,9 @@ SYNTH_LIBS_osoyoos_corr := $(VIEW_CELLS_slow) $(VIEW_PADS_slow) $(VIEW_RM_IHPSG1
 SYNTH_LEFS := \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# The functional ECO on the released chip
+include eco/eco.mk
 
 .PHONY: all synth lane chip test signoff early docs clean FORCE
 .DELETE_ON_ERROR:
