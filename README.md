@@ -43,7 +43,6 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 
 ## Open items
 
-- `make sdf-sim` found six setup violations, each 1 ps short, at lane 0's `u_sequencer.rate_shadow_load_q` in the slow BIST run with the layout's delays; static timing of that register passes and the cause is not found (`signoff/pending`, `runs/release_1.0.1.rst`).
 - The flat clock skew meets its 0.6 ns limit with no margin. A tree with 0.46 ns was built, but its lane broke load limits (`runs/clock_skew.rst`).
 - Mutant 108 stays undecided at every scope tried; 12 and 21 are proved at unit scope under written input rules, and the rule of 12 rests on the specification and a monitor over the bench runs. Mutant 97 is caught only with CORE_CLK slowed sixteen-fold (`runs/rtl_freeze.rst`).
 - The bond pad's 0.1 pF is an estimate from its plate, and the package sizes and 3.0 mm wire limit in `doc/pads.rst` are assumed.
