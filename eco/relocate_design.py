@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a design file whose source and bench files name a patched copy."""
+"""Write a design file that names a patched copy and the bench runs it adds."""
 
 import argparse
 import json
@@ -9,6 +9,8 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--prefix", required=True, help="folder of the patched copy, from the project's root")
+    parser.add_argument("--plusarg", action="append", default=[], metavar="ARGUMENTS",
+                        help="plusargs of one more bench run, for example +test=sample_lost; may be repeated")
     parser.add_argument("source", help="the frozen design file")
     parser.add_argument("out", help="the design file of the copy")
     arguments = parser.parse_args()
@@ -29,10 +31,19 @@ def main():
     if moved == 0:
         sys.exit("eco: the design file names no RTL, model or bench file")
 
+    # Add the patch's bench runs
+    runs = design["bench"]["plusargs"]
+    for plusarg in arguments.plusarg:
+        if not plusarg.startswith("+"):
+            sys.exit(f"eco: {plusarg!r} is not a plusarg")
+        if plusarg in runs:
+            sys.exit(f"eco: the design file already runs {plusarg}")
+        runs.append(plusarg)
+
     with open(arguments.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"eco: {arguments.out} names {moved} patched files")
+    print(f"eco: {arguments.out} names {moved} patched files and {len(runs)} bench runs")
 
 
 if __name__ == "__main__":
