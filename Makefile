@@ -75,7 +75,7 @@ SYNTH_LEFS := \
 	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # The functional ECO on the released chip
-include eco/eco.mk
+include eco/eco.mk eco/signoff.mk
 
 .PHONY: all synth lane chip test signoff early docs clean FORCE
 .DELETE_ON_ERROR:

@@ -1,6 +1,6 @@
 # Antennas of the chip's GDS with the stricter deck, across the lanes' edges
 
-ANTENNA_DIR := $(BUILD)/checks/antenna
+ANTENNA_DIR := $(CHECK_DIR)/antenna
 ANTENNA_THREADS ?= 4
 KLAYOUT_PYTHON ?= python3
 

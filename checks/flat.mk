@@ -1,6 +1,6 @@
 # Flat timing across the levels
 
-FLAT_DIR := $(BUILD)/checks/flat
+FLAT_DIR := $(CHECK_DIR)/flat
 FLAT_SCRIPT := checks/flat_timing.tcl
 FLAT_TIMER ?= sta
 FLAT_THREADS ?= 4

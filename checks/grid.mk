@@ -1,6 +1,6 @@
 # Grid current density and chip utilization
 
-GRID_DIR := $(BUILD)/checks/grid
+GRID_DIR := $(CHECK_DIR)/grid
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD_PYTHON ?= openroad -python -no_init -no_splash -exit
 built_if_missing ?= $(if $(wildcard $(1)),,$(1))

@@ -1,7 +1,7 @@
 # Pin order and bond diagram
 
-PADS_DIR := $(BUILD)/checks/pads
-PADS_CASE_DIR := $(BUILD)/checks/pads_case
+PADS_DIR := $(CHECK_DIR)/pads
+PADS_CASE_DIR := $(CHECK_DIR)/pads_case
 PADS_SCRIPTS := flow/pad_list.py flow/bond_diagram.py
 built_if_missing ?= $(if $(wildcard $(1)),,$(1))
 

@@ -11,12 +11,14 @@ SDF_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SDF_WINDOW_NS := 15
 
 # Netlists and parasitics of each level, from its sign-off run
-SDF_CHIP_NETLIST ?= $(BUILD)/signoff/osoyoos_corr/layout/final.v
+SDF_CHIP_SIGNOFF ?= $(BUILD)/signoff/osoyoos_corr
+SDF_CHIP_SCAN_REPORT ?= $(BUILD)/osoyoos_corr/scan.rpt
+SDF_CHIP_NETLIST ?= $(SDF_CHIP_SIGNOFF)/layout/final.v
 SDF_LANE_NETLIST ?= $(BUILD)/signoff/corr_lane/layout/final.v
 SDF_CORNER_slow := slow_1p08V_125C
 SDF_CORNER_typ := typ_1p20V_25C
 SDF_CORNER_fast := fast_1p32V_m40C
-sdf_chip_spef = $(BUILD)/signoff/osoyoos_corr/parasitics/$(SDF_CORNER_$(1)).spef
+sdf_chip_spef = $(SDF_CHIP_SIGNOFF)/parasitics/$(SDF_CORNER_$(1)).spef
 sdf_lane_spef = $(BUILD)/signoff/corr_lane/parasitics/$(SDF_CORNER_$(1)).spef
 sdf_bondpad_lib = $(BUILD)/osoyoos_corr/views/bondpad_70x70_$(1).lib
 
@@ -26,7 +28,8 @@ SDF_DELAYS_typ := typ
 SDF_DELAYS_fast := min
 
 # Benches: the chip bench's BIST run and the scan shift, on both netlists
-SDF_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+SDF_DESIGN ?= design.json
+SDF_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SDF_DESIGN))
 SDF_MODELS = $(CELL_MODELS) $(PAD_MODELS) $(MEMORY_MODELS) tb/models/bondpad_70x70.sv \
 	$(SDF_LANE_NETLIST) $(SDF_CHIP_NETLIST) tests/sdf/pin_events.sv
 SDF_FILES_bist = $(SDF_MODELS) $(SDF_BENCH)
@@ -98,10 +101,10 @@ define sdf_corner
 
 endef
 
-SDF_CHAIN_LENGTHS = $$(tests/scan/chain_lengths.py $(BUILD)/osoyoos_corr/scan.rpt $(BUILD)/corr_lane/scan.rpt)
+SDF_CHAIN_LENGTHS = $$(tests/scan/chain_lengths.py $(SDF_CHIP_SCAN_REPORT) $(BUILD)/corr_lane/scan.rpt)
 
 sdf-sim:
-	@for file in $(SDF_CHIP_NETLIST) $(SDF_LANE_NETLIST) $(BUILD)/osoyoos_corr/scan.rpt $(BUILD)/corr_lane/scan.rpt \
+	@for file in $(SDF_CHIP_NETLIST) $(SDF_LANE_NETLIST) $(SDF_CHIP_SCAN_REPORT) $(BUILD)/corr_lane/scan.rpt $(SDF_DESIGN) \
 		$(foreach corner,$(SDF_CORNERS),$(call sdf_chip_spef,$(corner)) $(call sdf_lane_spef,$(corner)) $(call sdf_bondpad_lib,$(corner))); do \
 		test -f $$file || { echo "sdf: FAIL, $$file is missing"; exit 1; }; \
 	done

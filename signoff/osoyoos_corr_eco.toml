@@ -14,5 +14,32 @@ gds = "build/eco/osoyoos_corr/final.gds"
 # shapes and the die its outline.
 [frozen]
 start = "build/osoyoos_corr/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "a functional ECO on the routed chip: only the SAMPLE_LOST logic, its cones and the chain that takes its registers change"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "u_core.u_reg_file.lost_count_q*", "u_core.u_reg_file.irq_status_q[5]$_DFF_PN0_", "u_core.u_reg_file.irq_enable_q[5]$_DFFE_PN0P_",
+  "_14274_", "_14275_", "_14276_", "_14277_", "_14278_", "_14279_", "_14280_", "_14281_",
+  "_22766_", "_22767_", "_22768_", "_22769_",
+]
+reason = "a functional ECO on the routed chip: the twelve SAMPLE_LOST registers join the clock tree at a leaf of their neighbours, and the twelve gates that drove only the old cones of irq_q and xfer_q[5] are swept (build/eco/osoyoos_corr/removed_cells.txt); new cells are placed in free rows, and no kept cell moves"
+
+# Bounds on the change: twelve registers with about ten gates of cone each,
+# no kept cell moved or resized
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400

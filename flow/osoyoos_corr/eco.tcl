@@ -130,8 +130,8 @@ foreach entry $new_registers {
   set sibling ""
   set best -1
   foreach candidate $::eco_siblings {
-    lassign $candidate other clock reset
-    if {$clock ne [dict get $pins CLK] || $reset ne [dict get $pins RESET_B]} {
+    lassign $candidate other clock_net reset_net
+    if {$clock_net ne [dict get $pins CLK] || $reset_net ne [dict get $pins RESET_B]} {
       continue
     }
     set length [common_start $name $other]
@@ -292,8 +292,8 @@ proc chain_of {inst} {
     set master [[$previous getMaster] getName]
     switch -glob $master {
       sg13g2_sdf* { set iterm [$previous findITerm SCD] }
-      sg13g2_dl* { set iterm [$previous findITerm D] }
       sg13g2_buf_* - sg13g2_dlygate* { set iterm [$previous findITerm A] }
+      sg13g2_dl* { set iterm [$previous findITerm D] }
       sg13g2_IOPadIn {
         set port [[lindex [[[$previous findITerm pad] getNet] getBTerms] 0] getName]
         if {![regexp {^SCAN_IN\[(\d+)\]$} $port -> chain]} {
@@ -423,7 +423,7 @@ set end_nets [llength [$block getNets]]
 write_report [file join $path eco.rpt] "chip ECO" [list \
   cells_added [llength $new_insts] \
   registers_added [llength $new_registers] \
-  registers_changed [llength $::eco_endpoints] \
+  registers_changed [expr {[llength $::eco_endpoints] - [llength $new_registers]}] \
   cells_removed [llength $removed] \
   nets_touched [llength $::touched] \
   cells_start $start_cells \
