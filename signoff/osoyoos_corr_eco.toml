@@ -16,7 +16,7 @@ gds = "build/eco/osoyoos_corr/final.gds"
 start = "build/osoyoos_corr/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "u_core.u_reg_file.lost_count_q*", "u_core.u_reg_file.irq_status_q[5]$_DFF_PN0_", "u_core.u_reg_file.irq_enable_q[5]$_DFFE_PN0P_",
+  "u_core.u_reg_file.lost_count_q*", "u_core.u_reg_file.irq_status_q*5*", "u_core.u_reg_file.irq_enable_q*5*", "eco_tap*",
   "_14274_", "_14275_", "_14276_", "_14277_", "_14278_", "_14279_", "_14280_", "_14281_",
   "_22766_", "_22767_", "_22768_", "_22769_",
 ]

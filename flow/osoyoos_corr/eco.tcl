@@ -40,9 +40,14 @@ report_stage_timing $eco_level start $::place(derate)
 global_route -start_incremental
 remove_fillers
 
+# The database keeps the brackets of a flattened register name escaped
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # Find a database instance that the synthesized netlist names
 proc db_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
     flow_fail "instance $name of the patched netlist is not in the released database"
   }
@@ -93,7 +98,7 @@ foreach entry $::eco_registers {
   if {$twin eq ""} {
     flow_fail "register $name has master $master, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $twin] [db_name $name]]
   lappend new_registers [list $inst $pins]
 }
 
@@ -111,45 +116,6 @@ foreach entry $::eco_cells {
     touch $net
   }
   lappend new_cells $inst
-}
-
-# Clock, reset and scan enable of a new register come from the kept register
-# of the same clock and reset whose name shares the longest start with it, so
-# that it joins that register's clock leaf and reset branch.
-proc common_start {first second} {
-  set length 0
-  while {$length < [string length $first] && [string index $first $length] eq [string index $second $length]} {
-    incr length
-  }
-  return $length
-}
-
-foreach entry $new_registers {
-  lassign $entry inst pins
-  set name [$inst getName]
-  set sibling ""
-  set best -1
-  foreach candidate $::eco_siblings {
-    lassign $candidate other clock_net reset_net
-    if {$clock_net ne [dict get $pins CLK] || $reset_net ne [dict get $pins RESET_B]} {
-      continue
-    }
-    set length [common_start $name $other]
-    if {$length > $best} {
-      set sibling $other
-      set best $length
-    }
-  }
-  if {$sibling eq ""} {
-    flow_fail "no kept register shares the clock and reset of $name"
-  }
-  set kept [db_inst $sibling]
-  foreach pin {CLK RESET_B SCE} {
-    set net [[$kept findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    touch $net
-  }
-  flow_note "register $name takes clock, reset and scan enable from $sibling"
 }
 
 # Connect the endpoints, new registers and changed ones, to their cones
@@ -258,12 +224,12 @@ proc joined_center {inst} {
   return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
-set new_insts $new_cells
+set ::new_insts $new_cells
 foreach entry $new_registers {
-  lappend new_insts [lindex $entry 0]
+  lappend ::new_insts [lindex $entry 0]
 }
 for {set round 0} {$round < 4} {incr round} {
-  foreach inst $new_insts {
+  foreach inst $::new_insts {
     set center [joined_center $inst]
     if {[llength $center] == 2} {
       $inst setLocation {*}$center
@@ -271,10 +237,154 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
-foreach inst $new_insts {
+foreach inst $::new_insts {
   if {![$inst isPlaced]} {
     flow_fail "new cell [$inst getName] joins no placed cell"
   }
+}
+
+# Count the loads of a net, against sign-off's fanout limit
+set ::eco_max_fanout 8
+set ::eco_buffer sg13g2_buf_2
+proc fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# A net with room for one more load, logically the given one: the net itself,
+# or a tap that this stage adds beside its driver on the driver's input net,
+# of the driver's own master, so that a clock tap sits at the same depth of
+# the tree as the leaf it relieves
+set ::taps {}
+set ::tap_count 0
+proc room_on {net x y} {
+  if {[fanout $net] < $::eco_max_fanout} {
+    return $net
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    flow_fail "net [$net getName] is full and has no driver"
+  }
+  set leaf [$driver getInst]
+  set master [[$leaf getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    flow_fail "net [$net getName] is full and driven by $master [$leaf getName], not a buffer"
+  }
+  set parent [[$leaf findITerm A] getNet]
+  if {[dict exists $::taps [$net getName]]} {
+    set tap [dict get $::taps [$net getName]]
+    if {[fanout $tap] < $::eco_max_fanout} {
+      return $tap
+    }
+  }
+  if {[fanout $parent] >= $::eco_max_fanout} {
+    flow_fail "net [$net getName] is full, and so is its driver's input [$parent getName]"
+  }
+  set block [ord::get_db_block]
+  set name eco_tap$::tap_count
+  incr ::tap_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $output setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::new_insts $buffer
+  touch $parent
+  touch $output
+  dict set ::taps [$net getName] $output
+  flow_note "net [$net getName] is full: tap $name of $master on [$parent getName]"
+  return $output
+}
+
+# Clock, reset and scan enable of a new register come from the nearest kept
+# register of the same clock and reset, so that it joins a clock leaf and a
+# reset branch beside it
+foreach entry $new_registers {
+  lassign $entry inst pins
+  lassign [inst_center $inst] x y
+  set sibling ""
+  set best -1
+  foreach candidate $::eco_siblings {
+    lassign $candidate other clock_net reset_net
+    if {$clock_net ne [dict get $pins CLK] || $reset_net ne [dict get $pins RESET_B]} {
+      continue
+    }
+    set kept [db_inst $other]
+    lassign [inst_center $kept] kx ky
+    set distance [expr {abs($kx - $x) + abs($ky - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set sibling $kept
+      set best $distance
+    }
+  }
+  if {$sibling eq ""} {
+    flow_fail "no kept register shares the clock and reset of [$inst getName]"
+  }
+  foreach pin {CLK RESET_B SCE} {
+    set net [room_on [[$sibling findITerm $pin] getNet] $x $y]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  flow_note [format "register %s joins the clock, reset and scan enable of %s, %.1f um away" \
+    [$inst getName] [$sibling getName] [um $best]]
+}
+
+# Give a data net that the cones load past the limit a buffer for the new
+# loads and for as many of the nearest old ones as the limit needs
+set buffers 0
+foreach net $::touched {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [fanout $net] <= $::eco_max_fanout} {
+    continue
+  }
+  set moved {}
+  set kept_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      continue
+    }
+    if {[$iterm getInst] in $::new_insts} {
+      lappend moved $iterm
+    } else {
+      lappend kept_loads $iterm
+    }
+  }
+  if {[llength $moved] == 0} {
+    flow_fail "net [$net getName] has [fanout $net] loads and none is new"
+  }
+  lassign [iterm_center [lindex $moved 0]] x y
+  set kept_loads [lsort -command [list apply {{x y first second} {
+    lassign [iterm_center $first] ax ay
+    lassign [iterm_center $second] bx by
+    expr {(abs($ax - $x) + abs($ay - $y)) - (abs($bx - $x) + abs($by - $y))}
+  }} $x $y] $kept_loads]
+  while {[fanout $net] - [llength $moved] + 1 > $::eco_max_fanout} {
+    lappend moved [lindex $kept_loads 0]
+    set kept_loads [lrange $kept_loads 1 end]
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::eco_buffer] eco_buffer$buffers]
+  set output [odb::dbNet_create $block eco_buffer${buffers}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  touch $output
+  $buffer setLocation {*}[joined_center $buffer]
+  $buffer setPlacementStatus PLACED
+  lappend ::new_insts $buffer
+  flow_note "net [$net getName]: buffer eco_buffer$buffers takes [llength $moved] loads"
+  incr buffers
 }
 
 # Join the new registers to the chain of the nearest kept register that
@@ -322,7 +432,7 @@ if {[llength $new_registers] > 0} {
   set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set best -1
   foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst] || $inst in $new_insts || [clock_root [$inst findITerm CLK]] ne $root} {
+    if {![is_scan_flop $inst] || $inst in $::new_insts || [clock_root [$inst findITerm CLK]] ne $root} {
       continue
     }
     set net [[$inst findITerm SCD] getNet]
@@ -372,13 +482,13 @@ close $scan_out
 # other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $::new_insts && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 set wanted {}
-foreach inst $new_insts {
+foreach inst $::new_insts {
   dict set wanted [$inst getName] [inst_center $inst]
 }
 detailed_placement
@@ -386,12 +496,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set moved 0.0
-foreach inst $new_insts {
+foreach inst $::new_insts {
   lassign [dict get $wanted [$inst getName]] x y
   lassign [inst_center $inst] nx ny
   set moved [expr {max($moved, [um [expr {abs($nx - $x) + abs($ny - $y)}]])}]
 }
-flow_note [format "placed %d new cells, at most %.1f um from their start points" [llength $new_insts] $moved]
+flow_note [format "placed %d new cells, at most %.1f um from their start points" [llength $::new_insts] $moved]
 
 # Route the changed nets again, from new guides
 foreach net $::touched {
@@ -421,7 +531,7 @@ check_supplies {VDD VSS IOVDD IOVSS}
 set end_cells [logic_cells]
 set end_nets [llength [$block getNets]]
 write_report [file join $path eco.rpt] "chip ECO" [list \
-  cells_added [llength $new_insts] \
+  cells_added [llength $::new_insts] \
   registers_added [llength $new_registers] \
   registers_changed [expr {[llength $::eco_endpoints] - [llength $new_registers]}] \
   cells_removed [llength $removed] \
