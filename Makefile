@@ -164,7 +164,8 @@ docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/p
 	python3 flow/bond_diagram.py $(LAYOUT_DEF_osoyoos_corr) doc/bond_diagram.png
 
 # Sign-off of every level, lane first; the chip runs also when the lane
-# fails. The project's own checks follow, each with the bad input that it
+# fails, and the ECO chip, made on the released chip's routed database,
+# follows with its own sign-off and own checks. The project's own checks follow, each with the bad input that it
 # must fail: those that read only the layouts run beside the chip's
 # sign-off, and those that read its reports run after it. An own check
 # whose name stands in signoff/pending is reported open and does not fail
@@ -199,7 +200,9 @@ signoff: chip
 	wait; cat $(CHIP_SIGNOFF_LOG); chip=$$(cat $(CHIP_SIGNOFF_LOG).status); \
 	echo "make: sign-off exit codes: corr_lane $$lane, osoyoos_corr $$chip"; \
 	$(call own_checks,$(OWN_AFTER) $(OWN_AFTER_CASES),$(BUILD)/own.status); \
-	test $$lane -eq 0 && test $$chip -eq 0 && test ! -e $(BUILD)/own.status
+	eco=0; $(MAKE) --no-print-directory eco-signoff || eco=$$?; \
+	echo "make: ECO chip sign-off and own checks exit code $$eco"; \
+	test $$lane -eq 0 && test $$chip -eq 0 && test ! -e $(BUILD)/own.status && test $$eco -eq 0
 
 clean:
 	rm -rf $(BUILD)/corr_lane $(BUILD)/osoyoos_corr $(BUILD)/signoff

@@ -46,3 +46,9 @@ eco-signoff: eco-chip
 	echo "make: sign-off exit code: osoyoos_corr_eco $$eco"; \
 	own=0; $(MAKE) --no-print-directory eco-own || own=1; \
 	test $$eco -eq 0 && test $$own -eq 0
+
+# Hand-off views of the ECO chip, beside the release's
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_FOLDER=handoff_eco HANDOFF_LOG_FOLDER=handoff_eco_logs \
+		HANDOFF_CHIP_LEVEL=$(ECO_LEVEL) HANDOFF_CHIP_SIGNOFF=$(ECO_SIGNOFF_DIR)

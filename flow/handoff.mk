@@ -1,7 +1,13 @@
 # Hand-off views
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_FOLDER ?= handoff
+HANDOFF_LOG_FOLDER ?= handoff_logs
+HANDOFF := $(BUILD)/$(HANDOFF_FOLDER)
+HANDOFF_LOGS := $(BUILD)/$(HANDOFF_LOG_FOLDER)
+# The chip's routed level: the release's, or an ECO's
+HANDOFF_CHIP_LEVEL ?= osoyoos_corr
+HANDOFF_CHIP_DIR := $(BUILD)/$(HANDOFF_CHIP_LEVEL)
+HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff/osoyoos_corr
 HANDOFF_COMMANDS := $(HANDOFF_LOGS)/commands
 HANDOFF_SCRIPT := $(FLOW)/handoff.tcl
 HANDOFF_MANIFEST := $(FLOW)/handoff_manifest.py
@@ -28,13 +34,14 @@ handoff_run = @mkdir -p $(HANDOFF) $(HANDOFF_COMMANDS) && \
 # sign-off read. Run make chip first.
 built = $(abspath $(1))
 
-handoff_session = HANDOFF_STEP=$(1) LEVEL=$(2) CORNER=$(3) $(FLOW_ENV) \
+handoff_session = HANDOFF_STEP=$(1) LEVEL=$(2) CORNER=$(3) HANDOFF_FOLDER=$(HANDOFF_FOLDER) \
+	HANDOFF_LOG_FOLDER=$(HANDOFF_LOG_FOLDER) HANDOFF_CHIP_LEVEL=$(HANDOFF_CHIP_LEVEL) $(FLOW_ENV) \
 	$(call pnr_command,$(HANDOFF_SCRIPT),$(HANDOFF_LOGS)/$(2)_$(or $(3),$(1)).log)
 
 .PHONY: handoff handoff-case
 
 # Layouts, the lane's views and the pad list, as the flow wrote them
-$(HANDOFF)/osoyoos_corr.gds: $(call built,$(LAYOUT_GDS_osoyoos_corr))
+$(HANDOFF)/osoyoos_corr.gds: $(call built,$(HANDOFF_CHIP_DIR)/final.gds)
 	$(handoff_copy)
 
 $(HANDOFF)/corr_lane.gds: $(call built,$(LAYOUT_GDS_corr_lane))
@@ -59,7 +66,7 @@ $(HANDOFF)/corr_lane.v $(HANDOFF)/corr_lane_pg.v &: $(call built,$(LANE_DIR)/rou
 	$(call handoff_run,$(call handoff_session,netlist,corr_lane),$(HANDOFF_LOGS)/corr_lane_netlist.out,$(HANDOFF)/corr_lane.v $(HANDOFF)/corr_lane_pg.v)
 
 $(HANDOFF)/osoyoos_corr.v $(HANDOFF)/osoyoos_corr_pg.v $(HANDOFF)/osoyoos_corr.lef &: \
-		$(call built,$(CHIP_DIR)/route.odb $(LANE_LEF)) $(CHIP_SETUP) $(HANDOFF_SCRIPT)
+		$(call built,$(HANDOFF_CHIP_DIR)/route.odb $(LANE_LEF)) $(CHIP_SETUP) $(HANDOFF_SCRIPT)
 	@echo "handoff: osoyoos_corr netlists and abstract"
 	$(call handoff_run,$(call handoff_session,netlist,osoyoos_corr),$(HANDOFF_LOGS)/osoyoos_corr_netlist.out,$(HANDOFF)/osoyoos_corr.v $(HANDOFF)/osoyoos_corr_pg.v $(HANDOFF)/osoyoos_corr.lef)
 
@@ -68,7 +75,7 @@ $(HANDOFF)/corr_lane_%.spef: $(call built,$(LANE_DIR)/route.odb) $(LANE_SETUP) $
 	@echo "handoff: corr_lane $* parasitics"
 	$(call handoff_run,$(call handoff_session,corner,corr_lane,$*),$(HANDOFF_LOGS)/corr_lane_$*.out,$@)
 
-$(HANDOFF)/osoyoos_corr_%.lib $(HANDOFF)/osoyoos_corr_%.spef: $(call built,$(CHIP_DIR)/route.odb $(LANE_LEF)) \
+$(HANDOFF)/osoyoos_corr_%.lib $(HANDOFF)/osoyoos_corr_%.spef: $(call built,$(HANDOFF_CHIP_DIR)/route.odb $(LANE_LEF)) \
 		$(call built,$(LANE_VIEWS))/corr_lane_%.lib $(call built,$(CHIP_DIR)/views)/bondpad_70x70_%.lib \
 		$(SDC_FILES_osoyoos_corr) $(CHIP_SETUP) $(HANDOFF_SCRIPT)
 	@echo "handoff: osoyoos_corr $* view and parasitics"
@@ -84,9 +91,10 @@ HANDOFF_NOTES := \
 HANDOFF_SIGNOFF_CORNER_slow := slow_1p08V_125C
 HANDOFF_SIGNOFF_CORNER_typ := typ_1p20V_25C
 HANDOFF_SIGNOFF_CORNER_fast := fast_1p32V_m40C
-HANDOFF_CHECKS = --def osoyoos_corr=$(LAYOUT_DEF_osoyoos_corr) --def corr_lane=$(LAYOUT_DEF_corr_lane) \
+HANDOFF_CHECKS = --def osoyoos_corr=$(HANDOFF_CHIP_DIR)/final.def --def corr_lane=$(LAYOUT_DEF_corr_lane) \
 	$(foreach corner,$(CORNERS),--scale $(corner)=$(RC_SCALE_$(corner)) \
-		$(foreach level,$(LEVELS),--signoff-spef $(level)_$(corner)=$(BUILD)/signoff/$(level)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef))
+		--signoff-spef corr_lane_$(corner)=$(BUILD)/signoff/corr_lane/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef \
+		--signoff-spef osoyoos_corr_$(corner)=$(HANDOFF_CHIP_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 	python3 $(HANDOFF_MANIFEST) --dir $(HANDOFF) --commands $(HANDOFF_COMMANDS) $(HANDOFF_NOTES) $(HANDOFF_CHECKS) \

@@ -4,8 +4,11 @@ set level $::env(LEVEL)
 source [file join [file dirname [file normalize [info script]]] $level setup.tcl]
 
 set step $::env(HANDOFF_STEP)
-set out [level_dir handoff]
-set logs [level_dir handoff_logs]
+set out [level_dir [env_or HANDOFF_FOLDER handoff]]
+set logs [level_dir [env_or HANDOFF_LOG_FOLDER handoff_logs]]
+
+# The chip's database is the release's, or an ECO's from its own folder
+set stage_level [expr {$level eq "osoyoos_corr" ? [env_or HANDOFF_CHIP_LEVEL $level] : $level}]
 set rules [file join $::platform_dir rcx_patterns.rules]
 
 # Read the cells, and the lane's abstract at the chip
@@ -18,7 +21,7 @@ if {$level eq "osoyoos_corr"} {
 # Write the netlists and the chip's abstract. The netlist without supplies leaves out
 # the cells that hold no logic: row fill, pad ring fill and corners.
 if {$step eq "netlist"} {
-  load_stage $level route
+  load_stage $stage_level route
   set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8}
   if {$level eq "osoyoos_corr"} {
     lappend physical_only sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 \
@@ -47,7 +50,7 @@ if {$level eq "osoyoos_corr"} {
 } else {
   read_timing $corner $::macros
 }
-load_stage $level route
+load_stage $stage_level route
 
 # Time the chip on its extracted wires and write its view of this corner
 if {$level eq "osoyoos_corr"} {
@@ -70,7 +73,7 @@ if {$level eq "osoyoos_corr"} {
 
   # Keep the read log with the hand-off logs, out of the routed level's folder
   set ::clock_tree_built 1
-  read_constraints handoff_logs/${level}_$corner [file join $copies [file tail $::sdc]]
+  read_constraints [env_or HANDOFF_LOG_FOLDER handoff_logs]/${level}_$corner [file join $copies [file tail $::sdc]]
   set_wire_values
   set_propagated_clock [all_clocks]
   extract_routed $level $rules [list $corner] $extraction
