@@ -103,6 +103,38 @@ The plan was reviewed before design work against the requirements alone. Each ca
      - The epoch timer counts accepted blocks only, so the next block takes the dropped block's tags in place of its own.
      - ``test=overrun`` (a drop of an epoch's last block)
 
+The rows below come from a review of the SAMPLE_LOST change of release 1.1 against its change request, made by a reviewer who had no part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-ECO-1
+     - SAMPLE_CLK stops after a block with CAPTURE_EN at 1, and SAMPLE_LOST is set 512 cycles after that block's strobe. The host clears the bit and writes CONTROL 0 and then 1, or CAPTURE_RESET 1 and then 0, while SAMPLE_CLK is still missing. The bit is set again 512 cycles after each write that enables capture, with no block in between, so one loss sets it three times. The change request says that the bit is set again only after blocks have arrived and stopped again.
+     - note
+     - None in the RTL. The request's two rules disagree in this case. The RTL follows the rule that counts 512 cycles with capture enabled, and the interface notes (Sample loss) state that outcome. A host that restarts the capture during a loss must expect the bit again.
+     - ``test=sample_lost`` in part: its checks "CAPTURE_EN = 1 with SAMPLE_CLK stopped, from the 88th bit" and "CAPTURE_RESET released with SAMPLE_CLK stopped, from the 88th bit" show the set after capture is enabled again during a stop. A second set within one stop is not covered.
+   * - DR-ECO-2
+     - ID reads 0x4F53_4F59_0001_0003 in release 1.0.1 and in release 1.1, so a host driver cannot tell whether SAMPLE_LOST exists. On release 1.0.1 a write of 0x20 to IRQ_ENABLE reads back 0, and a lost SAMPLE_CLK raises no interrupt until an epoch fails to arrive.
+     - minor
+     - A new ID would widen the ECO. The interface notes (Sample loss) now tell you to detect release 1.1 by IRQ_ENABLE bit 5, which reads back as written only from release 1.1.
+     - ``test=sample_lost``, check "IRQ_ENABLE with SAMPLE_LOST" (bit 5 read back against the model). The read of 0 on release 1.0.1 is not covered.
+   * - DR-ECO-3
+     - The interface notes put the rise of IRQ at the 517th or 518th CORE_CLK edge after the toggle's SAMPLE_CLK edge plus the output pad's delay. At the pins the delay also holds the core clock insertion and the flop's clock-to-output time. The insertion alone is 2.226 to 2.802 ns at the slow corner on the released layout (``runs/clock_skew.rst``), so IRQ rises later than the text allows.
+     - note
+     - Text in the interface notes (Sample loss): the IRQ pin follows the edge by at most 12 ns, the output budget of the integration notes (Clocks and port timing).
+     - not covered, because the bench runs the RTL without delays
+   * - DR-ECO-4
+     - Two rules of the interface notes have no check. With ``!block_arrival`` taken out of the set condition in ``reg_file.sv``, a block whose strobe ends the 512th cycle still sets SAMPLE_LOST, against the row for an arrival in the 512th cycle under Requests that meet. With ``capture_enabled`` taken out instead, a CONTROL write that disables capture at the edge that leaves the count at 511 still sets the bit one edge later, against the table's row for capture not enabled. Both RTL mutants pass all 12 runs of ``tb/runs.txt`` and ``test=sample_lost`` with ``eco/sample_lost/rtl.patch`` of commit 024aeab and the model and bench patches beside it, which are not yet committed. Directed runs outside the bench fail on both mutants and pass on the patch. In those runs SAMPLE_CLK restarts so that the next strobe ends 509 to 515 cycles after the last, and a CONTROL write is swept over the set edge.
+     - minor
+     - Add both sweeps to ``test=sample_lost``, each paired by edges as its sweep of a write of 1 is: no set while two strobes are at most 512 cycles apart and a set otherwise, and no set from a CONTROL write that ends capture one edge before the set edge.
+     - not covered
+
 Results of the first full pass
 ------------------------------
 

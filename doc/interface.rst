@@ -186,7 +186,7 @@ An enable change takes effect at the first block issued to the lanes after the w
 Sample loss
 -----------
 
-From release 1.1, SAMPLE_LOST (IRQ_STATUS bit 5) tells you within about 4 us that blocks have stopped reaching the core, for example because the front-end's SAMPLE_CLK has stopped. The register file watches the blocks that reach the core-side block receiver. Every block counts, whether it is then issued to the lanes, discarded (TRACK_RESET, halted tracking) or dropped as an overrun. Capture is enabled for the watch while CONTROL holds CAPTURE_EN = 1 and CAPTURE_RESET = 0.
+From release 1.1, SAMPLE_LOST (IRQ_STATUS bit 5) tells you within about 4 us that blocks have stopped reaching the core, for example because the front-end's SAMPLE_CLK has stopped. ID is the same as in earlier releases. To find out whether a chip has SAMPLE_LOST, write 1 to IRQ_ENABLE bit 5 and read it back, because earlier releases read that bit as 0. The register file watches the blocks that reach the core-side block receiver. Every block counts, whether it is then issued to the lanes, discarded (TRACK_RESET, halted tracking) or dropped as an overrun. Capture is enabled for the watch while CONTROL holds CAPTURE_EN = 1 and CAPTURE_RESET = 0.
 
 The watch is a count of core cycles, updated at every rising CORE_CLK edge by the first rule that applies:
 
@@ -218,7 +218,7 @@ The watch is a count of core cycles, updated at every rising CORE_CLK edge by th
 
 SAMPLE_LOST is therefore set at the edge that ends the 512th consecutive cycle with capture enabled and no arrival, and one stop sets it once. It is set again only after blocks have arrived and stopped again, or after capture has been disabled or reset and enabled again without blocks following. The count starts when capture is enabled, so a SAMPLE_CLK that is missing at CAPTURE_EN also sets the bit, 512 cycles after the write takes effect. The first block normally arrives about 160 cycles after it.
 
-At the pins, a block arrives when the block toggle has crossed into the core domain. The toggle moves at the SAMPLE_CLK rising edge after the one that takes the block's 16th sample. The synchronizer passes it at the second or third CORE_CLK rising edge after that, the receiver registers the arrival at the next edge, and its strobe is high in the cycle that ends at the edge after, which leaves the count at 0 (the fourth or fifth edge). SAMPLE_LOST is then set at the 516th or 517th CORE_CLK rising edge after the toggle's SAMPLE_CLK edge, and IRQ, with IRQ_ENABLE bit 5 set, rises after the next edge (the 517th or 518th, about 3.9 us) plus the output pad's delay. The bit is cleared by writing 1 to it, and an event in the same cycle as that write leaves it set, as for every bit of IRQ_STATUS.
+At the pins, a block arrives when the block toggle has crossed into the core domain. The toggle moves at the SAMPLE_CLK rising edge after the one that takes the block's 16th sample. The synchronizer passes it at the second or third CORE_CLK rising edge after that, the receiver registers the arrival at the next edge, and its strobe is high in the cycle that ends at the edge after, which leaves the count at 0 (the fourth or fifth edge). SAMPLE_LOST is then set at the 516th or 517th CORE_CLK rising edge after the toggle's SAMPLE_CLK edge, and IRQ, with IRQ_ENABLE bit 5 set, rises after the next edge (the 517th or 518th, about 3.9 us). The IRQ pin follows that edge at the CORE_CLK pad by the clock insertion, the flop's clock-to-output time and the pad, at most 12 ns in all (:doc:`integration`, Clocks and port timing). The bit is cleared by writing 1 to it, and an event in the same cycle as that write leaves it set, as for every bit of IRQ_STATUS.
 
 The watch runs in every mode on CORE_CLK. TRACK_RESET, a BIST run and FREEZE leave it unchanged, because blocks keep reaching the receiver while tracking is reset or halted. CAPTURE_RESET and CAPTURE_EN = 0 hold the count at 0. In scan shift its count and status bits are chain registers like any other, so apply RST_N after a scan test.
 
