@@ -52,3 +52,55 @@ eco-signoff: eco-chip
 eco-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_FOLDER=handoff_eco HANDOFF_LOG_FOLDER=handoff_eco_logs \
 		HANDOFF_CHIP_LEVEL=$(ECO_LEVEL) HANDOFF_CHIP_SIGNOFF=$(ECO_SIGNOFF_DIR)
+
+# Mutants of the new logic: each patch in eco/sample_lost/mutants changes one
+# operator, condition or constant of the patched RTL, and the ECO's bench
+# must fail on it. A run that passes every bench run is a survivor.
+ECO_MUTANT_DIR := $(ECO_CHECK_DIR)/mutants
+ECO_MUTANTS = $(sort $(wildcard $(ECO_PATCH_DIR)/mutants/*.patch))
+ECO_MUTANT_CASE := tests/cases/eco/comment_only.patch
+eco_bench_files = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(1)/design.json)
+eco_bench_runs = python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(ECO_DESIGN)
+
+# Run the bench on one mutant copy until a run fails
+#   $(call eco_mutant_run,PATCH,FOLDER), leaving caught or survived in FOLDER/verdict
+define eco_mutant_run
+	rm -rf $(2) && mkdir -p $(2) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(2)/ && \
+	patch --no-backup-if-mismatch -s -p1 -d $(2) < $(1) || { echo "eco: FAIL, $(1) does not apply"; exit 1; }; \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["files"] = [f.replace(sys.argv[2], sys.argv[3]) for f in d["files"]]; \
+		d["bench"]["files"] = [f.replace(sys.argv[2], sys.argv[3]) for f in d["bench"]["files"]]; \
+		json.dump(d, open(sys.argv[4], "w"))' $(ECO_DESIGN) $(ECO_SRC) $(2) $(2)/design.json; \
+	printf '%s\n' $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) $(call eco_bench_files,$(2)) > $(2)/files.f; \
+	echo survived > $(2)/verdict; number=0; \
+	$(eco_bench_runs) | while read -r arguments; do \
+		number=$$((number + 1)); \
+		if ! $(call sim_command,$(2)/files.f,osoyoos_corr_tb,$$arguments) > $(2)/run$$number.log 2>&1 \
+			|| ! tail -n 1 $(2)/run$$number.log | grep -q '^BENCH PASS'; then \
+			echo "caught by $$arguments" > $(2)/verdict; break; \
+		fi; \
+	done
+endef
+
+.PHONY: eco-mutants eco-mutants-case
+
+eco-mutants: $(ECO_DESIGN)
+	@test -n "$(ECO_MUTANTS)" || { echo "eco: FAIL, no mutant in $(ECO_PATCH_DIR)/mutants"; exit 1; }
+	@survivors=0; \
+	for patch in $(ECO_MUTANTS); do \
+		name=$$(basename $$patch .patch); \
+		$(call eco_mutant_run,$$patch,$(ECO_MUTANT_DIR)/$$name); \
+		echo "eco: mutant $$name: $$(cat $(ECO_MUTANT_DIR)/$$name/verdict)"; \
+		grep -q '^caught' $(ECO_MUTANT_DIR)/$$name/verdict || survivors=$$((survivors + 1)); \
+	done; \
+	if test $$survivors -gt 0; then echo "eco: FAIL, $$survivors mutants of the new logic survive"; exit 1; fi; \
+	echo "eco: PASS, the bench catches every mutant of the new logic"
+
+# A patch that changes only a comment must survive, and the check must say so
+eco-mutants-case: $(ECO_DESIGN)
+	@$(call eco_mutant_run,$(ECO_MUTANT_CASE),$(ECO_MUTANT_DIR)/case); \
+	if grep -q '^survived' $(ECO_MUTANT_DIR)/case/verdict; then \
+		echo "eco: the comment-only patch survived, and the check reports it, as it must"; \
+	else \
+		echo "eco: the check caught a patch that changes nothing: $$(cat $(ECO_MUTANT_DIR)/case/verdict)"; exit 1; \
+	fi
