@@ -45,6 +45,11 @@ eco-signoff: eco-chip
 	cat $(ECO_SIGNOFF_LOG); \
 	echo "make: sign-off exit code: osoyoos_corr_eco $$eco"; \
 	own=0; $(MAKE) --no-print-directory eco-own || own=1; \
+	for check in eco-mutants eco-mutants-case; do \
+		if $(MAKE) --no-print-directory $$check; then echo "own: PASS $$check"; \
+		elif grep -q "^$$check " signoff/pending; then echo "own: OPEN $$check, listed in signoff/pending"; \
+		else echo "own: FAIL $$check"; own=1; fi; \
+	done; \
 	test $$eco -eq 0 && test $$own -eq 0
 
 # Hand-off views of the ECO chip, beside the release's
