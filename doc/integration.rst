@@ -93,6 +93,11 @@ The figures below were measured by ``make handoff`` on commit 0b2706f, with unco
 
 LVS compares the GDS with the netlist that sign-off writes from the routed layout (``build/signoff/<level>/layout/final.pg.v``), not with the hand-off netlists. The sign-off runs in ``build/`` at the time of these figures were partial and ran no LVS, so the LVS figure is to come from the whole sign-off run.
 
+Release 1.1, the ECO chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the SAMPLE_LOST interrupt (:doc:`interface`, Sample loss) as an ECO on the routed chip of release 1.0.1. The lanes, their views, the pad ring, the die and every kept cell's place are those of release 1.0.1; only the top's netlist, routing and fill change. ``make eco-handoff`` packs the same views as ``make handoff`` into ``build/handoff_eco/``, with the chip's GDS, netlists, abstract, timing views and SPEF taken from the ECO's routed database (``build/eco/osoyoos_corr/``) and its parasitics checked against the ECO's sign-off run. The lane's files there equal those of ``build/handoff/``. The ECO chip's ports, pins and timing budgets are unchanged, so an integration that takes release 1.0.1 takes release 1.1 with new views and no other change. A host detects release 1.1 by writing IRQ_ENABLE bit 5 and reading it back.
+
 Supplies and pads
 -----------------
 
