@@ -12,7 +12,8 @@ ECO_OWN := scan-sim xcheck xcheck-gates flat-timing current-density sdf-sim ante
 eco_design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 ECO_OWN_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHIP_DIR=$(ECO_CHIP_DIR) CHIP_RTL="$(eco_design_files)" \
 	SYNTH_NETLIST_osoyoos_corr=$(ECO_SIGNOFF_DIR)/layout/final.v \
-	SYNTH_NETLIST_corr_lane=$(BUILD)/signoff/corr_lane/layout/final.v \
+	SYNTH_NETLIST_corr_lane=$(BUILD)/signoff/corr_lane/layout/final.v XCHECK_EXTRA_MODELS=tb/models/bondpad_70x70.sv \
+	XCHECK_GATES_ARGS=+stitched \
 	LAYOUT_GDS_osoyoos_corr=$(ECO_CHIP_DIR)/final.gds \
 	FLAT_CHIP_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
 	$(foreach corner,slow fast,FLAT_CHIP_SPEF_$(corner)=$(ECO_SIGNOFF_DIR)/parasitics/$(FLAT_CORNER_$(corner)).spef) \

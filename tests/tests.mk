@@ -70,7 +70,11 @@ equiv-chip: $(call built_if_missing,$(SYNTH_NETLIST_osoyoos_corr))
 
 XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_FILES_rtl = $(CHIP_RTL) $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) tests/xcheck/xcheck_tb.sv
-XCHECK_FILES_gates = rtl/corr_lane_pkg.sv $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) \
+# A routed chip netlist also holds the bond pads, which need their model,
+# and its SCAN_OUT pins carry the chains (XCHECK_GATES_ARGS=+stitched)
+XCHECK_EXTRA_MODELS ?=
+XCHECK_GATES_ARGS ?=
+XCHECK_FILES_gates = rtl/corr_lane_pkg.sv $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) $(XCHECK_EXTRA_MODELS) \
 	$(SYNTH_NETLIST_corr_lane) $(SYNTH_NETLIST_osoyoos_corr) tests/xcheck/xcheck_tb.sv
 XCHECK_CASE ?= tests/cases/xcheck/generator_word_x.args
 XCHECK_GATES_CASE ?= tests/cases/xcheck/phase_word_x.args
@@ -110,7 +114,7 @@ xcheck-case:
 
 xcheck-gates: $(call built_if_missing,$(SYNTH_NETLIST_osoyoos_corr))
 	@echo "xcheck: synthesized chip and lane netlists, in four states"
-	$(call xcheck_run,gates,xcheck_gates,)
+	$(call xcheck_run,gates,xcheck_gates,$(XCHECK_GATES_ARGS))
 	@$(call xcheck_passed,xcheck_gates)
 
 xcheck-gates-case: $(call built_if_missing,$(SYNTH_NETLIST_osoyoos_corr))

@@ -87,8 +87,13 @@ module xcheck_tb;
   endfunction
 
   // watch every output pin at each clock edge once the reset has ended
+  // On a stitched netlist SCAN_OUT carries the last flop of each chain,
+  // which functional mode leaves free, so +stitched leaves it out
+  bit stitched = 0;
+  initial stitched = $test$plusargs("stitched");
+
   function automatic void check_pins(string edge_name);
-    logic [7:0] pins = {miso, irq, epoch_pin, bist_done, scan_out};
+    logic [7:0] pins = {miso, irq, epoch_pin, bist_done, stitched ? 4'b0000 : scan_out};
     if (watching && $isunknown(pins) && pin_reports < MAX_REPORTS) begin
       pin_reports++;
       fail($sformatf("unknown output at %s: MISO %b IRQ %b EPOCH %b BIST_DONE %b SCAN_OUT %b",
@@ -177,7 +182,7 @@ module xcheck_tb;
 
     // Check the control outputs during and after the reset
     #(RESET_LENGTH / 2);
-    if ($isunknown({irq, epoch_pin, miso, bist_done, scan_out}))
+    if ($isunknown({irq, epoch_pin, miso, bist_done, stitched ? 4'b0000 : scan_out}))
       fail($sformatf("unknown output during reset: IRQ %b EPOCH %b MISO %b BIST_DONE %b SCAN_OUT %b",
                      irq, epoch_pin, miso, bist_done, scan_out));
     #(RESET_LENGTH / 2);
