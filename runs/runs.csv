@@ -38,5 +38,7 @@ lane memory lead 0.28,corr_lane,3,route,0.497,0,,,,,runs/clock_skew.rst
 lane memory lead 0.28,corr_lane,3,sign-off timing,0.537,0,0.098,,,149256,runs/clock_skew.rst
 lane memory lead 0.28,osoyoos_corr,3,route,0.318,0,,,,,runs/clock_skew.rst
 lane memory lead 0.28,osoyoos_corr,3,sign-off timing,0.389,0,0.080,,,339153,runs/clock_skew.rst
-release 1.0.1 (c3a92c4),corr_lane,3,sign-off,0.537,0,0.098,,0,149256,runs/release_1.0.1.rst
-release 1.0.1 (c3a92c4),osoyoos_corr,3,sign-off,0.389,0,0.080,,0,339153,runs/release_1.0.1.rst
+release 1.0.1 candidate (c3a92c4),corr_lane,3,sign-off,0.537,0,0.098,,0,149256,runs/release_1.0.1.rst
+release 1.0.1 candidate (c3a92c4),osoyoos_corr,3,sign-off,0.389,0,0.080,,0,339153,runs/release_1.0.1.rst
+release 1.0.1 (bbed889),corr_lane,3,sign-off,0.537,0,0.098,,0,149256,runs/release_1.0.1.rst
+release 1.0.1 (bbed889),osoyoos_corr,3,sign-off,0.389,0,0.080,,0,339153,runs/release_1.0.1.rst

@@ -352,6 +352,10 @@ interval and one 100 ns before it failed on the second, as it must::
     sdf: reset case: unexplained setup at 85520.691 ns on osoyoos_corr_tb.dut.u_core.u_lane0.u_sequencer.rate_shadow_load_q$_DFF_PN0_
     sdf: case: the violation inside the reset was sorted as reset, the one outside left unexplained
 
+Release 1.0.1 (commit bbed889) ran ``make sdf-sim`` and ``make sdf-sim-case``
+inside ``make signoff`` on the same layouts with the same result: both passed
+(522 s and 160 s).
+
 .. list-table::
    :header-rows: 1
 

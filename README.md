@@ -4,17 +4,17 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 <img src="doc/chip_layout.png" width="360" alt="osoyoos-corr routed chip: pad ring, four lanes at the south, three memories at the north-east">
 
-On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS at the lane and at the chip, and every own check and case passed but the simulation with the layout's delays, whose six unexplained timing-check violations stand in [signoff/pending](signoff/pending) (release 1.0.1, below). The RTL is frozen (see below).
+On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS at the lane and at the chip, and every own check and case passed (release 1.0.1, below). The RTL is frozen (see below); release 1.1 adds an interrupt as an ECO on the routed chip.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit c3a92c4. On a clean clone of that commit, with `build/` empty and the locked limits beside it, one `make signoff` rebuilt both levels to GDS, ran the whole sign-off of each and every own check with its failing case, and `make handoff` then packed the hand-off views with a manifest of that commit ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). Both levels end in SIGNOFF PASS, the chip with 31 groups including `lock` and `record`. Every own check and case passes except `sdf-sim`, so `make signoff` ended with exit 2 after 75 minutes; the hand-off manifest names c3a92c4 and is not `-dirty`.
+Release 1.0.1 is commit bbed889. On a clean clone of that commit, with `build/` empty and the locked limits beside it, one `make signoff` rebuilt both levels to GDS, ran the whole sign-off of each and every own check with its failing case, and ended with exit 0 after 92 minutes; `make handoff` then packed the hand-off views with a manifest of that commit that is not `-dirty` ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). Both levels end in SIGNOFF PASS, the chip with 31 groups including `lock` and `record`. A first candidate, c3a92c4, gave the same layouts and sign-off figures, but its simulation with the layout's delays failed on six violations at a flop held by its reset, which the check then learnt to place; it is not a release.
 
 Since release 1.0, every step that times the design or writes a view reads one set of Liberty files, the kit's own, which sign-off now reads too; the flow extracts as sign-off does (corner scaling of capacitance, the technology LEF's via resistance) and reads the bond pad view from placement on; the hand-off SPEF of each corner is the one that the views were written from; the chip's clock taps are trimmed to their targets; and `make sdf-sim` simulates the BIST and the scan shift with the layout's delays. Release 1.0 (commit 3fff193) did not pass in one run: its chip failed the record of figures, and passed only on a repeat after the record was renewed in a later commit. The first commit that passed in one `make signoff` before this release was e15903f ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
 ## Targets
 
-Measured figures come from the release 1.0.1 run at commit c3a92c4 unless the last column names another run; `runs/` has their records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
+Measured figures come from the release 1.0.1 run at commit bbed889 unless the last column names another run; `runs/` has their records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
 
 | target (specification) | limit | measured | from |
 | --- | --- | --- | --- |
