@@ -200,8 +200,9 @@
 +      fail($sformatf("%s: IRQ_STATUS %b, model %b (bits %b)", what, data[5:0], expected[5:0], mask));
 +    pin = (data[5:0] & model.irq_enable) != 0;
 +    if (irq !== pin) fail($sformatf("%s: IRQ pin %b with IRQ_STATUS %b and IRQ_ENABLE %b", what, irq, data[5:0], model.irq_enable));
-+  endtask
-+
+   endtask
+ 
+-  task automatic clear_irq(bit [4:0] bits);
 +  // SAMPLE_LOST alone, while IRQ may still move
 +  task automatic check_lost_bit(string what);
 +    bit [63:0] data;
@@ -212,9 +213,8 @@
 +    if (!spi_lost_known) fail($sformatf("%s: the bench cannot tell SAMPLE_LOST", what));
 +    else if (data[IRQ_SAMPLE_LOST] !== expected[IRQ_SAMPLE_LOST])
 +      fail($sformatf("%s: SAMPLE_LOST %b, model %b", what, data[IRQ_SAMPLE_LOST], expected[IRQ_SAMPLE_LOST]));
-   endtask
- 
--  task automatic clear_irq(bit [4:0] bits);
++  endtask
++
 +  task automatic clear_irq(bit [5:0] bits);
      write_reg(REG_IRQ_STATUS, 64'(bits));
    endtask
@@ -305,7 +305,7 @@
    endtask
  
    // host reads of the epoch window across a swap, and PARAM during the broadcast
-@@ -1567,6 +1697,253 @@
+@@ -1567,6 +1697,449 @@
      check_word(REG_OVERRUN, "OVERRUN after the bursts");
    endtask
  
@@ -394,6 +394,161 @@
 +    if (irq_rises.size() != 0) fail($sformatf("%s: IRQ rose with blocks arriving", what));
 +  endtask
 +
++  // first SAMPLE_CLK rise 0.4 of a cycle after CORE_CLK edge n
++  task automatic restart_at_edge(longint n);
++    wait_until(edge_time(n, 0.4) - sample_period / 2.0);
++    sample_enable = 1;
++    wait (sample_running);
++  endtask
++
++  // A block arrival swept over the 512th cycle, one core cycle a step. SAMPLE_CLK
++  // stops with a block's toggle still to move, and the bench moves that toggle and
++  // the next one 0.4 of a cycle after two CORE_CLK edges a set gap apart. Both
++  // toggles then cross in the same number of edges, so their strobes are as far
++  // apart as the toggles. IRQ rises 513 edges after the first strobe where the gap
++  // exceeds 512, and otherwise 513 edges after the second. Either rise gives the
++  // crossing latency, which must be the same in every step. The step with a gap of
++  // 512 is the meet.
++  task automatic sweep_arrivals();
++    int latency = -1;
++    int from_first = 0;
++    int from_second = 0;
++    int length;
++    int b;
++    longint toggle;
++    for (int step = -3; step <= 3; step++) begin
++      int gap = SAMPLE_LOST_CYCLES + step;
++      longint first_toggle;
++      longint second_toggle;
++      longint reference;
++      longint start;
++      int seen;
++      int again;
++      run_blocks(3, $sformatf("SAMPLE_CLK running before arrival step %0d", step));
++
++      // let the last block reach the model, which gives the positions
++      #(PUSH_DELAY + 10.0);
++      model_sync();
++      for (b = cap_blocks + 2; b < cap_blocks + 20; b++) if (block_position(b, length) > 0) break;
++      stop_in_block(b, 0, toggle);
++      irq_rises.delete();
++
++      // move the held toggle, then the next one gap edges later
++      start = core_cycles + 8;
++      restart_at_edge(start);
++      stop_in_block(b + 1, 0, first_toggle);
++      restart_at_edge(start + gap);
++      stop_in_block(b + 1, 1, second_toggle);
++      if (first_toggle != start || second_toggle != start + gap)
++        fail($sformatf("arrival step %0d: toggles at edges %0d and %0d, planned %0d and %0d", step,
++                       first_toggle, second_toggle, start, start + gap));
++      while (core_cycles < second_toggle + ARRIVAL_EDGE_LAST + SAMPLE_LOST_CYCLES + 8) @(posedge core_clk);
++
++      // the latency from the toggle to the strobe that restarts the count
++      reference = gap > SAMPLE_LOST_CYCLES ? first_toggle : second_toggle;
++      seen = irq_rises.size() > 0 ? int'(irq_rises[0] - reference) - SAMPLE_LOST_CYCLES - 1 : -1;
++      $display("%0.1f us arrival step %0d: toggles %0d edges apart, IRQ rose after edge %0d from the %s toggle",
++               $realtime / 1000.0, step, gap, irq_rises.size() > 0 ? irq_rises[0] - reference : -1,
++               gap > SAMPLE_LOST_CYCLES ? "first" : "second");
++      if (irq_rises.size() != 1 || seen < ARRIVAL_EDGE_FIRST || seen > ARRIVAL_EDGE_LAST)
++        fail($sformatf("arrival step %0d: IRQ rose %0d times, first after edge %0d from the %s toggle, expected once after edge %0d or %0d",
++                       step, irq_rises.size(), irq_rises.size() > 0 ? irq_rises[0] - reference : -1,
++                       gap > SAMPLE_LOST_CYCLES ? "first" : "second",
++                       ARRIVAL_EDGE_FIRST + SAMPLE_LOST_CYCLES + 1, ARRIVAL_EDGE_LAST + SAMPLE_LOST_CYCLES + 1));
++      else if (latency >= 0 && seen != latency)
++        fail($sformatf("arrival step %0d: the strobe came %0d edges after its toggle, %0d in the steps before", step, seen, latency));
++      else latency = seen;
++      if (gap > SAMPLE_LOST_CYCLES) from_first++;
++      else from_second++;
++      check_irq_status(6'(1 << IRQ_SAMPLE_LOST), $sformatf("arrival step %0d", step));
++      clear_lost($sformatf("clear after arrival step %0d", step), again);
++    end
++    $display("arrival against the 512th cycle: %0d steps set from the first arrival, %0d from the second, strobe %0d edges after its toggle",
++             from_first, from_second, latency);
++  endtask
++
++  // A CONTROL write that ends capture swept over the set edge, one core cycle a
++  // step, with SAMPLE_CLK stopped. A write of CAPTURE_EN = 1 starts the count, and
++  // a write of the given value ends capture gap edges later. Both take effect the
++  // same number of edges after their 88th bits, so the count stands at gap after
++  // the edge at which capture ends. SAMPLE_LOST must be set, 513 edges after the
++  // start takes effect, only where gap reaches 512. The step with a gap of 511 is
++  // the meet.
++  task automatic sweep_capture_end(bit [63:0] value, int latency, string what);
++    bit [5:0] lost = 6'(1 << IRQ_SAMPLE_LOST);
++    int sets = 0;
++    int again;
++    watch_to_model = 0;
++    for (int step = -2; step <= 2; step++) begin
++      int gap = SAMPLE_LOST_CYCLES - 1 + step;
++      longint start = core_cycles + longint'((FRAME_TAKE + 100.0) / core_period) + 1;
++      bit expect_set = gap >= SAMPLE_LOST_CYCLES;
++      string outcome;
++      irq_rises.delete();
++      control_shadow = 64'h01;
++      write_at(REG_CONTROL, 64'h01, edge_time(start, 0.4));
++      control_shadow = value;
++      write_at(REG_CONTROL, value, edge_time(start + gap, 0.4));
++      while (core_cycles < start + latency + SAMPLE_LOST_CYCLES + 8) @(posedge core_clk);
++      outcome = irq_rises.size() == 0 ? "stays low" :
++                $sformatf("rose %0d times, first after edge %0d from the start", irq_rises.size(), irq_rises[0] - start - latency);
++      $display("%0.1f us %s step %0d: capture ended %0d edges after it started, IRQ %s", $realtime / 1000.0, what, step, gap, outcome);
++      if (!expect_set && irq_rises.size() != 0)
++        fail($sformatf("%s %0d edges after the start: IRQ %s, with no set expected", what, gap, outcome));
++      if (expect_set && (irq_rises.size() != 1 || irq_rises[0] != start + latency + SAMPLE_LOST_CYCLES + 1))
++        fail($sformatf("%s %0d edges after the start: IRQ %s, expected once after edge %0d", what, gap, outcome, SAMPLE_LOST_CYCLES + 1));
++
++      // the sweep knows SAMPLE_LOST exactly, where the watch's window does not
++      if (expect_set) begin
++        sets++;
++        model.irq_cycle('0, lost);
++      end
++      lost_known = 1;
++      check_irq_status(lost, $sformatf("%s step %0d", what, step));
++      if (model.irq_status[IRQ_SAMPLE_LOST]) clear_lost($sformatf("clear after %s step %0d", what, step), again);
++    end
++    watch_to_model = 1;
++    $display("%s against the set edge: %0d of 5 steps set SAMPLE_LOST", what, sets);
++  endtask
++
++  // A block dropped as overrun restarts the watch. A burst on the fast SAMPLE_CLK
++  // drops its second block, whose toggle is the last to move before the stop.
++  task automatic lost_after_overrun();
++    bit [63:0] counted;
++    bit [63:0] overrun;
++    int c;
++    longint toggle;
++    longint set_edge;
++    run_blocks(4, "SAMPLE_CLK running before the burst");
++    read_reg(REG_OVERRUN, counted);
++    model_sync();
++    c = cap_blocks + 4;
++    fast_from = 16 * longint'(c - 1);
++    fast_to = 16 * longint'(c + 1);
++    next_status = ST_PENDING;
++    irq_rises.delete();
++    stop_in_block(c + 1, 1, toggle);
++    next_status = ST_ACCEPTED;
++    fast_from = -1;
++    fast_to = -1;
++    expect_rise(toggle, ARRIVAL_EDGE_FIRST + SAMPLE_LOST_CYCLES + 1, ARRIVAL_EDGE_LAST + SAMPLE_LOST_CYCLES + 1,
++                "stop after a block dropped as overrun", set_edge);
++
++    // the drop must be the block whose toggle moved last
++    read_reg(REG_OVERRUN, overrun);
++    for (int id = 0; id < blk_status.size(); id++) begin
++      if (blk_status[id] != ST_PENDING) continue;
++      if (blk_serial[id] == capture_serial && blk_capture[id] == int'(overrun[63:32]) && overrun[31:0] == counted[31:0] + 1)
++        blk_status[id] = ST_DROPPED;
++      else blk_status[id] = ST_ACCEPTED;
++    end
++    model_sync();
++    $display("%0.1f us the burst dropped capture block %0d, the last toggle was block %0d's", $realtime / 1000.0, overrun[63:32], toggle_block);
++    if (overrun[31:0] != counted[31:0] + 1 || int'(overrun[63:32]) != c || toggle_block != c)
++      fail($sformatf("OVERRUN %h before the burst and %h after it, with the last toggle for block %0d", counted, overrun, toggle_block));
++    check_irq_status(6'(1 << IRQ_SAMPLE_LOST), "stop after a block dropped as overrun");
++  endtask
++
 +  // SAMPLE_LOST over stops of SAMPLE_CLK, writes of 1 and capture control
 +  task automatic run_sample_lost();
 +    bit [47:0] mask = 48'h0000_0000_0021;
@@ -411,7 +566,7 @@
 +    longint toggle;
 +    longint set_edge;
 +    longint n;
-+    watchdog_ns = 1.0e6;
++    watchdog_ns = 1.5e6;
 +    bring_up(mask, 8, lost);
 +    check_word(REG_IRQ_ENABLE, "IRQ_ENABLE with SAMPLE_LOST");
 +    wait_results(2);
@@ -545,6 +700,47 @@
 +    if (meets != 1 || earlier == 0 || later == 0)
 +      fail($sformatf("the sweep gave %0d steps before the set, %0d meeting and %0d after", earlier, meets, later));
 +
++    // arrival and capture-end sweeps
++    sweep_arrivals();
++    run_blocks(6, "SAMPLE_CLK running before the CONTROL sweeps");
++    irq_rises.delete();
++    stop_and_write(cap_blocks + 6, 3, 64'h00, 250, toggle, n);
++    hold_quiet(SAMPLE_LOST_CYCLES + 40, "CAPTURE_EN = 0 before the CONTROL sweeps");
++    sweep_capture_end(64'h00, latency, "CAPTURE_EN = 0");
++    sweep_capture_end(64'h21, latency, "CAPTURE_RESET = 1");
++    start_capture(64'h01);
++
++    // a block dropped as overrun
++    lost_after_overrun();
++    clear_lost("clear after the overrun", again);
++
++    // FREEZE during stops and blocks
++    run_blocks(6, "SAMPLE_CLK running before FREEZE");
++    irq_rises.delete();
++    stop_and_write(cap_blocks + 4, 6, 64'h03, 250, toggle, n);
++    expect_rise(toggle, first, last, "FREEZE set 250 edges into the stop", set_edge);
++    check_irq_status(lost, "FREEZE set in a stop");
++    clear_lost("clear with FREEZE = 1", again);
++    run_blocks(12, "FREEZE = 1");
++    irq_rises.delete();
++    stop_and_write(cap_blocks + 4, 6, 64'h01, 250, toggle, n);
++    expect_rise(toggle, first, last, "FREEZE cleared 250 edges into the stop", set_edge);
++    check_irq_status(lost, "FREEZE cleared in a stop");
++    clear_lost("clear after FREEZE", again);
++
++    // stop during a BIST run
++    write_reg(REG_BIST, 64'b1, GUARD_ARRIVAL);
++    run_blocks(6, "BIST started");
++    irq_rises.delete();
++    stop_in_block(cap_blocks + 1, 4, toggle);
++    expect_rise(toggle, first, last, "stop while BIST runs", set_edge);
++    if (bist_done !== 0) fail("BIST_DONE high at the set of SAMPLE_LOST, so the stop was not inside the BIST run");
++    check_irq_status(lost, "stop while BIST runs");
++    while (bist_done !== 1 && core_cycles < set_edge + 4000) @(posedge core_clk);
++    if (bist_done !== 1) fail("BIST_DONE did not rise after the stop");
++    model.irq_status[IRQ_BIST_DONE] = 1;
++    clear_lost("clear after BIST", again);
++
 +    // RST_N clears SAMPLE_LOST
 +    run_blocks(3, "SAMPLE_CLK running before RST_N");
 +    irq_rises.delete();
@@ -559,7 +755,7 @@
    // minimal tracking after a reset: two channels, compared over a few epochs
    task automatic track_and_check(string what, int epochs = 3);
      wait_results(model.results_count + epochs);
-@@ -1833,6 +2210,7 @@
+@@ -1833,6 +2406,7 @@
        "reset_rst": run_reset_rst();
        "reset_soft": run_reset_soft();
        "reset_csn": run_reset_csn();
