@@ -38,19 +38,32 @@ eco-own:
 	done; \
 	test ! -e $(BUILD)/eco_own.status
 
-# Build the ECO chip from the released routed chip, sign it off and run the
-# own checks on it
-eco-signoff: eco-chip
+# Build the ECO chip from the released routed chip and sign it off; then
+# run the own checks on it. make signoff runs the two parts beside the
+# release's chip sign-off and own checks.
+ECO_SIGNOFF_CORES ?= 6
+
+.PHONY: eco-signoff-run eco-checks
+
+eco-signoff-run: eco-chip
 	@eco=0; \
-	$(SIGNOFF) run signoff/osoyoos_corr_eco.toml -j $(SIGNOFF_CORES) > $(ECO_SIGNOFF_LOG) 2>&1 || eco=$$?; \
+	$(SIGNOFF) run signoff/osoyoos_corr_eco.toml -j $(ECO_SIGNOFF_CORES) > $(ECO_SIGNOFF_LOG) 2>&1 || eco=$$?; \
 	cat $(ECO_SIGNOFF_LOG); \
 	echo "make: sign-off exit code: osoyoos_corr_eco $$eco"; \
-	own=0; $(MAKE) --no-print-directory eco-own || own=1; \
+	test $$eco -eq 0
+
+eco-checks:
+	@own=0; $(MAKE) --no-print-directory eco-own || own=1; \
 	for check in eco-mutants eco-mutants-case; do \
 		if $(MAKE) --no-print-directory $$check; then echo "own: PASS $$check"; \
 		elif grep -q "^$$check " signoff/pending; then echo "own: OPEN $$check, listed in signoff/pending"; \
 		else echo "own: FAIL $$check"; own=1; fi; \
 	done; \
+	test $$own -eq 0
+
+eco-signoff:
+	@eco=0; $(MAKE) --no-print-directory eco-signoff-run || eco=1; \
+	own=0; $(MAKE) --no-print-directory eco-checks || own=1; \
 	test $$eco -eq 0 && test $$own -eq 0
 
 # Hand-off views of the ECO chip, beside the release's
@@ -66,7 +79,9 @@ ECO_MUTANT_DIR := $(ECO_CHECK_DIR)/mutants
 ECO_MUTANTS = $(sort $(wildcard $(ECO_PATCH_DIR)/mutants/*.patch))
 ECO_MUTANT_CASE := tests/cases/eco/comment_only.patch
 eco_bench_files = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(1)/design.json)
-eco_bench_runs = python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(ECO_DESIGN)
+# The new run goes first, since it catches most of the mutants
+eco_bench_runs = python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	[print(run) for run in sorted(runs, key=lambda run: "sample_lost" not in run)]' $(ECO_DESIGN)
 
 # Run the bench on one mutant copy until a run fails
 #   $(call eco_mutant_run,PATCH,FOLDER), leaving caught or survived in FOLDER/verdict
