@@ -29,3 +29,18 @@ osoyoos_corr,setup_slack_ns,0.389433
 osoyoos_corr,synth_cells,13786
 osoyoos_corr,timed_endpoints,24742
 osoyoos_corr,wire_length_um,1.81079e+06
+osoyoos_corr_eco,bench_bist_cycles,2573
+osoyoos_corr_eco,bench_lane_block_cycles,110
+osoyoos_corr_eco,cell_area_um2,340900
+osoyoos_corr_eco,core_area_um2,2.77812e+06
+osoyoos_corr_eco,die_area_um2,5.7252e+06
+osoyoos_corr_eco,excepted_endpoints,2874
+osoyoos_corr_eco,exceptions,15
+osoyoos_corr_eco,hold_slack_ns,0.084058
+osoyoos_corr_eco,max_delays_ns,59.518
+osoyoos_corr_eco,period_ns,7.518
+osoyoos_corr_eco,power_mw,31.4903
+osoyoos_corr_eco,setup_slack_ns,0.389719
+osoyoos_corr_eco,synth_cells,13869
+osoyoos_corr_eco,timed_endpoints,24862
+osoyoos_corr_eco,wire_length_um,1.81965e+06
