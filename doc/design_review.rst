@@ -130,7 +130,7 @@ The rows below come from a review of the SAMPLE_LOST change of release 1.1 again
      - Text in the interface notes (Sample loss): the IRQ pin follows the edge by at most 12 ns, the output budget of the integration notes (Clocks and port timing).
      - not covered, because the bench runs the RTL without delays
    * - DR-ECO-4
-     - Two rules of the interface notes have no check. With ``!block_arrival`` taken out of the set condition in ``reg_file.sv``, a block whose strobe ends the 512th cycle still sets SAMPLE_LOST, against the row for an arrival in the 512th cycle under Requests that meet. With ``capture_enabled`` taken out instead, a CONTROL write that disables capture at the edge that leaves the count at 511 still sets the bit one edge later, against the table's row for capture not enabled. Both RTL mutants pass all 12 runs of ``tb/runs.txt`` and ``test=sample_lost`` with ``eco/sample_lost/rtl.patch`` of commit 024aeab and the model and bench patches beside it, which are not yet committed. Directed runs outside the bench fail on both mutants and pass on the patch. In those runs SAMPLE_CLK restarts so that the next strobe ends 509 to 515 cycles after the last, and a CONTROL write is swept over the set edge.
+     - Two rules of the interface notes have no check. With ``!block_arrival`` taken out of the set condition in ``reg_file.sv``, a block whose strobe ends the 512th cycle still sets SAMPLE_LOST, against the row for an arrival in the 512th cycle under Requests that meet. With ``capture_enabled`` taken out instead, a CONTROL write that disables capture at the edge that leaves the count at 511 still sets the bit one edge later, against the table's row for capture not enabled. Both RTL mutants pass all 12 runs of ``tb/runs.txt`` and ``test=sample_lost`` with ``eco/sample_lost/rtl.patch`` of commit 024aeab and the model and bench patches of that time beside it. Directed runs outside the bench fail on both mutants and pass on the patch. In those runs SAMPLE_CLK restarts so that the next strobe ends 509 to 515 cycles after the last, and a CONTROL write is swept over the set edge.
      - minor
      - Add both sweeps to ``test=sample_lost``, each paired by edges as its sweep of a write of 1 is: no set while two strobes are at most 512 cycles apart and a set otherwise, and no set from a CONTROL write that ends capture one edge before the set edge.
      - ``test=sample_lost``, sweep "arrival step": two block toggles 509 to 515 CORE_CLK edges apart, each 0.4 of a cycle after an edge, must give one rise of IRQ, 517 or 518 edges after the first toggle where they are more than 512 apart and after the second otherwise, with the same latency in every step. Sweeps "CAPTURE_EN = 0 step" and "CAPTURE_RESET = 1 step": a write that enables capture and a write that ends it 509 to 513 edges later, both with their 88th bit 0.4 of a cycle after an edge, must set the bit only where the gap is 512 or more. The mutants ``07_set_ignores_arrival`` and ``08_set_ignores_capture`` of ``eco/sample_lost/mutants`` fail these sweeps.
