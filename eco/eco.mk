@@ -63,7 +63,7 @@ eco-synth-run:
 $(ECO_CHIP_DIR)/cones.tcl: $(ECO_NETLIST) $(SYNTH_NETLIST_osoyoos_corr) flow/eco_cones.py
 	@mkdir -p $(ECO_CHIP_DIR)
 	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --released $(SYNTH_NETLIST_osoyoos_corr) --top osoyoos_corr \
-		$(addprefix --changed ,$(ECO_CHANGED)) --out $@
+		$(foreach register,$(ECO_CHANGED),--changed '$(register)') --out $@
 
 # The ECO stage on the released routed chip
 $(ECO_CHIP_DIR)/route.odb $(ECO_CHIP_DIR)/final.def &: $(ECO_CHIP_DIR)/cones.tcl $(CHIP_DIR)/route.odb $(CHIP_SETUP) \
