@@ -37,7 +37,7 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha
 		echo "eco: apply $$patch"; \
 		patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
 	done
-	@python3 eco/relocate_design.py --prefix $(ECO_SRC) --plusarg +test=sample_lost design.json $(ECO_SRC)/design.json
+	@python3 eco/relocate_design.py --prefix $(ECO_SRC) design.json $(ECO_SRC)/design.json
 	@echo "eco: patched sources in $(ECO_SRC)"
 
 # Synthesize the patched chip as the release synthesizes the frozen one

@@ -79,9 +79,9 @@ ECO_MUTANT_DIR := $(ECO_CHECK_DIR)/mutants
 ECO_MUTANTS = $(sort $(wildcard $(ECO_PATCH_DIR)/mutants/*.patch))
 ECO_MUTANT_CASE := tests/cases/eco/comment_only.patch
 eco_bench_files = $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(1)/design.json)
-# The new run goes first, since it catches most of the mutants
+# The overrun run goes first, since its SAMPLE_LOST part catches most of the mutants
 eco_bench_runs = python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
-	[print(run) for run in sorted(runs, key=lambda run: "sample_lost" not in run)]' $(ECO_DESIGN)
+	[print(run) for run in sorted(runs, key=lambda run: run.split() != ["+test=overrun"])]' $(ECO_DESIGN)
 
 # Run the bench on one mutant copy until a run fails
 #   $(call eco_mutant_run,PATCH,FOLDER), leaving caught or survived in FOLDER/verdict

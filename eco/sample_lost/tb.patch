@@ -156,7 +156,28 @@
    // reporting
  
    function automatic void fail(string message);
-@@ -402,6 +508,7 @@
+@@ -273,14 +379,18 @@
+     end
+   endfunction
+ 
+-  function automatic void finish_run();
++  function automatic void report_run();
+     check_epoch_monitor();
+-    if (u_spi.miso_errors != 0) fail($sformatf("MISO was not 0 outside read data %0d times", u_spi.miso_errors));
+     $display("run %s: %0d words and %0d dumps compared, %0d model blocks, %0d results, %0d EPOCH pulses, %0.1f us",
+              test_name, compared_words, compared_dumps, model.accepted_blocks, model.results_count,
+              epoch_pulses, $realtime / 1000.0);
+     if (epoch_delay_max > 0.0)
+       $display("EPOCH rose %0.1f to %0.1f ns after the last sample of block 0", epoch_delay_min, epoch_delay_max);
++  endfunction
++
++  function automatic void finish_run();
++    if (u_spi.miso_errors != 0) fail($sformatf("MISO was not 0 outside read data %0d times", u_spi.miso_errors));
++    report_run();
+     if (errors == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+     $finish;
+@@ -402,6 +512,7 @@
    realtime spi_time = 0.0;
    bit spi_expected_known = 0;
    bit [63:0] spi_expected = 0;
@@ -164,7 +185,7 @@
  
    // set-up words of disabled channels and interrupt enables need only keep clear of block arrivals
    function automatic int default_guard(bit [15:0] address);
-@@ -435,9 +542,14 @@
+@@ -435,9 +546,14 @@
              #(REQUEST_TIME + 40.0);
              model_sync();
              spi_expected_known = expected_value(spi_address, spi_expected);
@@ -179,7 +200,7 @@
          u_spi.frame(spi_command, spi_address, spi_data, spi_result, spi_stop_edge, spi_stop_delay);
          if (spi_op != OP_RAW) begin
            events.push_back('{kind: EV_WRITE, address: spi_address, data: spi_data, id: 0});
-@@ -550,20 +662,33 @@
+@@ -550,20 +666,33 @@
        fail($sformatf("%s: STATUS epoch %0d, model %0d", what, data[47:16], expected[47:16]));
    endtask
  
@@ -200,9 +221,8 @@
 +      fail($sformatf("%s: IRQ_STATUS %b, model %b (bits %b)", what, data[5:0], expected[5:0], mask));
 +    pin = (data[5:0] & model.irq_enable) != 0;
 +    if (irq !== pin) fail($sformatf("%s: IRQ pin %b with IRQ_STATUS %b and IRQ_ENABLE %b", what, irq, data[5:0], model.irq_enable));
-   endtask
- 
--  task automatic clear_irq(bit [4:0] bits);
++  endtask
++
 +  // SAMPLE_LOST alone, while IRQ may still move
 +  task automatic check_lost_bit(string what);
 +    bit [63:0] data;
@@ -213,13 +233,14 @@
 +    if (!spi_lost_known) fail($sformatf("%s: the bench cannot tell SAMPLE_LOST", what));
 +    else if (data[IRQ_SAMPLE_LOST] !== expected[IRQ_SAMPLE_LOST])
 +      fail($sformatf("%s: SAMPLE_LOST %b, model %b", what, data[IRQ_SAMPLE_LOST], expected[IRQ_SAMPLE_LOST]));
-+  endtask
-+
+   endtask
+ 
+-  task automatic clear_irq(bit [4:0] bits);
 +  task automatic clear_irq(bit [5:0] bits);
      write_reg(REG_IRQ_STATUS, 64'(bits));
    endtask
  
-@@ -684,11 +809,13 @@
+@@ -684,11 +813,13 @@
  
    // Start the capture with SAMPLE_CLK stopped during the write, so that
    // sample 0 is the one taken at the third rising edge after the restart
@@ -236,7 +257,7 @@
      capture_on = 1;
      capture_edges = 0;
      capture_serial++;
-@@ -708,6 +835,7 @@
+@@ -708,6 +839,7 @@
      events.push_back('{kind: EV_RESET, address: 0, data: 0, id: 0});
      capture_on = 0;
      control_shadow = 0;
@@ -244,7 +265,7 @@
      epoch_rises.delete();
      epoch_windows.delete();
      #(length / 2.0);
-@@ -765,7 +893,7 @@
+@@ -765,7 +897,7 @@
    endtask
  
    // Load channels with SAMPLE_CLK stopped and start the capture; the channels start at block 1
@@ -253,7 +274,7 @@
      longint first;
      stop_sample_clock();
      first = global_sample + 2 + 16;
-@@ -930,7 +1058,7 @@
+@@ -930,7 +1062,7 @@
      for (int e = 2; e < 2 + epochs; e++) begin
        wait_results(e + 1);
        if (irq !== 1) fail($sformatf("IRQ low after the results of epoch %0d", e));
@@ -262,7 +283,7 @@
        clear_irq(5'b00001);
        check_status($sformatf("epoch %0d", e));
        check_host_bank($sformatf("epoch %0d", e));
-@@ -948,6 +1076,7 @@
+@@ -948,6 +1080,7 @@
      write_reg(REG_BLOCK_CYCLES, 64'b0);
      read_reg(REG_BLOCK_CYCLES, data);
      if (data !== 0) fail($sformatf("BLOCK_CYCLES %h after a write with SAMPLE_CLK stopped", data));
@@ -270,7 +291,7 @@
      sample_enable = 1;
      wait_blocks(4);
      read_reg(REG_BLOCK_CYCLES, data);
-@@ -1058,7 +1187,7 @@
+@@ -1058,7 +1191,7 @@
      if (map !== expected_map) fail($sformatf("BIST fail map %b, expected %b", map, expected_map));
      if (pass !== (expected_map == 0)) fail($sformatf("BIST pass bit %b with fail map %b", pass, expected_map));
      if (irq !== 1) fail("IRQ low after BIST_DONE with its interrupt enabled");
@@ -279,7 +300,7 @@
      clear_irq(5'b01000);
      if (irq !== 0) fail("IRQ high after BIST_DONE was cleared");
  
-@@ -1175,6 +1304,7 @@
+@@ -1175,6 +1308,7 @@
      if (irq !== 1) fail("IRQ low after a capture on CORE_CLK in TEST_MODE");
      if (pulses < 2) fail($sformatf("%0d EPOCH pulses in 20 us of capture on CORE_CLK", pulses));
      if (data[31:0] < 100) fail($sformatf("OVERRUN %h after 20 us of capture on CORE_CLK", data));
@@ -287,7 +308,7 @@
  
      // a read and a write clocked by CORE_CLK with CS_N high, each from RST_N
      test_mode = 1;
-@@ -1247,7 +1377,7 @@
+@@ -1247,7 +1381,7 @@
      write_reg(REG_CHAN_ENABLE, {16'b0, mask});
      wait_results(model.results_count + 3);
      check_host_bank("after BIST and reload");
@@ -296,7 +317,7 @@
    endtask
  
    // channel set-up while others track
-@@ -1446,7 +1576,7 @@
+@@ -1446,7 +1580,7 @@
      dumped = model.bank[model.host_bank][model.result_address];
      if (dumped[5] || !dumped[4]) fail($sformatf("dump mask %h after the boundary", dumped));
      check_host_bank("after the boundary");
@@ -305,7 +326,7 @@
    endtask
  
    // host reads of the epoch window across a swap, and PARAM during the broadcast
-@@ -1567,6 +1697,449 @@
+@@ -1567,6 +1701,524 @@
      check_word(REG_OVERRUN, "OVERRUN after the bursts");
    endtask
  
@@ -566,7 +587,7 @@
 +    longint toggle;
 +    longint set_edge;
 +    longint n;
-+    watchdog_ns = 1.5e6;
++    watchdog_ns = $realtime + 1.5e6;
 +    bring_up(mask, 8, lost);
 +    check_word(REG_IRQ_ENABLE, "IRQ_ENABLE with SAMPLE_LOST");
 +    wait_results(2);
@@ -752,10 +773,94 @@
 +    check_irq_status(6'b111111, "after RST_N");
 +  endtask
 +
++  // Start a second run in the same simulation, with the chip powered on again
++  // and the bench as at time 0. Errors carry over to the final verdict. The
++  // memories keep their contents, and CORE_CLK and SAMPLE_CLK keep their phase.
++  task automatic restart_run(string name);
++    // let the last blocks reach the model and their EPOCH pulses the monitor
++    stop_sample_clock();
++    #(PUSH_DELAY + 1500.0);
++    model_sync();
++    if (events.size() != 0) fail($sformatf("%0d events still wait for the model at the end of the run", events.size()));
++    report_run();
++
++    // clocks, stream and capture
++    fast_from = -1;
++    fast_to = -1;
++    global_sample = 0;
++    {i_pin, q_pin} = 4'b0;
++    capture_on = 0;
++    capture_edges = 0;
++    capture_serial = 0;
++    in_block = 0;
++    cap_samples = 0;
++    cap_blocks = 0;
++    cap_processed = 0;
++    block_word = 0;
++    next_status = ST_ACCEPTED;
++    unknown_from = -1.0;
++    unknown_to = -1.0;
++    cap_edge.delete();
++    stop_sample = -1;
++    toggle_due = 0;
++    toggle_cycle = -1;
++    toggle_block = -1;
++    blk_data.delete();
++    blk_edge.delete();
++    blk_capture.delete();
++    blk_serial.delete();
++    blk_status.delete();
++    blk_queued.delete();
++    events.delete();
++
++    // EPOCH monitor and counts
++    epoch_rises.delete();
++    epoch_windows.delete();
++    epoch_pulses = 0;
++    epoch_delay_min = 1.0e9;
++    epoch_delay_max = 0.0;
++    compared_words = 0;
++    compared_dumps = 0;
++
++    // sample-loss watch and IRQ edges
++    watch_low = 0;
++    watch_high = 0;
++    capture_was = 0;
++    capture_now = 0;
++    control_until = -1;
++    arrivals.delete();
++    test_arrival_until = -1;
++    lost_known = 1;
++    watch_to_model = 1;
++    irq_log = 0;
++    irq_rises.delete();
++    irq_falls.delete();
++    spi_lost_known = 1;
++    control_shadow = 0;
++
++    // power on as the main block does, with SAMPLE_CLK running
++    powered = 0;
++    test_name = name;
++    $display("run %s", test_name);
++    plan_sky();
++    model = new(5);
++    sample_enable = 1;
++    power_on();
++  endtask
++
    // minimal tracking after a reset: two channels, compared over a few epochs
    task automatic track_and_check(string what, int epochs = 3);
      wait_results(model.results_count + epochs);
-@@ -1833,6 +2406,7 @@
+@@ -1829,10 +2481,15 @@
+       "setup": run_setup();
+       "epoch": run_epoch();
+       "swap": run_swap();
+-      "overrun": run_overrun();
++      "overrun": begin
++        run_overrun();
++        restart_run("sample_lost");
++        run_sample_lost();
++      end
        "reset_rst": run_reset_rst();
        "reset_soft": run_reset_soft();
        "reset_csn": run_reset_csn();
