@@ -118,12 +118,12 @@ The rows below come from a review of the SAMPLE_LOST change of release 1.1 again
      - SAMPLE_CLK stops after a block with CAPTURE_EN at 1, and SAMPLE_LOST is set 512 cycles after that block's strobe. The host clears the bit and writes CONTROL 0 and then 1, or CAPTURE_RESET 1 and then 0, while SAMPLE_CLK is still missing. The bit is set again 512 cycles after each write that enables capture, with no block in between, so one loss sets it three times. The change request says that the bit is set again only after blocks have arrived and stopped again.
      - note
      - None in the RTL. The request's two rules disagree in this case. The RTL follows the rule that counts 512 cycles with capture enabled, and the interface notes (Sample loss) state that outcome. A host that restarts the capture during a loss must expect the bit again.
-     - ``test=sample_lost``: its checks "CAPTURE_EN = 1 with SAMPLE_CLK stopped, from the 88th bit" and "CAPTURE_RESET released with SAMPLE_CLK stopped, from the 88th bit" show the set after capture is enabled again during a stop. Its sweeps "CAPTURE_EN = 0 step" and "CAPTURE_RESET = 1 step" keep SAMPLE_CLK stopped throughout and see the bit set four times in that one stop, each time 512 cycles after a write that enables capture again. In that stop the bit is not first set by the last block's strobe, because CAPTURE_EN = 0 is written 250 edges into it.
+     - ``test=overrun``, its SAMPLE_LOST part. The checks "CAPTURE_EN = 1 with SAMPLE_CLK stopped, from the 88th bit" and "CAPTURE_RESET released with SAMPLE_CLK stopped, from the 88th bit" show the set after capture is enabled again during a stop. The sweeps "CAPTURE_EN = 0 step" and "CAPTURE_RESET = 1 step" keep SAMPLE_CLK stopped throughout and see the bit set four times in that one stop, each time 512 cycles after a write that enables capture again. In that stop the bit is not first set by the last block's strobe, because CAPTURE_EN = 0 is written 250 edges into it.
    * - DR-ECO-2
      - ID reads 0x4F53_4F59_0001_0003 in release 1.0.1 and in release 1.1, so a host driver cannot tell whether SAMPLE_LOST exists. On release 1.0.1 a write of 0x20 to IRQ_ENABLE reads back 0, and a lost SAMPLE_CLK raises no interrupt until an epoch fails to arrive.
      - minor
      - A new ID would widen the ECO. The interface notes (Sample loss) now tell you to detect release 1.1 by IRQ_ENABLE bit 5, which reads back as written only from release 1.1.
-     - ``test=sample_lost``, check "IRQ_ENABLE with SAMPLE_LOST" (bit 5 read back against the model). The read of 0 on release 1.0.1 is not covered.
+     - ``test=overrun``, its SAMPLE_LOST part, check "IRQ_ENABLE with SAMPLE_LOST" (bit 5 read back against the model). The read of 0 on release 1.0.1 is not covered.
    * - DR-ECO-3
      - The interface notes put the rise of IRQ at the 517th or 518th CORE_CLK edge after the toggle's SAMPLE_CLK edge plus the output pad's delay. At the pins the delay also holds the core clock insertion and the flop's clock-to-output time. The insertion alone is 2.226 to 2.802 ns at the slow corner on the released layout (``runs/clock_skew.rst``), so IRQ rises later than the text allows.
      - note
@@ -133,7 +133,7 @@ The rows below come from a review of the SAMPLE_LOST change of release 1.1 again
      - Two rules of the interface notes have no check. With ``!block_arrival`` taken out of the set condition in ``reg_file.sv``, a block whose strobe ends the 512th cycle still sets SAMPLE_LOST, against the row for an arrival in the 512th cycle under Requests that meet. With ``capture_enabled`` taken out instead, a CONTROL write that disables capture at the edge that leaves the count at 511 still sets the bit one edge later, against the table's row for capture not enabled. Both RTL mutants pass all 12 runs of ``tb/runs.txt`` and ``test=sample_lost`` with ``eco/sample_lost/rtl.patch`` of commit 024aeab and the model and bench patches of that time beside it. Directed runs outside the bench fail on both mutants and pass on the patch. In those runs SAMPLE_CLK restarts so that the next strobe ends 509 to 515 cycles after the last, and a CONTROL write is swept over the set edge.
      - minor
      - Add both sweeps to ``test=sample_lost``, each paired by edges as its sweep of a write of 1 is: no set while two strobes are at most 512 cycles apart and a set otherwise, and no set from a CONTROL write that ends capture one edge before the set edge.
-     - ``test=sample_lost``, sweep "arrival step": two block toggles 509 to 515 CORE_CLK edges apart, each 0.4 of a cycle after an edge, must give one rise of IRQ, 517 or 518 edges after the first toggle where they are more than 512 apart and after the second otherwise, with the same latency in every step. Sweeps "CAPTURE_EN = 0 step" and "CAPTURE_RESET = 1 step": a write that enables capture and a write that ends it 509 to 513 edges later, both with their 88th bit 0.4 of a cycle after an edge, must set the bit only where the gap is 512 or more. The mutants ``07_set_ignores_arrival`` and ``08_set_ignores_capture`` of ``eco/sample_lost/mutants`` fail these sweeps.
+     - ``test=overrun``, its SAMPLE_LOST part. Sweep "arrival step": two block toggles 509 to 515 CORE_CLK edges apart, each 0.4 of a cycle after an edge, must give one rise of IRQ, 517 or 518 edges after the first toggle where they are more than 512 apart and after the second otherwise, with the same latency in every step. Sweeps "CAPTURE_EN = 0 step" and "CAPTURE_RESET = 1 step": a write that enables capture and a write that ends it 509 to 513 edges later, both with their 88th bit 0.4 of a cycle after an edge, must set the bit only where the gap is 512 or more. The mutants ``07_set_ignores_arrival`` and ``08_set_ignores_capture`` of ``eco/sample_lost/mutants`` fail these sweeps.
 
 Results of the first full pass
 ------------------------------

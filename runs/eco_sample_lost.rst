@@ -28,11 +28,19 @@ The change
      - the bit, the 512-cycle watch step by step, and one IRQ_STATUS cycle in
        which an event wins over a clear
    * - ``tb.patch``
-     - the run ``+test=sample_lost`` (pins only, so that it also runs on the
-       netlists), and six-bit IRQ_STATUS checks in the earlier runs, two of
-       which now see bit 5 set where the specification says it must be
+     - the SAMPLE_LOST checks (pins only, so that they also run on the
+       netlists) as a second part of ``+test=overrun``, and six-bit
+       IRQ_STATUS checks in the other runs, two of which now see bit 5 set
+       where the specification says it must be
 
-``+test=sample_lost`` stops SAMPLE_CLK mid-block and right after a block,
+Sign-off allows the bench twelve runs, and the frozen bench has twelve, so
+the SAMPLE_LOST checks run in the same simulation as ``+test=overrun``. When
+the overrun checks end, the bench powers the chip on again and restarts its
+own state as at time 0, and errors of both parts count in the verdict.
+``+test=sample_lost`` runs the same checks alone, but it is not one of the
+listed runs.
+
+The SAMPLE_LOST part stops SAMPLE_CLK mid-block and right after a block,
 checks the bit and IRQ at the 517th CORE_CLK edge after the last toggle,
 the clear by a write of 1, no second set while SAMPLE_CLK stays stopped, the
 restart when it returns, no set while CAPTURE_EN is 0 or CAPTURE_RESET is 1,
@@ -167,6 +175,15 @@ escaped, the registers take the nearest kept register's nets through taps
 where those are full, and data nets past the limit give their new loads a
 buffer. With that, sign-off passed every group but ``record``, which had no
 row for the ECO chip until its figures were recorded.
+
+A later sign-off of the ECO failed its ``design`` group with ``bench/runs: 13
+runs (at most 12)``, because ``+test=sample_lost`` had been added to the
+copy's design file as a 13th run. Its checks now run as the second part of
+``+test=overrun``. With the patches committed beside this paragraph,
+``signoff run signoff/osoyoos_corr_eco.toml --only design,bench`` passed
+both groups (14 of 14 and 17 of 17 items, twelve runs), and ``make
+eco-mutants eco-mutants-case`` caught all fourteen mutants in
+``+test=overrun`` and reported the comment-only case as a survivor.
 
 Time
 ----
