@@ -188,10 +188,15 @@ eco-mutants eco-mutants-case`` caught all fourteen mutants in
 Time
 ----
 
-The ECO stage on the routed chip took the time recorded in
-``build/eco/osoyoos_corr/eco.rpt`` (``stage_seconds``), against the chip's
-whole flow from floorplan to GDS; both are given in
-``runs/release_1.1.rst``.
+In the release 1.1 run the ECO stage itself (``eco.tcl`` on the routed chip:
+the edits, placement, incremental routing, fill and extraction) took 5 s
+(``stage_seconds`` in ``build/eco/osoyoos_corr/eco.rpt``). The synthesis of
+the patched RTL and the cone extraction come before it, and the GDS with
+seal ring and fill took 4.4 minutes after it. In the same run the release's chip took about 1
+minute from floorplan to its routed and extracted database and 3.9 minutes
+for its GDS, after its synthesis. At this size the ECO saves little time;
+what it gains is that every kept cell, wire and clock path of the signed-off
+chip stays as it was, which the frozen check shows.
 
 Not checked
 -----------
