@@ -42,3 +42,6 @@ release 1.0.1 candidate (c3a92c4),corr_lane,3,sign-off,0.537,0,0.098,,0,149256,r
 release 1.0.1 candidate (c3a92c4),osoyoos_corr,3,sign-off,0.389,0,0.080,,0,339153,runs/release_1.0.1.rst
 release 1.0.1 (bbed889),corr_lane,3,sign-off,0.537,0,0.098,,0,149256,runs/release_1.0.1.rst
 release 1.0.1 (bbed889),osoyoos_corr,3,sign-off,0.389,0,0.080,,0,339153,runs/release_1.0.1.rst
+release 1.1 (5aeb0bc),corr_lane,3,sign-off,0.537,0,0.098,,0,149256,runs/release_1.1.rst
+release 1.1 (5aeb0bc),osoyoos_corr,3,sign-off,0.389,0,0.080,,0,339153,runs/release_1.1.rst
+release 1.1 (5aeb0bc),osoyoos_corr_eco,3,sign-off,0.390,0,0.084,,0,340900,runs/release_1.1.rst

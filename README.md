@@ -6,6 +6,10 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS at the lane and at the chip, and every own check and case passed (release 1.0.1, below). The RTL is frozen (see below); release 1.1 adds an interrupt as an ECO on the routed chip.
 
+## Release 1.1
+
+Release 1.1 is commit 5aeb0bc. It adds the SAMPLE_LOST interrupt (IRQ_STATUS and IRQ_ENABLE bit 5, [doc/interface.rst](doc/interface.rst), Sample loss) to the routed chip of release 1.0.1 as an ECO. The frozen RTL and flow scripts are unchanged, so `make chip` still rebuilds release 1.0.1; the change is three patches in [eco/sample_lost/](eco/sample_lost), and `flow/osoyoos_corr/eco.tcl` takes it into the released routed database, adding 141 cells and removing 12, with no kept cell moved or resized and the lanes untouched ([runs/eco_sample_lost.rst](runs/eco_sample_lost.rst)). The ECO chip has its own sign-off configuration, [signoff/osoyoos_corr_eco.toml](signoff/osoyoos_corr_eco.toml), with the chip's locked limits and a [frozen] table against the released layout. On a clean clone of that commit, with `build/` empty and the locked limits beside it, one `make signoff` built both released levels and the ECO chip and ended with exit 0: SIGNOFF PASS at the lane (30 groups), the chip (31) and the ECO chip (32, with `frozen`, `goals` and `record`), and every own check and case passed, those run again on the ECO chip and its mutant check included; `make handoff` and `make eco-handoff` then packed the views with manifests of that commit ([runs/release_1.1.rst](runs/release_1.1.rst)).
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit bbed889. On a clean clone of that commit, with `build/` empty and the locked limits beside it, one `make signoff` rebuilt both levels to GDS, ran the whole sign-off of each and every own check with its failing case, and ended with exit 0 after 92 minutes; `make handoff` then packed the hand-off views with a manifest of that commit that is not `-dirty` ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). Both levels end in SIGNOFF PASS, the chip with 31 groups including `lock` and `record`. A first candidate, c3a92c4, gave the same layouts and sign-off figures, but its simulation with the layout's delays failed on six violations at a flop held by its reset, which the check then learnt to place; it is not a release.
@@ -36,6 +40,7 @@ Measured figures come from the release 1.0.1 run at commit bbed889 unless the la
 | DRC and LVS | clean, no waiver | both levels clean with the chip's seal ring and fill; LVS 21 of 21 items at the chip | sign-off `drc`, `lvs` |
 | power, workload at typical | none | 31.37 mW (each lane 6.56 mW) | sign-off `power` |
 | scan | four chains, each shifts | 2,041, 2,041, 2,040 and 2,041 flops shift a pattern through, also with the layout's delays | `make scan-sim`, `make sdf-sim` |
+| interrupt on a lost sample clock (release 1.1) | within a few microseconds, made as an ECO on the routed chip | IRQ at the 517th core edge (3.9 us) after the last block's toggle; 141 cells added, 12 removed, none moved or resized; ECO chip setup +0.390 ns, hold +0.084 ns, 31.49 mW | ECO sign-off, `test=overrun` (its SAMPLE_LOST part), `runs/eco_sample_lost.rst` |
 | pin order and package | the previous part's sides | kept; 7 x 7 mm 56-lead QFN, wires 2.01 to 2.70 mm under an assumed 3.0 mm limit | `make pads`, `doc/pads.rst` |
 | flow against sign-off | within 50 ps | every hold and scan-shift endpoint of the worst ten within 50 ps; seven slow-corner setup endpoints 61 to 77 ps pessimistic in the flow, each explained | `make correlate`, `runs/flow_correlation.rst` (layout of f1a0bed) |
 
@@ -46,6 +51,7 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 - The flat clock skew meets its 0.6 ns limit with no margin. A tree with 0.46 ns was built, but its lane broke load limits (`runs/clock_skew.rst`).
 - Mutant 108 stays undecided at every scope tried; 12 and 21 are proved at unit scope under written input rules, and the rule of 12 rests on the specification and a monitor over the bench runs. Mutant 97 is caught only with CORE_CLK slowed sixteen-fold (`runs/rtl_freeze.rst`).
 - The bond pad's 0.1 pF is an estimate from its plate, and the package sizes and 3.0 mm wire limit in `doc/pads.rst` are assumed.
+- The SAMPLE_LOST latency's 518-edge branch (a synchronizer that takes three edges) is reached by no simulation without delays, and the own checks' failing cases were not repeated on the ECO chip (`runs/eco_sample_lost.rst`).
 - No at-speed capture and no ATPG patterns were run; the functional bench runs are simulated without delays (`runs/test_results.rst`).
 
 ## RTL freeze
@@ -61,8 +67,9 @@ You need the installed sign-off command `signoff` (it judges the design; the pro
 | `make test` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow through global placement of both levels, the floorplan check, equivalence of the placed lane and the synthesized chip with their RTL, the four-state check, and sign-off's early checks on both placed levels |
 | `make synth` | synthesis of the lane and the chip |
 | `make chip` | both levels to GDS, with the lane's LEF and Liberty views |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks, each with the bad input that it must fail: `scan-sim`, `xcheck`, `xcheck-gates`, `utilization`, `antenna` and `pads` beside the chip's sign-off, `flat-timing`, `current-density` and `sdf-sim` after it |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks, each with the bad input that it must fail: `scan-sim`, `xcheck`, `xcheck-gates`, `utilization`, `antenna` and `pads` beside the chip's sign-off, `flat-timing`, `current-density` and `sdf-sim` after it; then the ECO chip of release 1.1, built and signed off beside the chip, with its own checks and mutants |
 | `make handoff` | the hand-off views of both routed levels into `build/handoff/`, with a manifest and consistency checks ([doc/integration.rst](doc/integration.rst)) |
+| `make eco-chip`, `make eco-signoff`, `make eco-handoff` | the ECO chip from the released routed chip, its sign-off and own checks, and its hand-off views into `build/handoff_eco/` |
 | `make docs` | the chip and lane pictures, the pad list and the bond diagram, from the routed layouts |
 | `make correlate` | the flow's routed chip timing against sign-off's, endpoint by endpoint in each mode |
 | `make cells-by-unit`, `make mutant-equiv`, `make mutant-prove` | standard cells by unit from synthesis; the proofs of surviving mutants |
