@@ -159,7 +159,7 @@ the lane. ``make eco-handoff`` wrote ``build/handoff_eco/`` with the ECO
 chip's GDS, netlists, abstract, timing views and corner SPEF taken from
 ``build/eco/osoyoos_corr/`` and checked against the ECO's sign-off
 parasitics, and the same lane views. Both manifests name commit
-5aeb0bc6 and are not ``-dirty``.
+5aeb0bc and are not ``-dirty``.
 
 Closed and open
 ---------------
