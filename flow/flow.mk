@@ -142,6 +142,7 @@ $(CHIP_DIR)/cts.odb: $(CHIP_DIR)/place.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/ct
 	@grep '^wns\|^tns' $(CHIP_DIR)/cts_timing.rpt
 
 $(CHIP_DIR)/route.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/cts.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/route.tcl \
+		$(FLOW)/osoyoos_corr/reset_feed.tcl \
 		$(foreach corner,slow fast,$(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
 	$(call flow_run,osoyoos_corr,route,$(FLOW)/osoyoos_corr/route.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/route_timing.rpt

@@ -59,6 +59,11 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -droute_end_iter $::route(end_iteration) -output_drc [file join $path route_drc.rpt]
 check_antennas -report_file [file join $path antennas.rpt]
 
+# Give the lanes' tracking reset a feed of its own, so that a change of
+# TEST_MODE releases the four lanes on one clock edge
+source [file join [file dirname [file normalize [info script]]] reset_feed.tcl]
+build_reset_feed $bottom $top [file join $path reset_feed.rpt]
+
 # Repair the loads that the routed wires break, on extracted parasitics, and
 # route the changes: the router took a net whose four pins lay within 200 um
 # round the top memories on 1,282 um of wire, 313.6 fF against the 300 fF

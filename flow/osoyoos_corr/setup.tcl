@@ -192,3 +192,20 @@ set ::route(clock_layers) Metal4-Metal5
 set ::route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::route(end_iteration) 64
 set ::route(diode) sg13g2_antennanp
+
+# Feeds of the lanes' reset pins after routing (reset_feed.tcl). Each root
+# buffer stands beside the tracking reset's bypass and drives a trunk of
+# about 0.7 mm to a buffer in the west channel at the middle of the four
+# lane pins, 0.77 mm apart end to end; the sizes take each wire at the slow
+# corner in about 0.2 ns. The TEST_MODE feed starts from the pad's output and
+# also drives the bypass's select through a small buffer beside it, off the
+# trunk's load; a buffer at the pad drives the pad's net of 1.4 mm, which the
+# pad's output took with a slew of 0.74 ns at the slow corner.
+set ::reset_feed(anchor) u_core.u_track_reset_sync.u_bypass
+set ::reset_feed(channel_offset) 12
+set ::reset_feed(local_cell) sg13g2_buf_4
+set ::reset_feed(feeds) {
+  {track_reset_feed u_core.u_track_reset_sync.u_bypass X rst_n {} sg13g2_buf_8 sg13g2_buf_16 {}}
+  {test_mode_feed u_pad_TEST_MODE p2c test_mode {u_core.u_track_reset_sync.u_bypass S} sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_buf_16}
+}
