@@ -116,3 +116,49 @@ flat-timing-round-case:
 	else \
 		echo "flat: the check failed, but not on the skew"; exit 1; \
 	fi
+
+# TEST_MODE's release of the tracking reset (checks/test_release.tcl): flat
+# timing of the BIST mode with TEST_MODE freed and changed at the falling
+# edge of CORE_CLK, as the chip bench changes it. Every register behind the
+# tracking reset's bypass must take the release on the next rising edge, at
+# both corners. Its case changes TEST_MODE at the rising edge itself, which
+# no register can take on that edge, and must fail in every lane.
+TR_DIR = $(CHECK_DIR)/test_release
+TR_SCRIPT := checks/test_release.tcl
+TR_MODE := bist
+TR_CORNERS := slow fast
+TR_BYPASS := u_core.u_track_reset_sync.u_bypass/X
+TR_CASE_LAUNCH_NS := 3.759
+
+.PHONY: test-release test-release-case
+
+#   $(call tr_session,OUTDIR,CORNER,LAUNCH_NS)
+tr_session = mkdir -p $(1); KIT=$(KIT) $(VIEW_ENV) TR_CORNER=$(2) TR_OUT=$(1) TR_SDC=$(SDC_osoyoos_corr_$(TR_MODE)) \
+	TR_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) TR_CHIP_SPEF=$(FLAT_CHIP_SPEF_$(2)) \
+	TR_LANE_NETLIST=$(FLAT_LANE_NETLIST) TR_LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) TR_LANES="$(FLAT_LANES)" \
+	TR_BYPASS=$(TR_BYPASS) TR_LAUNCH_NS=$(3) \
+	$(FLAT_TIMER) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(TR_SCRIPT) > $(1)/session.log 2>&1
+
+#   $(call tr_corner,CORNER)
+tr_corner = status=0; $(call tr_session,$(TR_DIR)/$(1),$(1),0) || status=$$?; \
+	grep '^test-release:' $(TR_DIR)/$(1)/session.log; \
+	if test $$status -eq 2; then failed=1; \
+	elif test $$status -ne 0 || ! grep -q '^test-release: .*: PASS top:' $(TR_DIR)/$(1)/session.log; then \
+		echo "test-release: $(1) session ended with status $$status, see $(TR_DIR)/$(1)/session.log"; failed=1; fi;
+
+test-release:
+	@failed=0; rm -rf $(TR_DIR); \
+	$(foreach corner,$(TR_CORNERS),$(call tr_corner,$(corner))) \
+	if test $$failed -ne 0; then echo "test-release: FAIL"; exit 1; fi; \
+	echo "test-release: PASS, every register behind $(TR_BYPASS) leaves reset on the first rising edge, corners $(TR_CORNERS)"
+
+test-release-case:
+	@dir=$(TR_DIR)/case; rm -rf $$dir; status=0; \
+	$(call tr_session,$$dir,slow,$(TR_CASE_LAUNCH_NS)) || status=$$?; \
+	grep '^test-release:' $$dir/session.log; \
+	if test $$status -ne 2; then echo "test-release: the case ended with status $$status, not as a failed check"; exit 1; fi; \
+	for lane in $(FLAT_LANES); do \
+		grep -q "^test-release: slow: FAIL $$lane:" $$dir/session.log \
+			|| { echo "test-release: the case passed $$lane with TEST_MODE changed at the rising edge"; exit 1; }; \
+	done; \
+	echo "test-release: the check failed every lane with TEST_MODE changed at the rising edge, as it must"

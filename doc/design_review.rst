@@ -224,6 +224,23 @@ The rows below come from a review of the change to the ECO script of release 1.2
      - The record of release 1.2 gives the taps of its run, and the except list covers any number of them (``eco_tap*``).
      - ``runs/eco_sample_lost.rst``
 
+The row below comes from a failure of the project's gate-level simulation with the layout's delays (``make sdf-sim``) on the candidate of release 1.2 (commit 74e4d1c), not from a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-TST-1
+     - TEST_MODE raised while TRACK_RESET holds the lanes released lane 0 a clock edge after lanes 1 to 3 at the slow corner, so the lanes' BIST results disagreed: the lanes' ``rst_n`` and ``test_mode`` pins hung on chains of buffers that the repair had strung from lane 3 to lane 0, and no mode timed the path, since every mode holds TEST_MODE by case analysis.
+     - serious
+     - The specification (Test, "TEST_MODE and the resets") asks that every register behind the tracking reset's bypass leaves reset on one edge for a change within the tester's budget; the route stage feeds both lane pins by trees of their own (``flow/osoyoos_corr/reset_feed.tcl``), and ``make test-release`` times the release at both corners.
+     - ``make test-release`` and ``make sdf-sim`` in the release 1.2 run (``runs/test_release.rst``)
+
 Results of the first full pass
 ------------------------------
 

@@ -6,9 +6,10 @@ ECO_SIGNOFF_LOG := $(BUILD)/signoff_osoyoos_corr_eco.log
 
 # The project's own checks that the ECO can change: the chains, the unknowns
 # after reset on the patched RTL and the routed netlists, flat timing, the
-# grid's current, the simulation with delays and the strict antenna deck.
+# grid's current, the simulation with delays, TEST_MODE's release of the
+# tracking reset and the strict antenna deck.
 # Each was seen to fail on its bad input in the release's run.
-ECO_OWN := scan-sim xcheck xcheck-gates flat-timing current-density sdf-sim antenna
+ECO_OWN := scan-sim xcheck xcheck-gates flat-timing current-density sdf-sim test-release antenna
 eco_design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 ECO_OWN_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHIP_DIR=$(ECO_CHIP_DIR) CHIP_RTL="$(eco_design_files)" \
 	SYNTH_NETLIST_osoyoos_corr=$(ECO_SIGNOFF_DIR)/layout/final.v \

@@ -79,3 +79,7 @@ clock tree build 17 (release 1.2 work),corr_lane,3,sign-off timing electrical po
 clock tree build 17 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.370,0,0.018,,,,runs/clock_tree.rst
 clock tree build 18 (release 1.2 work),corr_lane,3,sign-off timing electrical power,0.462,0,0.100,,,,runs/clock_tree.rst
 clock tree build 18 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.357,0,0.060,,,,runs/clock_tree.rst
+reset feed step 1 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.359,0,0.018,,,,runs/test_release.rst
+reset feed step 2 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.352,0,0.018,,,,runs/test_release.rst
+reset feed step 3 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.360,0,0.018,,,,runs/test_release.rst
+reset feed step 4 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.358,0,0.019,,,,runs/test_release.rst

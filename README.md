@@ -68,13 +68,14 @@ You need the installed sign-off command `signoff` (it judges the design; the pro
 | `make test` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow through global placement of both levels, the floorplan check, equivalence of the placed lane and the synthesized chip with their RTL, the four-state check, and sign-off's early checks on both placed levels |
 | `make synth` | synthesis of the lane and the chip |
 | `make chip` | both levels to GDS, with the lane's LEF and Liberty views |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks, each with the bad input that it must fail: `scan-sim`, `xcheck`, `xcheck-gates`, `utilization`, `antenna` and `pads` beside the chip's sign-off, `flat-timing`, `current-density` and `sdf-sim` after it; then the ECO chip of release 1.1, built and signed off beside the chip, with its own checks and mutants |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks, each with the bad input that it must fail: `scan-sim`, `xcheck`, `xcheck-gates`, `utilization`, `antenna` and `pads` beside the chip's sign-off, `flat-timing`, `current-density`, `sdf-sim` and `test-release` after it; then the ECO chip of release 1.1, built and signed off beside the chip, with its own checks and mutants |
 | `make handoff` | the hand-off views of both routed levels into `build/handoff/`, with a manifest and consistency checks ([doc/integration.rst](doc/integration.rst)) |
 | `make eco-chip`, `make eco-signoff`, `make eco-handoff` | the ECO chip from the released routed chip, its sign-off and own checks, and its hand-off views into `build/handoff_eco/` |
 | `make docs` | the chip and lane pictures, the pad list and the bond diagram, from the routed layouts |
 | `make correlate` | the flow's routed chip timing against sign-off's, endpoint by endpoint in each mode |
 | `make cells-by-unit`, `make mutant-equiv`, `make mutant-prove` | standard cells by unit from synthesis; the proofs of surviving mutants |
 | `make sdf-sim` | the BIST over SPI and the scan shift on the routed netlists with the layout's delays at the slow and fast corners |
+| `make test-release` | flat timing of TEST_MODE's release of the tracking reset: every register behind its bypass leaves reset on one edge at the slow and fast corners |
 | `make xcheck`, `make scan-sim`, `make equiv-lane`, `make flat-timing`, `make antenna`, `make pads`, ... | the project's own checks, one at a time (see [tests/README.rst](tests/README.rst)) |
 
 `.ci/run` installs what the build needs and runs `make test`.
