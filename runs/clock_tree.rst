@@ -223,7 +223,7 @@ The other gates' offsets lie within 0.03 ns and stand in the chip's settings wit
 Result
 ------
 
-Build 17 is the release's layout. On flat timing with sign-off's parasitics (``make flat-timing``):
+Build 17 gives the release's clock trees. The release's route stage then feeds the lanes' reset and TEST_MODE pins by trees of their own and reroutes those nets (``runs/test_release.rst``); the reroute moved 1,698 of the 8,183 clock sinks' arrivals by 1 to 4 ps, the registers behind the clock muxes to -0.021 ns in scan shift, and the epoch memory 1's lead into its tolerance, and left skew and insertion as below. On flat timing of build 17 with sign-off's parasitics (``make flat-timing``):
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,8 @@ The top's clock network has more cells than release 1.1's (765 ``sg13g2_buf_2``,
 What failed or stays open
 -------------------------
 
-- The three top memories' leads missed the 0.02 ns tolerance by 0.001 to 0.013 ns. Each memory's lead on the layout follows the cells of its delay chain, which the placement estimate reads 0.04 to 0.10 ns differently, and the error changes with the chain: in builds 12 to 18 a change of 0.03 to 0.04 ns in the setting moved the param memory's lead by 0.06 to 0.13 ns. The misses stand in ``signoff/pending``. They do not touch the read paths, which need no lead at the top, and the skew stays at 0.415 ns.
+- The three top memories' leads missed the 0.02 ns tolerance by 0.001 to 0.013 ns on build 17; on the release's layout the epoch memory 1's came inside it. Each memory's lead on the layout follows the cells of its delay chain, which the placement estimate reads 0.04 to 0.10 ns differently, and the error changes with the chain: in builds 12 to 18 a change of 0.03 to 0.04 ns in the setting moved the param memory's lead by 0.06 to 0.13 ns. The misses stand in ``signoff/pending``. They do not touch the read paths, which need no lead at the top, and the skew stays at 0.415 ns.
+- The registers behind the clock muxes, -0.018 ns from the target in scan shift on build 17, stand at -0.021 ns on the release's layout after the reset feeds' reroute, 1 ps outside the tolerance; listed in ``signoff/pending``. Their trim is made at the tree, before routing.
 - The chip's hold slack in sign-off is +0.018 ns at the fast corner (release 1.1: +0.080 ns).
 - The lane trunk was tried only as a first cut at the placement estimate, not routed.
 - The offsets were measured on the slow corner's flat timing only. At the fast corner the medians and leads are reported (``make flat-timing``) but not judged.
