@@ -83,3 +83,6 @@ reset feed step 1 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical p
 reset feed step 2 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.352,0,0.018,,,,runs/test_release.rst
 reset feed step 3 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.360,0,0.018,,,,runs/test_release.rst
 reset feed step 4 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical power,0.358,0,0.019,,,,runs/test_release.rst
+release 1.2 (c5b65f4),corr_lane,3,sign-off,0.462,0,0.100,,0,147384,runs/release_1.2.rst
+release 1.2 (c5b65f4),osoyoos_corr,3,sign-off,0.358,0,0.019,,0,334401,runs/release_1.2.rst
+release 1.2 (c5b65f4),osoyoos_corr_eco,3,sign-off,0.358,0,0.019,,0,336165,runs/release_1.2.rst

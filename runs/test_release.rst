@@ -142,7 +142,7 @@ refused a cell with a net's name); the net was renamed and the step run
 again. Sign-off's setup slack of the chip was +0.370 ns before step 1 and
 +0.359, +0.352, +0.360 and +0.358 ns after the four steps (``runs/runs.csv``).
 
-Step 4 is the committed flow. The route stage removes two buffers that then
+Step 4 is the committed flow of release 1.2 (commit c5b65f4): its release run built the same chip DEF, byte for byte, and repeated the figures below in its own ``make test-release``, ``make sdf-sim`` and ``make flat-timing`` (``runs/release_1.2.rst``). The route stage removes two buffers that then
 drive nothing (``load_slew3151`` of the old ``rst_n`` chain and
 ``rebuffer464`` of the old ``test_mode`` chain) and reroutes 14 nets. On its
 layout:

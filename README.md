@@ -4,7 +4,11 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 <img src="doc/chip_layout.png" width="360" alt="osoyoos-corr routed chip: pad ring, four lanes at the south, three memories at the north-east">
 
-On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS at the lane and at the chip, and every own check and case passed (release 1.0.1, below). The RTL is frozen (see below); release 1.1 adds an interrupt as an ECO on the routed chip.
+On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS at the lane, the chip and the ECO chip, and every own check and case passed, with the open items of `signoff/pending` reported as open (release 1.2, below). The RTL is frozen (see below); release 1.1 added an interrupt as an ECO on the routed chip, and release 1.2 rebuilds the clock trees.
+
+## Release 1.2
+
+Release 1.2 is commit c5b65f4. It rebuilds both clock trees on the frozen RTL to a skew budget and a clock power budget ([doc/specification.rst](doc/specification.rst), Floorplan and clocking): one root point feeds the four lanes at equal depth and wire length, the top's trees are balanced a branch at a time with delay cells, and every share is trimmed to its target less the offset between the placement estimate and the routed layout ([runs/clock_tree.rst](runs/clock_tree.rst)). The flat clock skew fell from 0.600 to 0.415 ns at the slow corner (0.227 ns fast) in every mode, and the clock networks' power from 8.21 to 6.45 mW. The route stage now ends by feeding the lanes' `rst_n` and `test_mode` pins by trees of their own, so that TEST_MODE releases every lane on one clock edge, and `make test-release` times that release on the layout ([runs/test_release.rst](runs/test_release.rst)); a first candidate, 74e4d1c, failed the simulation with the layout's delays there and is not a release. The SAMPLE_LOST ECO of release 1.1 was made again with the same script, extended for full reset and scan-enable nets, on the new routed chip. On a clean clone of c5b65f4, with `build/` empty and the locked limits beside it, one `make signoff` ended with exit 0 after 87.1 minutes: SIGNOFF PASS at the lane (30 groups), the chip (31) and the ECO chip (32), every own check and case passing, and the items that `signoff/pending` lists (memory clock leads and the shift group's median, 1 to 13 ps outside their 20 ps trim tolerance) reported open; `make handoff` and `make eco-handoff` then packed the views with manifests of that commit ([runs/release_1.2.rst](runs/release_1.2.rst)).
 
 ## Release 1.1
 
@@ -18,29 +22,31 @@ Since release 1.0, every step that times the design or writes a view reads one s
 
 ## Targets
 
-Measured figures come from the release 1.0.1 run at commit bbed889 unless the last column names another run; `runs/` has their records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
+Measured figures come from the release 1.2 run at commit c5b65f4 unless the last column names another run; `runs/` has their records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
 
 | target (specification) | limit | measured | from |
 | --- | --- | --- | --- |
-| core clock, lane | 133 MHz (7.518 ns) | +0.537 ns setup, +0.098 ns hold | lane sign-off |
-| core clock, chip | 133 MHz (7.518 ns) | function and BIST +0.389 ns setup; shift +1.856 ns; hold +0.080 ns | chip sign-off |
-| flat timing, both levels | no failing path, every mode and corner | setup +0.405 ns, hold +0.080 (shift, fast) ns | `make flat-timing` |
-| clock insertion, pad to any flop or macro | at most 3.5 ns | 2.888 ns in every mode | `make flat-timing` |
-| clock skew over all flops and macros | at most 0.6 ns | 0.600 ns (0.314 ns fast) in every mode, with no margin | `make flat-timing`, `runs/clock_skew.rst` |
-| SRAM clocks ahead of their flops | about 0.4 ns | 0.30 to 0.32 ns at the top, 0.38 to 0.41 ns in the lanes | `make flat-timing` (layout of f1a0bed, the same layout) |
-| macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.553 ns | `make flat-timing` (layout of f1a0bed) |
+| core clock, lane | 133 MHz (7.518 ns) | +0.462 ns setup, +0.100 ns hold | lane sign-off |
+| core clock, chip | 133 MHz (7.518 ns) | function and BIST +0.358 ns setup; shift +1.917 ns; hold +0.019 ns | chip sign-off |
+| flat timing, both levels | no failing path, every mode and corner | setup +0.405 ns, hold +0.019 ns | `make flat-timing` |
+| clock insertion, pad to any flop or macro | at most 3.5 ns | 2.825 ns in every mode | `make flat-timing` |
+| clock skew over all flops and macros | at most 0.6 ns; 0.50 ns in the release's budget | 0.415 ns (0.227 ns fast) in every mode | `make flat-timing`, `runs/clock_tree.rst` |
+| SRAM clocks ahead of their level's registers | 0.30 ns within 0.02 ns | lanes 0.311 to 0.316 ns; top 0.267 to 0.281 ns, the parameter memory (0.267 ns) and epoch memory 0 (0.278 ns) open in `signoff/pending` | `make flat-timing` |
+| macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.487 ns | `make flat-timing` |
 | lane block time | at most 120 core cycles | 110 cycles | bench run `test=workload`, in sign-off's bench and gate simulation |
 | BIST, March C- over 11 macros | within 20,000 cycles, names a failing macro | 2,573 cycles on the routed netlist, also with the layout's delays at both corners; stuck bits in one and in two memories are named | sign-off `gatesim`, `make sdf-sim`, `runs/test_results.rst` |
-| cells | about 31,000 at NUM_TAPS 5, about 25,900 corrected to NUM_TAPS 3 | 36,230 after synthesis (four lanes of 5,611 and a top of 13,786); 51,215 placed in the final layouts with scan, trees and repair | `make cells-by-unit`, sign-off `size` and `placement`, `runs/num_taps.rst` |
-| starting utilization | 53%, square core | 48.59% as synthesized; 58.28% at the end | `make utilization` |
+| cells | about 31,000 at NUM_TAPS 5, about 25,900 corrected to NUM_TAPS 3 | 36,230 after synthesis (four lanes of 5,611 and a top of 13,786); 50,697 placed in the final layouts with scan, trees and repair | `make cells-by-unit`, sign-off `size` and `placement`, `runs/num_taps.rst` |
+| starting utilization | 53%, square core | 52.85% in the plan, with every flop at its scan twin's area, from which the outline was derived; 48.59% as synthesized, before scan; 57.84% at the end | `make utilization` |
 | die and core | at most 5,726,000 um2 chip and 345,300 um2 lane | die 2,392.74 um square (5,725,205 um2); lane 1,404.96 x 245.70 um (345,199 um2) | sign-off `goals` |
-| static IR drop | 1.0% lane, 2.0% chip | chip 0.39% (4.66 mV); lane 0.04% | sign-off `ir` |
-| current density | the technology LEF's DC limits | worst 0.221 of the limit at the chip, 0.113 in the lane | `make current-density` |
+| static IR drop | 1.0% lane, 2.0% chip | chip 0.37% (4.45 mV); lane 0.04% (0.52 mV) | sign-off `ir` |
+| current density | the technology LEF's DC limits | worst 0.283 of the limit at the chip, 0.099 in the lane | `make current-density` |
 | antennas across the lanes' edges | no marker | none with the stricter copy of the kit's deck | `make antenna` |
 | DRC and LVS | clean, no waiver | both levels clean with the chip's seal ring and fill; LVS 21 of 21 items at the chip | sign-off `drc`, `lvs` |
-| power, workload at typical | none | 31.37 mW (each lane 6.56 mW) | sign-off `power` |
+| power, workload at typical | below release 1.1's 31.37 mW | 29.54 mW (each lane 6.34 mW) | sign-off `power` |
+| clock power, top and four lanes | at least 20% below release 1.1's 8.21 mW | 6.45 mW (top 2.28, each lane 1.04), 21.4% less | sign-off `clock_power_mw` |
 | scan | four chains, each shifts | 2,041, 2,041, 2,040 and 2,041 flops shift a pattern through, also with the layout's delays | `make scan-sim`, `make sdf-sim` |
-| interrupt on a lost sample clock (release 1.1) | within a few microseconds, made as an ECO on the routed chip | IRQ at the 517th core edge (3.9 us) after the last block's toggle; 141 cells added, 12 removed, none moved or resized; ECO chip setup +0.390 ns, hold +0.084 ns, 31.49 mW | ECO sign-off, `test=overrun` (its SAMPLE_LOST part), `runs/eco_sample_lost.rst` |
+| TEST_MODE's release of the tracking reset | every register on one clock edge | recovery slack of the lanes +0.163 ns at slow, the top +0.853 ns | `make test-release`, `make sdf-sim`, `runs/test_release.rst` |
+| interrupt on a lost sample clock (release 1.1) | within a few microseconds, made as an ECO on the routed chip | IRQ at the 517th core edge (3.9 us) after the last block's toggle; made again on release 1.2's chip: 146 cells added, 12 removed, no kept cell moved or resized; ECO chip setup +0.358 ns, hold +0.019 ns, 29.65 mW | ECO sign-off, `test=overrun` (its SAMPLE_LOST part), `runs/eco_sample_lost.rst` |
 | pin order and package | the previous part's sides | kept; 7 x 7 mm 56-lead QFN, wires 2.01 to 2.70 mm under an assumed 3.0 mm limit | `make pads`, `doc/pads.rst` |
 | flow against sign-off | within 50 ps | every hold and scan-shift endpoint of the worst ten within 50 ps; seven slow-corner setup endpoints 61 to 77 ps pessimistic in the flow, each explained | `make correlate`, `runs/flow_correlation.rst` (layout of f1a0bed) |
 
@@ -48,8 +54,10 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 
 ## Open items
 
-- Release 1.2 (clock trees rebuilt to a skew and clock power budget, `runs/clock_tree.rst`) is not cut. Its candidate 74e4d1c passed sign-off at all three levels with a flat skew of 0.415 ns (0.227 ns fast) and 6.45 mW of clock power, 21% below release 1.1, but `make sdf-sim` found lane 0 apart from the other lanes at one step of its asynchronous TEST_MODE sweep at the slow corner (`runs/release_1.2.rst`); the miss and the three top memories' clock leads, which miss their 20 ps trim by 1 to 13 ps, stand in `signoff/pending`. Until a release run passes, `make chip` builds the candidate's layouts and the figures below are release 1.1's.
-- The flat clock skew meets its 0.6 ns limit with no margin. A tree with 0.46 ns was built, but its lane broke load limits (`runs/clock_skew.rst`).
+- The top memories' clock leads miss their 20 ps trim tolerance: the parameter memory (0.267 ns) and epoch memory 0 (0.278 ns) against 0.30 ns, because each lead follows the cells of its delay chain, which the placement estimate reads 0.04 to 0.10 ns differently. The shift group (the SPI and sample registers behind the clock muxes) sits -0.021 ns from the target against 0.02 ns, after the route stage's reset feeds moved it by 3 ps. They stand in `signoff/pending`, and `make flat-timing` reports them open; the skew keeps 0.085 ns of the budget's 0.50 ns (`runs/clock_tree.rst`, `runs/test_release.rst`).
+- The chip's hold slack is +0.019 ns at the fast corner, against +0.080 ns in release 1.1.
+- A trunk along the lane was weighed only at the placement estimate, as a first cut without repeaters, and not routed.
+- TEST_MODE's release keeps only +0.163 ns of recovery slack at the slow corner; the longest part is the lane's own path from its `rst_n` pin to its latest register (2.8 ns, in the lane's layout, unchanged in this release) (`runs/test_release.rst`).
 - Mutant 108 stays undecided at every scope tried; 12 and 21 are proved at unit scope under written input rules, and the rule of 12 rests on the specification and a monitor over the bench runs. Mutant 97 is caught only with CORE_CLK slowed sixteen-fold (`runs/rtl_freeze.rst`).
 - The bond pad's 0.1 pF is an estimate from its plate, and the package sizes and 3.0 mm wire limit in `doc/pads.rst` are assumed.
 - The SAMPLE_LOST latency's 518-edge branch (a synchronizer that takes three edges) is reached by no simulation without delays, and the own checks' failing cases were not repeated on the ECO chip (`runs/eco_sample_lost.rst`).
