@@ -1,12 +1,12 @@
 # Synthesis of one level
 
 # Read the words name=value; lib, file and blackbox repeat
-set options [dict create blackbox {} lib {} file {} lef {} reset {} threads 4 effort medium]
+set options [dict create blackbox {} lib {} file {} lef {} reset {} dont_use {} threads 4 effort medium]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
         error "synth.tcl: word '$word' is not name=value"
     }
-    if {$key in {lib file blackbox lef}} {
+    if {$key in {lib file blackbox lef dont_use}} {
         dict lappend options $key $value
     } else {
         dict set options $key $value
@@ -33,6 +33,10 @@ foreach lef [dict get $options lef] {
 # Pads are placed by hand in the RTL, delay cells are for hold repair
 # after the clock tree, and scan flops are swapped in by the layout flow.
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_dlygate4sd* sg13g2_sdfbbp_1 sg13g2_sdfrbp* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
+if {[llength [dict get $options dont_use]]} {
+    set_dont_use -quiet [dict get $options dont_use]
+    puts "synth: [llength [dict get $options dont_use]] more kinds set dont_use"
+}
 
 # Keep every register of the RTL under its own name and polarity
 set_register_policy keep

@@ -26,9 +26,9 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
 # The words, less the thread count, go into the stage's hash.
 synth_words = top=$(1) out=$(2) sdc=$(3) effort=$(SYNTH_EFFORT) \
 	$(addprefix file=,$(4)) $(addprefix lib=,$(5)) $(addprefix lef=,$(6)) \
-	$(addprefix blackbox=,$(7)) $(if $(8),reset=$(8))
+	$(addprefix blackbox=,$(7)) $(if $(8),reset=$(8)) $(addprefix dont_use=,$(9))
 synth_command = $(SYNTH) --run-record $(2)/run.json $(SYNTH_SCRIPT) threads=$(SYNTH_THREADS) \
-	$(call synth_words,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+	$(call synth_words,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(9))
 
 # Place and route: runs one Tcl script of OpenROAD commands
 #   $(call pnr_command,SCRIPT,LOG)
