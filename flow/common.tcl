@@ -700,6 +700,242 @@ proc stitch_chain {name flops scan_in_net start end first_stage_pattern main_roo
   return [dict create net $net last $previous length $length lockups $lockups]
 }
 
+# Spare cells
+
+# Centers of an anchor's placed cells, split by x into equal groups
+proc anchor_centers {pattern count} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [string match $pattern [$inst getName]]} {
+      lappend points [inst_center $inst]
+    }
+  }
+  if {[llength $points] < $count} {
+    flow_fail "spare anchor $pattern matches [llength $points] placed cells"
+  }
+  set points [lsort -integer -index 0 $points]
+  set size [expr {double([llength $points]) / $count}]
+  set centers {}
+  for {set k 0} {$k < $count} {incr k} {
+    set group [lrange $points [expr {round($k * $size)}] [expr {round(($k + 1) * $size) - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    lappend centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+  return $centers
+}
+
+# Points of a grid over the core that lie outside every block and macro
+# with a margin, so that each point has standard-cell rows around it
+proc open_grid_points {columns rows margin} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set keep_out [expr {round($margin * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+        [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    }
+  }
+  set step_x [expr {double([$core dx]) / $columns}]
+  set step_y [expr {double([$core dy]) / $rows}]
+  set points {}
+  for {set j 0} {$j < $rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set x [expr {round([$core xMin] + ($i + 0.5) * $step_x)}]
+      set y [expr {round([$core yMin] + ($j + 0.5) * $step_y)}]
+      set open 1
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set open 0
+          break
+        }
+      }
+      if {$open} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+# Add one cluster of spare cells at a point. Its flops join the given
+# clock, reset and scan enable nets with only D tied, so that the chains,
+# the trees and repair take them in like any register. Every other cell is
+# kept by dont_touch with its inputs tied low, a tie cell for each few pins,
+# and its output open.
+proc add_spare_cluster {name mix point nets tie_fanout} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  lassign $point x y
+  set tie_net ""
+  set tie_loads $tie_fanout
+  set ties 0
+  set cells 0
+  set kept {}
+  foreach {master count} $mix {
+    set kind [string map {sg13g2_ {}} $master]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_${kind}_$k]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr cells
+      set flop [is_scan_flop $inst]
+      if {!$flop} {
+        lappend kept $inst
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin [$mterm getName]
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {$flop && [dict exists $nets $pin]} {
+          $iterm connect [dict get $nets $pin]
+          continue
+        }
+        if {($flop && $pin ne "D") || [string match sg13g2_antenna* $master]} {
+          continue
+        }
+        if {$tie_loads >= $tie_fanout} {
+          set tie_net [odb::dbNet_create $block spare_${name}_tie${ties}_net]
+          set tie [odb::dbInst_create $block [$db findMaster $::spare(tie_cell)] spare_${name}_tie$ties]
+          [$tie findITerm L_LO] connect $tie_net
+          $tie setLocation $x $y
+          $tie setPlacementStatus PLACED
+          lappend kept $tie $tie_net
+          set tie_loads 0
+          incr ties
+          incr cells
+        }
+        $iterm connect $tie_net
+        incr tie_loads
+      }
+    }
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  return [list $cells $ties]
+}
+
+# Clock, reset and scan enable nets of the register that a cluster's
+# flops follow
+proc spare_nets {pattern} {
+  foreach inst [insts_of_master sg13g2_sdf*] {
+    if {[string match $pattern [$inst getName]]} {
+      return [dict create CLK [[$inst findITerm CLK] getNet] RESET_B [[$inst findITerm RESET_B] getNet] \
+        SCE [core_net $::scan(enable)]]
+    }
+  }
+  flow_fail "no register named $pattern for the spare flops"
+}
+
+# Add every cluster of a level, anchored ones at the centers of their
+# anchor's registers and general ones on the open points of a grid, and
+# legalize them at once, so that they stay where the plan puts them
+proc add_spares {} {
+  set summary {}
+  set total 0
+  set number 0
+  set anchored {}
+  foreach {anchor kind count register} $::spare(anchored) {
+    dict lappend anchored $anchor [list $kind $count $register]
+  }
+  dict for {anchor entries} $anchored {
+    set wanted 0
+    foreach entry $entries {
+      incr wanted [lindex $entry 1]
+    }
+    set centers [anchor_centers $anchor $wanted]
+    foreach entry $entries {
+      lassign $entry kind count register
+      if {$register eq "-"} {
+        set register $::spare(register)
+      }
+      for {set k 0} {$k < $count} {incr k} {
+        set point [lindex $centers 0]
+        set centers [lrange $centers 1 end]
+        lassign [add_spare_cluster c$number [dict get $::spare(mix) $kind] $point [spare_nets $register] $::spare(tie_fanout)] cells ties
+        lappend summary [list c$number $kind $anchor $point $cells]
+        incr total $cells
+        incr number
+      }
+    }
+  }
+  lassign $::spare(grid) columns rows
+  foreach point [open_grid_points $columns $rows $::spare(grid_margin)] {
+    lassign [add_spare_cluster c$number [dict get $::spare(mix) general] $point [spare_nets $::spare(register)] $::spare(tie_fanout)] cells ties
+    lappend summary [list c$number general grid $point $cells]
+    incr total $cells
+    incr number
+  }
+  flow_note "spares: $number clusters, $total cells"
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  flow_note "spares: legalized and held in place"
+  return $summary
+}
+
+# Spread of each cluster from its point on the placed layout; a cluster
+# whose farthest cell lies beyond the radius fails the stage
+proc check_spares {summary radius} {
+  set block [ord::get_db_block]
+  set result {}
+  set far 0
+  foreach entry $summary {
+    lassign $entry name kind anchor point cells
+    lassign $point x y
+    set largest 0.0
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match spare_${name}_* [$inst getName]]} {
+        continue
+      }
+      lassign [inst_center $inst] ix iy
+      set distance [um [expr {abs($ix - $x) + abs($iy - $y)}]]
+      set largest [expr {max($largest, $distance)}]
+      set sum [expr {$sum + $distance}]
+      incr count
+    }
+    if {$count != $cells} {
+      flow_fail "spare cluster $name holds $count cells, $cells were added"
+    }
+    if {$largest > $radius} {
+      flow_note "spare cluster $name reaches [format %.1f $largest] um from its point, over $radius"
+      incr far
+    }
+    lappend result $name $kind $anchor [um $x] [um $y] $cells [expr {$sum / $count}] $largest
+  }
+  if {$far > 0} {
+    flow_fail "$far spare clusters spread beyond $radius um"
+  }
+  return $result
+}
+
+# One line a cluster: name, kind, anchor, point, cells and spread
+proc write_spare_report {level result} {
+  set out [open [file join [level_dir $level] spares.rpt] w]
+  puts $out "# $level spare clusters: name kind anchor x_um y_um cells mean_um farthest_um (Manhattan, from the point)"
+  foreach {name kind anchor x y cells mean largest} $result {
+    puts $out [format "%-6s %-9s %-30s %9.2f %9.2f %4d %7.1f %7.1f" $name $kind $anchor $x $y $cells $mean $largest]
+  }
+  close $out
+}
+
 # Timing at the slow corner, with the sign-off derate on cells and wires
 proc report_stage_timing {level stage derate} {
   set_timing_derate -late [expr {1.0 + $derate}]

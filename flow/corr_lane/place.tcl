@@ -17,6 +17,11 @@ foreach {layer adjustment} $::route(adjustments) {
 global_placement -density $::place(density) -skip_routability
 flow_note "first placement done"
 
+# Add the spare clusters where changes are likely and over the rest of the
+# rows. Their flops take the clock and reset of a nearby register and the
+# scan enable, and are stitched below like any other.
+set spare_summary [add_spares]
+
 # Stitch the chain by location, ending next to the scan output
 set flops {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -56,6 +61,8 @@ write_report [file join [level_dir corr_lane] scan.rpt] "lane scan chain" [list 
   lockup_latches [dict get $chain lockups] \
   last_flop [[dict get $chain last] getName] \
 ]
+
+write_spare_report corr_lane [check_spares $spare_summary $::spare(radius)]
 
 save_stage corr_lane place
 exit 0

@@ -32,6 +32,42 @@ set ::scan(out) scan_out
 set ::scan(first_stage) *meta_q*
 set ::scan(enable_budget) {core_clk 0.0 0.0}
 
+# Spare cells, by cluster kind: master and count. A register cluster holds
+# a quarter of a change of SAMPLE_LOST's size and mix, a general one a few
+# gates of each kind; doc/specification.rst derives both.
+set ::spare(mix) {
+  register {
+    sg13g2_sdfrbpq_1 3 sg13g2_inv_1 7 sg13g2_nor2_1 5 sg13g2_nand2_1 3 sg13g2_a22oi_1 3
+    sg13g2_nor3_1 2 sg13g2_and2_1 2 sg13g2_nor2b_1 2 sg13g2_nand2b_1 2 sg13g2_xnor2_1 1
+    sg13g2_xor2_1 1 sg13g2_nand3_1 1 sg13g2_nand3b_1 1 sg13g2_nand4_1 1 sg13g2_nor4_1 1
+    sg13g2_and4_1 1 sg13g2_or2_1 1 sg13g2_or3_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+    sg13g2_mux2_1 1 sg13g2_buf_2 3 sg13g2_buf_8 1 sg13g2_dlygate4sd3_1 1
+    sg13g2_antennanp 2 sg13g2_tiehi 1
+  }
+  general {
+    sg13g2_sdfrbpq_1 1 sg13g2_inv_1 2 sg13g2_nor2_1 1 sg13g2_nand2_1 1 sg13g2_nor2b_1 1
+    sg13g2_nand2b_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_nor3_1 1 sg13g2_nand3_1 1
+    sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1
+    sg13g2_xnor2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_dlygate4sd3_1 1
+    sg13g2_antennanp 1 sg13g2_tiehi 1
+  }
+}
+set ::spare(tie_cell) sg13g2_tielo
+set ::spare(tie_fanout) 8
+# Clusters at the sequencer and the dump, by anchor, kind, count and the
+# register whose clock and reset their flops take ("-": the sequencer's)
+set ::spare(anchored) {
+  u_sequencer.* register 1 -
+  u_dump.* general 2 -
+}
+set ::spare(register) u_sequencer.running_q*
+# General clusters on a grid over the rest of the rows, at points at least
+# the margin from both memories
+set ::spare(grid) {6 2}
+set ::spare(grid_margin) 10.0
+# Each cluster's cells lie within this of its point, Manhattan
+set ::spare(radius) 50.0
+
 # Power grid
 set ::grid(rail_width) 0.44
 set ::grid(metal4_width) 1.6

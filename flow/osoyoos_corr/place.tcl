@@ -17,6 +17,11 @@ foreach {layer adjustment} $::route(adjustments) {
 global_placement -density $::place(density) -skip_routability
 flow_note "first placement done"
 
+# Add the spare clusters where changes are likely and over the rest of the
+# rows. Their flops take the clock and reset of a nearby register and the
+# scan enable, and are stitched below like any other.
+set spare_summary [add_spares]
+
 # Split the top's flops into quarters from the south, keeping each
 # synchronizer pair in one quarter. The flops of each other clock root go
 # whole to one chain, the one where their median lies or the nearest free
@@ -159,6 +164,8 @@ check_supplies {VDD VSS IOVDD IOVSS}
 report_stage_timing osoyoos_corr place $::place(derate)
 write_report [file join [level_dir osoyoos_corr] scan.rpt] "chip scan chains" \
   [concat [list chains $::scan(chains)] $summary]
+
+write_spare_report osoyoos_corr [check_spares $spare_summary $::spare(radius)]
 
 save_stage osoyoos_corr place
 exit 0
