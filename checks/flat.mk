@@ -25,6 +25,9 @@ FLAT_TRIM_NS := 0.02
 FLAT_TRIM_CORNER := slow
 FLAT_LEAD_NS := 0.30
 FLAT_LEVELS := top $(FLAT_LANES)
+# Each memory's lead at the fast corner, against its slow lead times the
+# lanes' memories' mean proportion of the two, within the trim tolerance
+FLAT_LEAD_CORNER := fast
 # Rows KEY:FIGURE of signoff/pending name figures whose misses stay open
 FLAT_PENDING_KEY ?= flat-timing
 
@@ -39,7 +42,7 @@ $(foreach corner,$(CORNERS),\
 	$(eval FLAT_LANE_SPEF_$(corner) ?= $(BUILD)/signoff/corr_lane/parasitics/$(FLAT_CORNER_$(corner)).spef))
 FLAT_SIGNOFF_REPORTS ?= corr_lane=$(BUILD)/signoff/corr_lane/report.json osoyoos_corr=$(BUILD)/signoff/osoyoos_corr/report.json
 
-.PHONY: flat-timing flat-timing-case flat-timing-round-case
+.PHONY: flat-timing flat-timing-case flat-timing-round-case flat-timing-lead-case
 
 # One session of the timer, which prints its progress and leaves its figures
 #   $(call flat_session,OUTDIR,MODE,CORNER,LANE_NETLIST)
@@ -63,13 +66,16 @@ flat_run = failed=0; rm -f $(1)/summary.tsv $(1)/report.txt; mkdir -p $(1); \
 	$(call flat_summary,$(1),$(2),$(3),$(FLAT_SKEW_NS)) || failed=1; \
 	test $$failed -eq 0
 
-# Judge the sessions of one run
-#   $(call flat_summary,OUTDIR,MODES,CORNERS,SKEW_LIMIT)
+# Judge the sessions of one run; the lead tolerance at the fast corner is
+# the trim's unless given
+#   $(call flat_summary,OUTDIR,MODES,CORNERS,SKEW_LIMIT[,LEAD_TOLERANCE])
 flat_summary = python3 checks/flat_summary.py $(foreach mode,$(2),$(foreach corner,$(3),$(1)/$(mode)_$(corner))) \
 		--summary $(1)/summary.tsv --report $(1)/report.txt --clock $(FLAT_CLOCK) \
 		--insertion $(FLAT_INSERTION_NS) --skew $(4) --skew-modes $(FLAT_SKEW_MODES) \
 		--skew-budget $(FLAT_SKEW_BUDGET_NS) --trim $(FLAT_TRIM_NS) --trim-corner $(FLAT_TRIM_CORNER) \
 		--lead $(FLAT_LEAD_NS) --levels $(FLAT_LEVELS) \
+		$(if $(filter $(FLAT_LEAD_CORNER),$(3)),--lead-corner $(FLAT_LEAD_CORNER) \
+		--lead-tolerance $(if $(5),$(5),$(FLAT_TRIM_NS))) \
 		--margin $(FLAT_MARGIN_NS) --margin-modes $(FLAT_MARGIN_MODES) \
 		--pending signoff/pending --pending-key $(FLAT_PENDING_KEY) \
 		--clock-cells corr_lane=$(1)/clock_cells_corr_lane.json osoyoos_corr=$(1)/clock_cells_osoyoos_corr.json \
@@ -115,6 +121,32 @@ flat-timing-round-case:
 		echo "flat: the check failed the skew 0.4 ps over its limit, as it must"; \
 	else \
 		echo "flat: the check failed, but not on the skew"; exit 1; \
+	fi
+
+# Fail a memory's fast lead 0.4 ps further from its proportion than the
+# tolerance: judge the function sessions of the last run again with the
+# tolerance set that far under the largest deviation of a passing lead
+FLAT_LEAD_DIR := $(FLAT_DIR)/lead_case
+
+flat-timing-lead-case:
+	@for corner in $(FLAT_TRIM_CORNER) $(FLAT_LEAD_CORNER); do \
+		test -f $(FLAT_DIR)/func_$$corner/figures.tsv || { echo "flat: run make flat-timing first"; exit 1; }; \
+	done
+	@rm -rf $(FLAT_LEAD_DIR) && mkdir -p $(FLAT_LEAD_DIR) && \
+		cp -r $(FLAT_DIR)/func_$(FLAT_TRIM_CORNER) $(FLAT_DIR)/func_$(FLAT_LEAD_CORNER) $(FLAT_DIR)/clock_cells_*.json $(FLAT_LEAD_DIR)/
+	@deviation=$$(awk -F'\t' '$$1 ~ /\.clock_lead_$(FLAT_LEAD_CORNER)$$/ && $$2 == "func" && $$7 == "pass" { \
+		split($$8, words, " "); d = words[3] + 0; if (d > worst) { worst = d; name = $$1 } } \
+		END { if (name != "") printf "%.6f %s", worst, name }' $(FLAT_DIR)/summary.tsv); \
+	test -n "$$deviation" || { echo "flat: no fast lead in $(FLAT_DIR)/summary.tsv"; exit 1; }; \
+	set -- $$deviation; limit=$$(python3 -c "print(f'{max($$1 - 0.0004, 0):.6f}')"); \
+	echo "flat: $$2 off its proportion by $$1 ns, judged within $$limit ns, which it must fail"; \
+	if ( $(call flat_summary,$(FLAT_LEAD_DIR),func,$(FLAT_TRIM_CORNER) $(FLAT_LEAD_CORNER),$(FLAT_SKEW_NS),$$limit) ) \
+		> $(FLAT_LEAD_DIR)/summary.log 2>&1; then \
+		echo "flat: the check passed a fast lead 0.4 ps outside its tolerance"; exit 1; \
+	elif grep -qP "^$$2\tfunc\t$(FLAT_LEAD_CORNER)\t.*\tmiss\t" $(FLAT_LEAD_DIR)/summary.tsv; then \
+		echo "flat: the check failed the fast lead of $$2, as it must"; \
+	else \
+		echo "flat: the check failed, but not on the fast lead of $$2"; exit 1; \
 	fi
 
 # TEST_MODE's release of the tracking reset (checks/test_release.tcl): flat

@@ -162,6 +162,9 @@ def main():
     parser.add_argument("--trim", type=float, required=True, help="tolerance of each median and lead, ns")
     parser.add_argument("--trim-corner", required=True, help="corner at which the shares are judged")
     parser.add_argument("--lead", type=float, required=True, help="share of each memory's clock lead, ns")
+    parser.add_argument("--lead-corner", help="corner at which each memory's lead is judged against the lanes' "
+                        "proportion of its lead at the trim corner")
+    parser.add_argument("--lead-tolerance", type=float, help="tolerance of that lead, ns; default the trim's")
     parser.add_argument("--levels", nargs="+", required=True, help="register groups aimed at one target")
     parser.add_argument("--clock-cells", nargs="*", default=[], metavar="LEVEL=REPORT",
                         help="clock network of each level, from checks/clock_cells.py")
@@ -196,6 +199,7 @@ def main():
         if verdict == "miss":
             misses.append(f"{name} {mode} {corner}: {value} {unit} against {limit} ({where})")
 
+    leads = {}
     sessions = []
     for folder in options.sessions:
         print(f"flat: reading {folder}")
@@ -278,6 +282,7 @@ def main():
             level = next((lane for lane in options.levels if instance.startswith(f"{lane}/")), "top")
             if level in level_medians:
                 lead = level_medians[level] - memory["arrival"]
+                leads.setdefault((mode, corner), {})[instance] = lead
                 lead_judged = corner == options.trim_corner
                 figure(f"{instance}.clock_lead", mode, corner, f"{lead:.3f}", "ns",
                        f"{options.lead} within {options.trim}" if lead_judged else "-",
@@ -325,6 +330,34 @@ def main():
             figure(f"worst_{word}_slack", mode, corner, f"{worst['slack']:.3f}", "ns", ">= 0",
                    "pass" if worst["slack"] >= 0 else "miss",
                    f"{worst['role']}, {worst['failing']} failing endpoints, {worst['start']} to {worst['end']}")
+
+    # Each memory's lead at the lead corner against its lead at the trim
+    # corner times the mean proportion of the two in the lanes' memories
+    if options.lead_corner:
+        tolerance = options.trim if options.lead_tolerance is None else options.lead_tolerance
+        lanes = [level for level in options.levels if level != "top"]
+        for mode in sorted({session["mode"] for session in sessions}):
+            slow = leads.get((mode, options.trim_corner))
+            fast = leads.get((mode, options.lead_corner))
+            if slow is None or fast is None:
+                misses.append(f"{mode}: no memory leads at both {options.trim_corner} and {options.lead_corner}")
+                continue
+            ratios = [fast[name] / slow[name] for name in slow
+                      if name in fast and slow[name] > 0 and any(name.startswith(f"{lane}/") for lane in lanes)]
+            if not ratios:
+                misses.append(f"{mode}: no lane memory lead to take the proportion from")
+                continue
+            ratio = sum(ratios) / len(ratios)
+            for name in sorted(slow):
+                if name not in fast:
+                    misses.append(f"{mode} {options.lead_corner}: no lead of {name}")
+                    continue
+                expected = ratio * slow[name]
+                deviation = abs(fast[name] - expected)
+                figure(f"{name}.clock_lead_{options.lead_corner}", mode, options.lead_corner, f"{fast[name]:.3f}", "ns",
+                       f"{expected:.3f} within {tolerance}", "pass" if deviation <= tolerance else "miss",
+                       f"off by {deviation:.6f} ns; {ratio:.3f} of its {options.trim_corner} lead {slow[name]:.3f} ns, "
+                       "the lanes' memories' proportion")
 
     # Sign-off's own slack of each level, for comparison only
     comparison = []

@@ -66,7 +66,7 @@ $(ECO_CHIP_DIR)/cones.tcl: $(ECO_NETLIST) $(SYNTH_NETLIST_osoyoos_corr) flow/eco
 		$(foreach register,$(ECO_CHANGED),--changed '$(register)') --out $@
 
 # The ECO stage on the released routed chip
-$(ECO_CHIP_DIR)/route.odb $(ECO_CHIP_DIR)/final.def &: $(ECO_CHIP_DIR)/cones.tcl $(CHIP_DIR)/route.odb $(CHIP_SETUP) \
+$(ECO_CHIP_DIR)/route.odb $(ECO_CHIP_DIR)/final.def &: $(ECO_CHIP_DIR)/cones.tcl $(CHIP_DIR)/trim.odb $(CHIP_SETUP) \
 		$(FLOW)/osoyoos_corr/eco.tcl $(foreach corner,slow fast,$(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
 	@start=$$(date +%s); \
 	mkdir -p $(ECO_CHIP_DIR)/logs && echo "flow: osoyoos_corr ECO" && \
@@ -77,7 +77,7 @@ $(ECO_CHIP_DIR)/route.odb $(ECO_CHIP_DIR)/final.def &: $(ECO_CHIP_DIR)/cones.tcl
 	@grep '^wns\|^tns' $(ECO_CHIP_DIR)/route_timing.rpt
 
 # Merge the ECO chip, then add the seal ring and fill as the release does
-$(ECO_CHIP_DIR)/final.gds: $(ECO_CHIP_DIR)/final.def $(LAYOUT_GDS_corr_lane) $(FLOW)/merge_gds.py $(FLOW)/finish_gds.py
+$(ECO_CHIP_DIR)/final.gds: $(ECO_CHIP_DIR)/final.def $(LAYOUT_GDS_corr_lane) $(FLOW)/merge_gds.py $(FLOW)/finish_gds.py $(FLOW)/gds_fill.py
 	@echo "flow: osoyoos_corr ECO GDS"
 	@klayout -zz -rd design=$(ECO_CHIP_DIR)/final.def -rd top=osoyoos_corr \
 		-rd lefs="$(CHIP_MERGE_LEFS)" -rd gds="$(CHIP_MERGE_GDS)" -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.map \

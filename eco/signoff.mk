@@ -71,7 +71,7 @@ eco-signoff:
 .PHONY: eco-handoff
 eco-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_FOLDER=handoff_eco HANDOFF_LOG_FOLDER=handoff_eco_logs \
-		HANDOFF_CHIP_LEVEL=$(ECO_LEVEL) HANDOFF_CHIP_SIGNOFF=$(ECO_SIGNOFF_DIR)
+		HANDOFF_CHIP_LEVEL=$(ECO_LEVEL) HANDOFF_CHIP_STAGE=route HANDOFF_CHIP_SIGNOFF=$(ECO_SIGNOFF_DIR)
 
 # Mutants of the new logic: each patch in eco/sample_lost/mutants changes one
 # operator, condition or constant of the patched RTL, and the ECO's bench

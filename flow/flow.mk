@@ -136,19 +136,62 @@ $(CHIP_DIR)/place.odb: $(CHIP_DIR)/pdn.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/pl
 	$(call flow_run,osoyoos_corr,place,$(FLOW)/osoyoos_corr/place.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/place_timing.rpt
 
-$(CHIP_DIR)/cts.odb: $(CHIP_DIR)/place.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/cts.tcl $(LANE_DIR)/clock.rpt \
+$(CHIP_DIR)/cts.odb: $(CHIP_DIR)/place.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/cts.tcl $(FLOW)/osoyoos_corr/reset_feed.tcl \
+		$(LANE_DIR)/clock.rpt \
 		$(foreach corner,slow fast,$(LANE_LIB_$(corner)) $(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
 	$(call flow_run,osoyoos_corr,cts,$(FLOW)/osoyoos_corr/cts.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/cts_timing.rpt
 
-$(CHIP_DIR)/route.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/cts.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/route.tcl \
+$(CHIP_DIR)/route.odb: $(CHIP_DIR)/cts.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/route.tcl \
 		$(FLOW)/osoyoos_corr/reset_feed.tcl \
 		$(foreach corner,slow fast,$(CHIP_DIR)/views/bondpad_70x70_$(corner).lib)
 	$(call flow_run,osoyoos_corr,route,$(FLOW)/osoyoos_corr/route.tcl)
 	@grep '^wns\|^tns' $(CHIP_DIR)/route_timing.rpt
 
+# Trim the taps of the top memories and of the clock muxes on the routed
+# chip, in two rounds: the first from the routed chip, the second from the
+# first's, since the resized cells move and their nets take new routes.
+# Each round reads sign-off's parasitics of both levels in flat timing, at
+# the slow and fast corners in function and at the slow corner in scan
+# shift. Sign-off reads the chip from its final DEF, which holds the round's
+# input until the last round writes its own.
+TRIM_DIR := $(CHIP_DIR)/trim
+TRIM_SESSIONS := func:slow func:fast shift:slow
+TRIM_SIGNOFF_CHIP := $(TRIM_DIR)/signoff/osoyoos_corr
+TRIM_SIGNOFF_LANE := $(TRIM_DIR)/signoff/corr_lane
+
+#   $(call trim_session,MODE,CORNER)
+trim_session = dir=$(TRIM_DIR)/$(1)_$(2); rm -rf $$dir; mkdir -p $$dir; echo "flow: osoyoos_corr trim, $(1) $(2)"; \
+	TRIM_MODE=$(1) TRIM_CORNER=$(2) TRIM_OUT=$$dir TRIM_SDC=$(SDC_osoyoos_corr_$(1)) TRIM_LANES="$(FLAT_LANES)" \
+	TRIM_CHIP_NETLIST=$(TRIM_SIGNOFF_CHIP)/layout/final.v TRIM_CHIP_SPEF=$(TRIM_SIGNOFF_CHIP)/parasitics/$(FLAT_CORNER_$(2)).spef \
+	TRIM_LANE_NETLIST=$(TRIM_SIGNOFF_LANE)/layout/final.v TRIM_LANE_SPEF=$(TRIM_SIGNOFF_LANE)/parasitics/$(FLAT_CORNER_$(2)).spef \
+	$(FLOW_ENV) $(FLAT_TIMER) -no_init -no_splash -threads $(THREADS) -exit $(FLOW)/osoyoos_corr/trim_measure.tcl \
+	> $$dir/session.log 2>&1 || { tail -n 20 $$dir/session.log; exit 1; }; grep '^trim:' $$dir/session.log;
+
+# One round from a stage's database
+#   $(call trim_round,STAGE)
+define trim_round
+	@cp $(CHIP_DIR)/$(1).def $(LAYOUT_DEF_osoyoos_corr) && echo $(1) > $(TRIM_DIR)/input
+	@echo "flow: osoyoos_corr sign-off's parasitics of stage $(1)"
+	@$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --only parasitics --out $(TRIM_SIGNOFF_CHIP) \
+		> $(TRIM_DIR)/signoff_osoyoos_corr.log 2>&1 || { tail -n 20 $(TRIM_DIR)/signoff_osoyoos_corr.log; exit 1; }
+	@$(foreach session,$(TRIM_SESSIONS),$(call trim_session,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session)))))
+	$(call flow_run,osoyoos_corr,trim_from_$(1),$(FLOW)/osoyoos_corr/trim.tcl)
+
+endef
+
+$(CHIP_DIR)/trim.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/route.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/trim.tcl \
+		$(FLOW)/osoyoos_corr/trim_measure.tcl $(FLOW)/osoyoos_corr/reset_feed.tcl $(LAYOUT_DEF_corr_lane) \
+		$(SDC_FILES_osoyoos_corr)
+	@mkdir -p $(TRIM_DIR)
+	@$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only parasitics --out $(TRIM_SIGNOFF_LANE) \
+		> $(TRIM_DIR)/signoff_corr_lane.log 2>&1 || { tail -n 20 $(TRIM_DIR)/signoff_corr_lane.log; exit 1; }
+	$(call trim_round,route)
+	$(call trim_round,trim)
+	@grep '^wns\|^tns' $(CHIP_DIR)/trim_timing.rpt
+
 # Merge the chip, then add the seal ring and fill
-$(LAYOUT_GDS_osoyoos_corr): $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_corr_lane) $(FLOW)/merge_gds.py $(FLOW)/finish_gds.py
+$(LAYOUT_GDS_osoyoos_corr): $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_GDS_corr_lane) $(FLOW)/merge_gds.py $(FLOW)/finish_gds.py $(FLOW)/gds_fill.py
 	$(call flow_merge,osoyoos_corr,$(CHIP_MERGE_LEFS),$(CHIP_MERGE_GDS))
 	@mv $@ $(CHIP_MERGED_GDS)
 	@echo "flow: osoyoos_corr seal ring and fill"

@@ -7,6 +7,8 @@ HANDOFF_LOGS := $(BUILD)/$(HANDOFF_LOG_FOLDER)
 # The chip's routed level: the release's, or an ECO's
 HANDOFF_CHIP_LEVEL ?= osoyoos_corr
 HANDOFF_CHIP_DIR := $(BUILD)/$(HANDOFF_CHIP_LEVEL)
+# The chip level's last database: the trim stage's, route for an ECO chip
+HANDOFF_CHIP_STAGE ?= trim
 HANDOFF_CHIP_SIGNOFF ?= $(BUILD)/signoff/osoyoos_corr
 HANDOFF_COMMANDS := $(HANDOFF_LOGS)/commands
 HANDOFF_SCRIPT := $(FLOW)/handoff.tcl
@@ -35,7 +37,7 @@ handoff_run = @mkdir -p $(HANDOFF) $(HANDOFF_COMMANDS) && \
 built = $(abspath $(1))
 
 handoff_session = HANDOFF_STEP=$(1) LEVEL=$(2) CORNER=$(3) HANDOFF_FOLDER=$(HANDOFF_FOLDER) \
-	HANDOFF_LOG_FOLDER=$(HANDOFF_LOG_FOLDER) HANDOFF_CHIP_LEVEL=$(HANDOFF_CHIP_LEVEL) $(FLOW_ENV) \
+	HANDOFF_LOG_FOLDER=$(HANDOFF_LOG_FOLDER) HANDOFF_CHIP_LEVEL=$(HANDOFF_CHIP_LEVEL) HANDOFF_CHIP_STAGE=$(HANDOFF_CHIP_STAGE) $(FLOW_ENV) \
 	$(call pnr_command,$(HANDOFF_SCRIPT),$(HANDOFF_LOGS)/$(2)_$(or $(3),$(1)).log)
 
 .PHONY: handoff handoff-case
@@ -66,7 +68,7 @@ $(HANDOFF)/corr_lane.v $(HANDOFF)/corr_lane_pg.v &: $(call built,$(LANE_DIR)/rou
 	$(call handoff_run,$(call handoff_session,netlist,corr_lane),$(HANDOFF_LOGS)/corr_lane_netlist.out,$(HANDOFF)/corr_lane.v $(HANDOFF)/corr_lane_pg.v)
 
 $(HANDOFF)/osoyoos_corr.v $(HANDOFF)/osoyoos_corr_pg.v $(HANDOFF)/osoyoos_corr.lef &: \
-		$(call built,$(HANDOFF_CHIP_DIR)/route.odb $(LANE_LEF)) $(CHIP_SETUP) $(HANDOFF_SCRIPT)
+		$(call built,$(HANDOFF_CHIP_DIR)/$(HANDOFF_CHIP_STAGE).odb $(LANE_LEF)) $(CHIP_SETUP) $(HANDOFF_SCRIPT)
 	@echo "handoff: osoyoos_corr netlists and abstract"
 	$(call handoff_run,$(call handoff_session,netlist,osoyoos_corr),$(HANDOFF_LOGS)/osoyoos_corr_netlist.out,$(HANDOFF)/osoyoos_corr.v $(HANDOFF)/osoyoos_corr_pg.v $(HANDOFF)/osoyoos_corr.lef)
 
@@ -75,7 +77,7 @@ $(HANDOFF)/corr_lane_%.spef: $(call built,$(LANE_DIR)/route.odb) $(LANE_SETUP) $
 	@echo "handoff: corr_lane $* parasitics"
 	$(call handoff_run,$(call handoff_session,corner,corr_lane,$*),$(HANDOFF_LOGS)/corr_lane_$*.out,$@)
 
-$(HANDOFF)/osoyoos_corr_%.lib $(HANDOFF)/osoyoos_corr_%.spef: $(call built,$(HANDOFF_CHIP_DIR)/route.odb $(LANE_LEF)) \
+$(HANDOFF)/osoyoos_corr_%.lib $(HANDOFF)/osoyoos_corr_%.spef: $(call built,$(HANDOFF_CHIP_DIR)/$(HANDOFF_CHIP_STAGE).odb $(LANE_LEF)) \
 		$(call built,$(LANE_VIEWS))/corr_lane_%.lib $(call built,$(CHIP_DIR)/views)/bondpad_70x70_%.lib \
 		$(SDC_FILES_osoyoos_corr) $(CHIP_SETUP) $(HANDOFF_SCRIPT)
 	@echo "handoff: osoyoos_corr $* view and parasitics"

@@ -9,6 +9,7 @@ set logs [level_dir [env_or HANDOFF_LOG_FOLDER handoff_logs]]
 
 # The chip's database is the release's, or an ECO's from its own folder
 set stage_level [expr {$level eq "osoyoos_corr" ? [env_or HANDOFF_CHIP_LEVEL $level] : $level}]
+set last_stage [expr {$level eq "osoyoos_corr" ? [env_or HANDOFF_CHIP_STAGE trim] : "route"}]
 set rules [file join $::platform_dir rcx_patterns.rules]
 
 # Read the cells, and the lane's abstract at the chip
@@ -21,7 +22,7 @@ if {$level eq "osoyoos_corr"} {
 # Write the netlists and the chip's abstract. The netlist without supplies leaves out
 # the cells that hold no logic: row fill, pad ring fill and corners.
 if {$step eq "netlist"} {
-  load_stage $stage_level route
+  load_stage $stage_level $last_stage
   set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8}
   if {$level eq "osoyoos_corr"} {
     lappend physical_only sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 \
@@ -50,7 +51,7 @@ if {$level eq "osoyoos_corr"} {
 } else {
   read_timing $corner $::macros
 }
-load_stage $stage_level route
+load_stage $stage_level $last_stage
 
 # Time the chip on its extracted wires and write its view of this corner
 if {$level eq "osoyoos_corr"} {

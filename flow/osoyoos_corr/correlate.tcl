@@ -20,7 +20,7 @@ flow_note "correlate: $mode mode, $corner corner, $check"
 read_physical $::macros [list $::lane_lef]
 read_timing $corner $::macros [list [file join $::lane_views corr_lane_$corner.lib] \
   [file join $::bondpad_views bondpad_70x70_$corner.lib]]
-load_stage osoyoos_corr route
+load_stage osoyoos_corr trim
 set ::clock_tree_built 1
 read_constraints $work $sdc
 set_propagated_clock [all_clocks]

@@ -150,12 +150,34 @@ set top_tap [place_buffer $::clock(top_tap_cell) clock_tap_top $branch_net $top_
 # The top memories stand against the east edge. One feed carries their
 # clock across the top region on the distribution's rule, and each memory's
 # tap and delay cells sit at its clock pin, so that no small trimmed cell
-# drives the long wire
-set feed [place_buffer $::clock(top_tap_cell) clock_memory_feed $branch_net \
+# drives the long wire. The feed is repeated about every span up to the
+# middle of the memories' clock pins: unrepeated, its 2.5 mm of wire took
+# most of the memories' clock delay, which then fell less from the slow to
+# the fast corner than the registers' did.
+set feed [place_buffer $::clock(memory_feed_cell) clock_memory_feed $branch_net \
   [odb::dbNet_create $block clock_memory_feed_net] [expr {$channel_x + 2 * $::clock(tap_offset)}] \
   [expr {$top_y + $::clock(tap_offset)}]]
 set feed_net [[$feed findITerm X] getNet]
 lappend distribution_nets $feed_net
+set pin_x 0.0
+set pin_y 0.0
+dict for {memory net} $memory_nets {
+  lassign [iterm_center [$memory findITerm A_CLK]] x y
+  set pin_x [expr {$pin_x + double($x) / $dbu / [dict size $memory_nets]}]
+  set pin_y [expr {$pin_y + (double($y) / $dbu - $::clock(tap_offset)) / [dict size $memory_nets]}]
+}
+set feed_x [expr {$channel_x + 2 * $::clock(tap_offset)}]
+set feed_y [expr {$top_y + $::clock(tap_offset)}]
+set repeaters [expr {int(ceil((abs($pin_x - $feed_x) + abs($pin_y - $feed_y)) / $::clock(memory_feed_span)))}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set share [expr {double($index) / $repeaters}]
+  set repeater [place_buffer $::clock(memory_feed_cell) clock_memory_feed$index $feed_net \
+    [odb::dbNet_create $block clock_memory_feed${index}_net] \
+    [expr {$feed_x + $share * ($pin_x - $feed_x)}] [expr {$feed_y + $share * ($pin_y - $feed_y)}]]
+  set feed_net [[$repeater findITerm X] getNet]
+  lappend distribution_nets $feed_net
+}
+flow_note [format "memory feed repeated by %d buffers up to %.1f, %.1f um" $repeaters $pin_x $pin_y]
 set memory_taps {}
 dict for {memory net} $memory_nets {
   lassign [iterm_center [$memory findITerm A_CLK]] x y
@@ -409,6 +431,16 @@ proc memory_target {memory target} {
   return [expr {$target - $::clock(memory_lead) + [clock_offset $name]}]
 }
 
+# Delay a memory's tap with buffers alone, whose delay falls from the slow
+# to the fast corner as the registers' buffers do; a delay cell's falls less
+proc memory_delay_branch {name driver delay} {
+  set cells $::clock(delay_cells)
+  set ::clock(delay_cells) $::clock(memory_delay_cells)
+  set count [delay_branch_by $name $driver $delay]
+  set ::clock(delay_cells) $cells
+  return $count
+}
+
 # One target for every register median: the latest of the top's, the
 # lanes' and the shift group's own arrivals, since each can only be delayed
 for {set round 1} {$round <= 4} {incr round} {
@@ -434,7 +466,7 @@ for {set round 1} {$round <= 4} {incr round} {
     dict set delays [$pair getName] [list $pair $pair_delay]
   }
   dict for {memory tap} $memory_taps {
-    dict set delays [$memory getName] [list $tap [expr {[memory_target $memory $target] - [memory_arrival $memory]}]]
+    dict set delays $memory [list $tap [expr {[memory_target $memory $target] - [memory_arrival $memory]}]]
   }
   dict for {mux tap} $mux_taps {
     dict set delays [$mux getName] [list $tap [expr {$target - [clock_offset [mux_key $mux]] - [shift_group_median $mux]}]]
@@ -442,7 +474,11 @@ for {set round 1} {$round <= 4} {incr round} {
   set added 0
   dict for {key entry} $delays {
     lassign $entry driver delay
-    incr added [delay_branch_by [$driver getName]_r$round $driver $delay]
+    if {[dict exists $memory_taps $key]} {
+      incr added [memory_delay_branch [$driver getName]_r$round $driver $delay]
+    } else {
+      incr added [delay_branch_by [$driver getName]_r$round $driver $delay]
+    }
   }
   flow_note [format "round %d: target %.3f ns (top %.3f, lanes up to %.3f, shift up to %.3f), %d delay buffers" \
     $round $target $top_median $lane_latest $shift_latest $added]
@@ -469,8 +505,11 @@ proc pin_error {pin target} {
 proc median_error {net target} {
   return [expr {abs([clock_target $net 0.5] - $target)}]
 }
-proc trim_choices {inst} {
-  set choices [list [list $inst $::clock(tap_trim_cells)]]
+proc trim_choices {inst {tap_sizes {}}} {
+  if {$tap_sizes eq {}} {
+    set tap_sizes $::clock(tap_trim_cells)
+  }
+  set choices [list [list $inst $tap_sizes]]
   set driver [input_driver $inst]
   for {set depth 0} {$depth < $::clock(trim_depth)} {incr depth} {
     if {[[$driver getMaster] getName] ni $::clock(delay_trim_cells)} {
@@ -497,7 +536,8 @@ dict for {lane tap} $taps {
 set result [trim_sizes [trim_choices $top_tap] [list median_error $top_net [expr {$target - [clock_offset top]}]]]
 flow_note [format "%s: %s, error %.3f ns, was %.3f" [$top_tap getName] [lindex $result 2] [lindex $result 1] [lindex $result 0]]
 dict for {memory tap} $memory_taps {
-  set result [trim_sizes [trim_choices $tap] [list pin_error [$memory getName]/A_CLK [memory_target $memory $target]]]
+  set result [trim_sizes [trim_choices $tap $::clock(memory_tap_trim_cells)] \
+    [list pin_error [$memory getName]/A_CLK [memory_target $memory $target]]]
   flow_note [format "%s: %s, error %.3f ns, was %.3f" [$tap getName] [lindex $result 2] [lindex $result 1] [lindex $result 0]]
 }
 proc shift_error {mux target} {
@@ -553,6 +593,10 @@ foreach split $splits {
 }
 close $listing
 
+# Feed the lanes' rst_n and test_mode pins by trees of their own
+source [file join [file dirname [file normalize [info script]]] reset_feed.tcl]
+build_reset_feed [file join [level_dir osoyoos_corr] reset_feed.rpt]
+
 # Read the constraints again behind the tree, so that the port budgets
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -560,6 +604,11 @@ read_constraints osoyoos_corr $::sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > [file join [level_dir osoyoos_corr] cts_skew.rpt]
+
+# Time TEST_MODE's release of the tracking reset to the lanes as well, so
+# that repair neither downsizes the feeds nor leaves them slow
+set release [release_constraints $target]
+report_release "osoyoos_corr before" [lindex $release 1]
 
 # Repair setup, then hold at both corners with margin for the memories;
 # the scan enable stays held, and its paths are repaired in scan shift below
@@ -573,6 +622,8 @@ report_stage_timing osoyoos_corr cts $::place(derate)
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3 >> [file join [level_dir osoyoos_corr] cts_timing.rpt]
 set hold [worst_slack -min]
 flow_note [format "osoyoos_corr cts: worst hold %.3f ns over both corners" $hold]
+report_release "osoyoos_corr cts" [lindex $release 1]
+release_constraints_off
 
 # Repair slew, load and hold in scan shift too, where the scan enable
 # switches and the sample and SPI registers run on CORE_CLK through the

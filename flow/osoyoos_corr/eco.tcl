@@ -9,7 +9,7 @@ source [need_file [env_or ECO_CONES [file join $eco_dir cones.tcl]] "cones of th
 read_physical $::macros [list $::lane_lef]
 read_timing_corners $::repair(corners) $::macros [list [file join $::lane_views corr_lane_%corner%.lib] \
   [file join $::bondpad_views bondpad_70x70_%corner%.lib]]
-load_stage osoyoos_corr route
+load_stage osoyoos_corr trim
 set ::clock_tree_built 1
 read_constraints osoyoos_corr $::sdc
 set_propagated_clock [all_clocks]

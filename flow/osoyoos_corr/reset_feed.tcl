@@ -1,30 +1,23 @@
-# The lanes' tracking reset, fed by a tree of its own on the routed chip
+# The lanes' tracking reset, fed by trees of their own
 #
 # TEST_MODE bypasses the tracking reset's synchronizer (rtl/reset_sync.sv):
 # while the register file's TRACK_RESET holds the lanes, raising TEST_MODE
 # releases all four lanes through the mux u_core.u_track_reset_sync.u_bypass,
 # and the specification (Test, "TEST_MODE and the resets") asks that they
-# leave reset on one clock edge. No mode times that path, since every mode
-# holds TEST_MODE by case analysis, and the repair on the placement strings
-# the four lanes' reset pins along one chain of buffers from lane 3 down to
-# lane 0, through the top registers beside it. On the candidate layout of
-# release 1.2 the chain took 1.7 ns (lane 3) to 3.1 ns (lane 0) from the mux
-# at the slow corner, and lane 0 left reset a clock edge after the others
+# leave reset on one clock edge. Every mode holds TEST_MODE by case analysis,
+# so the repair on the placement strings the four lanes' rst_n pins along one
+# chain of buffers through the top registers beside it, and their test_mode
+# pins along a second chain through the top's reset and clock muxes
 # (runs/test_release.rst).
 #
-# The lanes take the release through their own bypass (test_mode and rst_n
-# into u_reset_sync.u_bypass), so both lane pins count: TEST_MODE reached the
-# lanes' test_mode pins along a second chain, through the top's reset and
-# clock muxes, 1.9 to 2.4 ns from the pad.
-#
-# This step gives each of the two lane pins a feed of its own: a buffer beside
-# the tracking reset's bypass drives a trunk to a buffer in the west channel at
-# the middle of the lane pins, which drives the four pins and their antenna
-# diodes. The TEST_MODE feed also drives the select of the tracking reset's
-# bypass, from a buffer of its own beside the root, so that the top's release
-# starts as early, and a buffer at the pad takes the pad's long net. The old chains
-# keep their other loads; a buffer of them that then drives nothing is
-# removed. Only the changed nets are routed again.
+# The clock stage gives each of the two lane pins a feed of its own: a
+# buffer beside the tracking reset's bypass drives a trunk to a buffer in the
+# west channel at the middle of the four lane pins. The TEST_MODE feed also
+# drives the bypass's select, from a buffer of its own beside the root, and a
+# buffer at the pad takes the pad's long net. The old chains keep their other
+# loads; a buffer of them that then drives nothing is removed. From then on
+# the flow times the release (release_constraints), so that repair keeps
+# the feeds within the time that the lanes leave for them.
 
 proc reset_feed_net_of {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -84,7 +77,7 @@ proc reset_feed_inst {name} {
 #   name, source instance and pin, lane pin, pins to move onto a buffer of
 #   their own beside the root (instance and pin), root cell, branch cell, and
 #   the cell of a buffer at the source pin, or none
-proc build_reset_feed {bottom top report} {
+proc build_reset_feed {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set anchor [reset_feed_inst $::reset_feed(anchor)]
@@ -117,11 +110,6 @@ proc build_reset_feed {bottom top report} {
       }
       lappend chains "[$lane getName] [llength $chain]"
       lappend pins $iterm
-      foreach other [$net getITerms] {
-        if {[string match "[$lane getName]_diode*" [[$other getInst] getName]]} {
-          lappend pins $other
-        }
-      }
       if {[lsearch -exact $touched $net] < 0} {
         lappend touched $net
       }
@@ -149,16 +137,15 @@ proc build_reset_feed {bottom top report} {
       [[reset_feed_inst $source_inst] findITerm $source_pin] $source_cell]
   }
 
-  global_route -start_incremental
-
   set values {}
   set new_insts {}
-  set all_touched {}
   foreach plan $plans {
     lassign $plan name source pins moved touched chains xs ys root_cell branch_cell driver source_cell
 
-    # A buffer at the source pin takes every load of the source net, where
-    # the source is a pad whose output would otherwise drive the long net
+    # Where the source is a pad, give its pin two buffers: one takes the
+    # net's other loads, which spread over the chip, and one drives a net of
+    # its own to the root, so that the feed does not wait for the long net
+    set feed_source $source
     if {$source_cell ne ""} {
       set buffered [odb::dbNet_create $block ${name}_source]
       foreach iterm [$source getITerms] {
@@ -169,14 +156,15 @@ proc build_reset_feed {bottom top report} {
       }
       lassign [iterm_center $driver] sx sy
       lappend new_insts [place_buffer $source_cell ${name}_source_buffer $source $buffered [um $sx] [um $sy]]
-      lappend all_touched $source $buffered
+      set feed_source [odb::dbNet_create $block ${name}_lead_net]
+      lappend new_insts [place_buffer $source_cell ${name}_lead $source $feed_source [um $sx] [um $sy]]
       set source $buffered
     }
 
-    # The two buffers and their nets
+    # Place the root and branch buffers and join the lane pins to the branch
     set trunk [odb::dbNet_create $block ${name}_trunk]
     set feed [odb::dbNet_create $block ${name}_lanes]
-    set root [place_buffer $root_cell ${name}_root $source $trunk [um $ax] [um $ay]]
+    set root [place_buffer $root_cell ${name}_root $feed_source $trunk [um $ax] [um $ay]]
     set x [expr {[tcl::mathfunc::min {*}$xs] - $::reset_feed(channel_offset) * $dbu}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     set branch [place_buffer $branch_cell ${name}_branch $trunk $feed [um $x] [um $y]]
@@ -185,20 +173,24 @@ proc build_reset_feed {bottom top report} {
       $iterm disconnect
       $iterm connect $feed
     }
-    # The pins that move join a short net of their own beside the root, so
+    set long [list $trunk $feed]
+    if {$feed_source ne $source} {
+      lappend long $feed_source
+    }
+    set_net_routing -layers $::reset_feed(layers) [lmap net $long {$net getName}]
+
+    # Move the other pins onto a short net of their own beside the root, so
     # that the trunk's load does not slow them
     if {[llength $moved] > 0} {
       set local [odb::dbNet_create $block ${name}_select_net]
-      lappend new_insts [place_buffer $::reset_feed(local_cell) ${name}_select $source $local [um $ax] [um $ay]]
-      lappend all_touched $local
+      lappend new_insts [place_buffer $::reset_feed(local_cell) ${name}_select $feed_source $local [um $ax] [um $ay]]
       foreach iterm $moved {
         $iterm disconnect
         $iterm connect $local
       }
     }
 
-    # Remove the old chains' buffers that now drive nothing, with a diode
-    # left alone on their nets
+    # Remove the old chains' buffers that now drive nothing
     set removed {}
     set sweeping 1
     while {$sweeping} {
@@ -207,13 +199,6 @@ proc build_reset_feed {bottom top report} {
         if {$net eq $source || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] == 0
             || [reset_feed_loads $net] > 0} {
           continue
-        }
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-            lappend removed [$inst getName]
-            odb::dbInst_destroy $inst
-          }
         }
         foreach iterm [$net getITerms] {
           if {![$iterm isOutputSignal]} {
@@ -237,11 +222,8 @@ proc build_reset_feed {bottom top report} {
     foreach net $touched {
       if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
-      } elseif {[lsearch -exact $all_touched $net] < 0} {
-        lappend all_touched $net
       }
     }
-    lappend all_touched $trunk $feed
     lappend values ${name}_chains_before [join $chains ", "] \
       ${name}_pins_moved [expr {[llength $pins] + [llength $moved]}] \
       ${name}_cells_removed [llength $removed] \
@@ -264,19 +246,119 @@ proc build_reset_feed {bottom top report} {
     lassign [inst_center $inst] x y
     lappend values [$inst getName] "[[$inst getMaster] getName] at [format %.1f [um $x]] [format %.1f [um $y]] um"
   }
+  write_report $report "lanes' tracking reset feeds" $values
+  flow_note "built [llength $plans] feeds to the lanes' reset pins"
+}
 
-  # Route the changed nets again, from new guides
-  foreach net $all_touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Leaf loads of a net through buffers and inverters, each with the number
+# of inverters ahead of it
+proc reset_feed_leaves {net} {
+  set leaves {}
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] current inverted
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_antenna* $master]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        set out [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        set next [[$inst findITerm $out] getNet]
+        if {$next ne "NULL"} {
+          lappend queue [list $next [expr {$inverted + ($out eq "Y")}]]
+        }
+        continue
+      }
+      lappend leaves [list $iterm $inverted]
     }
   }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $::route(end_iteration) -output_drc [file join [file dirname $report] reset_feed_drc.rpt]
+  return $leaves
+}
 
-  lappend values nets_rerouted [llength $all_touched]
-  write_report $report "lanes' tracking reset feeds" $values
-  flow_note "built [llength $plans] feeds to the lanes' reset pins and rerouted [llength $all_touched] nets"
+proc reset_feed_pin {iterm} {
+  set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    flow_fail "the timer does not find pin $name"
+  }
+  return $pin
+}
+
+# Time TEST_MODE's release of the tracking reset to the lanes' rst_n and
+# test_mode pins, on top of the functional constraints. TEST_MODE is freed,
+# every other load of it keeps its functional value by case analysis on its
+# own pin, and the paths from it through the tracking reset's bypass to the
+# lanes' pins get an upper bound. The bound counts from the change of
+# TEST_MODE at the falling edge of CORE_CLK: the lanes' registers take the
+# next rising edge at the clock target, and the lane's own path from its pins
+# to its latest register, which its timing view does not hold, comes after
+# the lane pins. Returns the bound and the lane pins.
+proc release_constraints {target} {
+  set period [get_property [get_clocks core_clk] period]
+  set bound [expr {0.5 * $period + $target - $::reset_feed(lane_release_path) - $::reset_feed(release_margin)}]
+  set anchor_pin "$::reset_feed(anchor)/S"
+  set lane_pins {}
+  set held 0
+  set ::release_held {}
+  foreach leaf [reset_feed_leaves [core_net TEST_MODE]] {
+    lassign $leaf iterm inverted
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[[$iterm getInst] getMaster] getName] eq "corr_lane"} {
+      lappend lane_pins [reset_feed_pin $iterm]
+    } elseif {$name ne $anchor_pin} {
+      set_case_analysis [expr {$inverted % 2}] [reset_feed_pin $iterm]
+      lappend ::release_held [reset_feed_pin $iterm]
+      incr held
+    }
+  }
+  foreach lane [insts_of_master corr_lane] {
+    lappend lane_pins [reset_feed_pin [$lane findITerm rst_n]]
+  }
+  if {[llength $lane_pins] != 8} {
+    flow_fail "the release reaches [llength $lane_pins] lane pins, not 8"
+  }
+  unset_case_analysis [get_ports TEST_MODE]
+  set_max_delay $bound -ignore_clock_latency -from [get_ports TEST_MODE] -to $lane_pins
+  flow_note [format "release of the tracking reset: TEST_MODE freed, %d other loads held, %.3f ns to 8 lane pins" \
+    $held $bound]
+  return [list $bound $lane_pins]
+}
+
+# Hold TEST_MODE at its functional value again, as the constraints do
+proc release_constraints_off {} {
+  foreach pin $::release_held {
+    unset_case_analysis $pin
+  }
+  set ::release_held {}
+  set_case_analysis 0 [get_ports TEST_MODE]
+}
+
+# Latest arrival of the release at the lane pins, and its least slack
+proc report_release {label lane_pins} {
+  set paths [find_timing_paths -from [get_ports TEST_MODE] -to $lane_pins -path_delay max \
+    -group_path_count 100 -endpoint_path_count 1]
+  set ends {}
+  foreach path $paths {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  if {[dict size $ends] != 8} {
+    flow_fail "$label: the release is timed to [dict size $ends] of the 8 lane pins"
+  }
+  set least 1e9
+  set latest -1e9
+  foreach path $paths {
+    set least [expr {min($least, [get_property $path slack])}]
+    set latest [expr {max($latest, [get_property [lindex [get_property $path points] end] arrival])}]
+  }
+  flow_note [format "%s: release at the lane pins by %.3f ns, least slack %.3f ns" $label $latest $least]
+  set path [file join [level_dir osoyoos_corr] [string map {" " _} [lindex $label end]]_release.rpt]
+  report_checks -from [get_ports TEST_MODE] -to $lane_pins -path_delay max -group_path_count 1 \
+    -unique_paths_to_endpoint -format full -fields {slew cap fanout} -digits 3 > $path
+  return [list $latest $least]
 }

@@ -16,6 +16,12 @@ foreach {layer adjustment} $::route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Time TEST_MODE's release of the tracking reset to the lanes' feeds, which
+# the clock stage built, so that repair keeps them within their bound
+source [file join [file dirname [file normalize [info script]]] reset_feed.tcl]
+set target [lindex [dict get [read_report [file join [level_dir osoyoos_corr] clock.rpt]] target_ns] 0]
+set release [release_constraints $target]
+
 # Put a diode at each lane input, since the lane's abstract gives the
 # router no gate area to check the top's wires against
 set diodes 0
@@ -52,17 +58,13 @@ global_route -start_incremental
 global_route -end_incremental
 repair_antennas
 report_stage_timing osoyoos_corr global_route $::place(derate)
+report_release "osoyoos_corr global route" [lindex $release 1]
 
 # Route in detail
 lassign [split $::route(signal_layers) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -droute_end_iter $::route(end_iteration) -output_drc [file join $path route_drc.rpt]
 check_antennas -report_file [file join $path antennas.rpt]
-
-# Give the lanes' tracking reset a feed of its own, so that a change of
-# TEST_MODE releases the four lanes on one clock edge
-source [file join [file dirname [file normalize [info script]]] reset_feed.tcl]
-build_reset_feed $bottom $top [file join $path reset_feed.rpt]
 
 # Repair the loads that the routed wires break, on extracted parasitics, and
 # route the changes: the router took a net whose four pins lay within 200 um
@@ -78,11 +80,11 @@ check_placement
 check_supplies {VDD VSS IOVDD IOVSS}
 
 save_stage osoyoos_corr route
-write_def [file join $path final.def]
 
 # Time the extracted wires; the databases are written first, because
 # extraction drops the router's patches
 extract_routed osoyoos_corr [file join $::platform_dir rcx_patterns.rules] $::repair(corners)
 report_stage_timing osoyoos_corr route $::place(derate)
+report_release "osoyoos_corr route" [lindex $release 1]
 flow_note [format "osoyoos_corr route: worst hold %.3f ns over both corners" [worst_slack -min]]
 exit 0

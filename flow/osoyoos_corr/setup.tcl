@@ -136,11 +136,20 @@ set ::clock(split_cell) sg13g2_buf_4
 set ::clock(tap_trim_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock(lane_tap_trim_cells) {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock(delay_trim_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+# The top memories' taps are delayed by buffers alone, and their feed is
+# repeated. On the routed layout, repeaters every 400, 560 and 800 um left
+# the memories 0.10, 0.12 and 0.09 ns of lead at the fast corner for 0.30 ns
+# at the slow corner; the unrepeated feed left 0.02 to 0.05 ns.
+set ::clock(memory_delay_cells) {sg13g2_buf_2 0.12}
+set ::clock(memory_feed_cell) sg13g2_buf_8
+set ::clock(memory_feed_span) 560.0
+set ::clock(memory_tap_trim_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # A trim keeps the smallest cells whose arrival is within this of the best
 set ::clock(trim_resolution) 0.005
 # Buffers of a delay chain that a trim may size, from the tap back
 set ::clock(trim_depth) 2
 set ::clock(memory_lead) 0.30
+set ::clock(lead_tolerance) 0.02
 set ::clock(shift_allowance) 0.0
 set ::clock(offsets) {
   core_clk_top_free -0.030
@@ -189,9 +198,6 @@ set ::clock(offsets) {
   u_core.u_vector_engine.u_sum_b_gate.u_cell 0.046
   u_core.u_vector_engine.u_sum_x_gate.u_cell 0.038
   u_core.u_vector_engine.u_sum_z_gate.u_cell 0.055
-  u_epoch_ram0 -0.079
-  u_epoch_ram1 -0.065
-  u_param_ram -0.043
   u_sample_clock_mux -0.186
   u_sample_clock_mux_free -0.006
   u_spi_clock_mux -0.056
@@ -213,8 +219,10 @@ set ::cts(leaf_tolerance) 0.06
 # behind the gates' tree they came 0.15 to 0.3 ns after the top's median
 set ::cts(express_gates) {*u_param_ram.u_capture_gate.u_cell *u_epoch_ram0.u_capture_gate.u_cell *u_epoch_ram1.u_capture_gate.u_cell}
 set ::repair(corners) {slow fast}
-# Keep 0.1 ns of hold slack in hand, which the SRAM inputs needed
-set ::repair(hold_margin) 0.1
+# Keep 0.13 ns of hold slack in hand at the estimate: the SRAM data inputs
+# behind the dump writer's skid gate came 0.05 ns lower in sign-off than the
+# flow's figure, and the chip keeps 0.08 ns at the fast corner
+set ::repair(hold_margin) 0.13
 # Keep 0.2 ns in scan shift, where the sample and SPI registers take the
 # test clock over a long wire from the spine's entry: their capture paths
 # into the core lost 0.1 ns of hold from the tree to the routed layout
@@ -235,19 +243,37 @@ set ::route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::route(end_iteration) 64
 set ::route(diode) sg13g2_antennanp
 
-# Feeds of the lanes' reset pins after routing (reset_feed.tcl). Each root
+# Feeds of the lanes' reset pins, built at the clock stage (reset_feed.tcl). Each root
 # buffer stands beside the tracking reset's bypass and drives a trunk of
 # about 0.7 mm to a buffer in the west channel at the middle of the four
 # lane pins, 0.77 mm apart end to end; the sizes take each wire at the slow
-# corner in about 0.2 ns. The TEST_MODE feed starts from the pad's output and
-# also drives the bypass's select through a small buffer beside it, off the
-# trunk's load; a buffer at the pad drives the pad's net of 1.4 mm, which the
-# pad's output took with a slew of 0.74 ns at the slow corner.
+# corner in about 0.2 ns. The TEST_MODE feed starts from a buffer of its own
+# at the pad and also drives the bypass's select through a small buffer
+# beside the root, off the trunk's load; a second buffer at the pad takes
+# the rest of the pad's net of 1.4 mm, which the pad's output took with a
+# slew of 0.74 ns at the slow corner.
 set ::reset_feed(anchor) u_core.u_track_reset_sync.u_bypass
 set ::reset_feed(channel_offset) 12
 set ::reset_feed(local_cell) sg13g2_buf_4
+# The feeds' long nets run on the distribution's metal, as the clock does
+set ::reset_feed(layers) Metal4-Metal5
 set ::reset_feed(feeds) {
   {track_reset_feed u_core.u_track_reset_sync.u_bypass X rst_n {} sg13g2_buf_8 sg13g2_buf_16 {}}
   {test_mode_feed u_pad_TEST_MODE p2c test_mode {u_core.u_track_reset_sync.u_bypass S} sg13g2_buf_8 sg13g2_buf_16
     sg13g2_buf_16}
 }
+# The release to the lanes' pins is bounded by half a period, from the
+# falling edge at which TEST_MODE changes, plus the clock target, less the
+# lane's own path from its pins to its latest register (2.8 ns at the slow
+# corner, which the lane's timing view does not hold) and a margin for the
+# setup uncertainty, the lane registers' recovery and the derates over that
+# path
+set ::reset_feed(lane_release_path) 2.80
+set ::reset_feed(release_margin) 1.00
+
+# Layers of a metal-only change's routing, Metal1 for pin access only. The
+# changed nets include existing nets that gain a load, which are routed
+# again whole: on Metal2 and Metal3 alone the register file's region
+# overflowed at global route, so they take the signal layers of the route
+# stage and TopMetal1 and TopMetal2 stay as they are
+set ::metal(route_layers) Metal2-Metal5
