@@ -49,11 +49,11 @@ Pins
    * - IRQ
      - out
      - CORE_CLK
-     - interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero (POLARITY bit 0 inverts it)
    * - EPOCH
      - out
      - CORE_CLK
-     - high for 64 core cycles from the issue of block 0 of each epoch
+     - high for 64 core cycles from the issue of block 0 of each epoch (POLARITY bit 1 inverts it)
    * - TEST_MODE
      - in
      - static
@@ -120,7 +120,7 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
    * - 0x0000
      - ID
      - RO
-     - 0x4F53_4F59_0001_0000 plus NUM_TAPS in bits 3..0
+     - 0x4F53_4F59_0000_0000 plus the revision in bits 31..16 and NUM_TAPS in bits 3..0
    * - 0x0001
      - CONTROL
      - RW
@@ -161,6 +161,10 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
      - BLOCK_CYCLES
      - RO, write clears
      - bits 7..0, largest lane block time in core cycles since the last write or reset
+   * - 0x000B
+     - POLARITY
+     - RW
+     - bit 0 IRQ_LOW, bit 1 EPOCH_LOW; reset 0 (release 1.3's metal-only chip)
    * - 0x1000 + a
      - PARAM
      - RW
@@ -173,6 +177,27 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
      - SETUP
      - WO
      - set-up word ``n`` of channel ``g``: 1 phase word, 2 generator word, 3 rate word; ``n = 0`` is ignored
+
+The revision field of ID reads as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - release
+     - revision (ID bits 31..16)
+   * - 1.0
+     - 0x0001
+   * - 1.0.1
+     - 0x0001
+   * - 1.1
+     - 0x0001
+   * - 1.2
+     - 0x0001
+   * - 1.3, product chip
+     - 0x0001
+   * - 1.3, metal-only chip with POLARITY
+     - 0x0002
 
 The capture index counts the blocks that the capture has handed to the core since CAPTURE_RESET or RST_N, from 0. The set-up words have the formats of the state memory words in :doc:`specification`. A rate word is written to both the current and the pending rates, so that the next apply block keeps it.
 
@@ -222,6 +247,19 @@ At the pins, a block arrives when the block toggle has crossed into the core dom
 
 The watch runs in every mode on CORE_CLK. TRACK_RESET, a BIST run and FREEZE leave it unchanged, because blocks keep reaching the receiver while tracking is reset or halted. CAPTURE_RESET and CAPTURE_EN = 0 hold the count at 0. In scan shift its count and status bits are chain registers like any other, so apply RST_N after a scan test.
 
+Pin polarity
+------------
+
+From release 1.3's metal-only chip, POLARITY (0x000B) sets the active level of the IRQ and EPOCH pins, so that you can connect them to a board that expects active-low signals. With IRQ_LOW (bit 0) set, IRQ rests high and goes low while any enabled IRQ_STATUS bit is set. With EPOCH_LOW (bit 1) set, EPOCH rests high and goes low for the 64-cycle pulse from block 0 of each epoch. Both bits reset to 0, which gives the active-high pins of every earlier release. The other bits read 0 and ignore writes.
+
+RST_N clears POLARITY, so IRQ and EPOCH are low during RST_N and after it until you write POLARITY. On a board with active-low pins this is the active level, so ignore IRQ and EPOCH from RST_N until you have written POLARITY. Any other device on the board that takes EPOCH or IRQ sees them active over that time too, and the chip cannot prevent it (the output pads have no enable), so the board must gate them there if that matters. Write it once after RST_N, before you set CAPTURE_EN. No other register write changes it. In particular the CONTROL writes of the BIST exit and the capture restart (:doc:`integration`) leave it alone.
+
+IRQ comes from a register, and IRQ_LOW is taken into that register's next state, so IRQ follows a POLARITY write at the CORE_CLK rising edge after the one that loads POLARITY. EPOCH_LOW is applied after the pin register of the epoch timer, so EPOCH follows at the edge that loads POLARITY itself. A write that changes a bit moves its pin even while the pin's source is inactive, and an edge-triggered input on the board sees that as an edge.
+
+TRACK_RESET, CAPTURE_RESET, a BIST run and FREEZE leave POLARITY unchanged. TRACK_RESET clears the epoch timer, and EPOCH then stays at its inactive level for the whole reset, whichever level that is. Pulsing TRACK_RESET or CAPTURE_RESET while both bits are set and the pins are at rest therefore moves neither pin through POLARITY. An event that the reset itself raises still moves IRQ as usual, for example SETUP_DROPPED when TRACK_RESET meets a waiting SETUP word. In scan shift the two bits are chain registers like any other, so apply RST_N after a scan test.
+
+To find out whether a chip has POLARITY, read ID. Its revision is 0x0002 on the chip with POLARITY and 0x0001 on every other chip, as the table under Registers gives. On those chips 0x000B is unmapped, so a write there does nothing and the address reads 0.
+
 Resets
 ------
 
@@ -236,7 +274,7 @@ Resets
    * - RST_N low
      - the whole chip; register values return to their reset values
      - 4 SAMPLE_CLK cycles (245 ns), with CORE_CLK and SAMPLE_CLK running and CS_N high; SCLK may run
-     - MISO, IRQ, EPOCH and BIST_DONE low; frames are ignored until RST_N is high; the first frame after it works
+     - MISO and BIST_DONE low; IRQ and EPOCH low, as POLARITY's reset value 0 gives; frames are ignored until RST_N is high; the first frame after it works
    * - CS_N high
      - the SPI frame logic only (bit count, command and shift register); RST_N does not clear it, so CS_N must be high during RST_N
      - one SCLK cycle (40 ns)
@@ -279,5 +317,9 @@ Requests that meet
      - An event in the same cycle as a write of 1 to its bit leaves the bit set. This holds for SAMPLE_LOST too.
    * - block arrival and the 512th cycle of the sample-loss watch
      - An arrival in the cycle that would end the 512th restarts the watch, and SAMPLE_LOST is not set.
+   * - POLARITY write and an IRQ event
+     - When the edge that loads POLARITY also sets an enabled IRQ_STATUS bit, IRQ takes, one edge later, the level that the new status and the new IRQ_LOW give together. The pin moves at most once and never shows the event with the old polarity after the load.
+   * - POLARITY write and an EPOCH edge
+     - When POLARITY loads at the edge where an EPOCH pulse starts or ends, the pin takes the level that both new values give after that edge. The two registers change at slightly different times, so the pin can show a short glitch at that edge; its width was not simulated. The load edge follows the frame by several core cycles, so to avoid it write POLARITY while TRACK_RESET is 1 or before CAPTURE_EN is first set, when no pulse can start or end.
    * - BLOCK_CYCLES write and lane reports
      - The write clears the register; lane figures are taken again from 128 cycles after the next block issue.
