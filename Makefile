@@ -76,6 +76,7 @@ SYNTH_LEFS := \
 
 # The functional ECO on the released chip
 include eco/eco.mk eco/signoff.mk
+include eco/metal.mk eco/metal_handoff.mk
 
 .PHONY: all synth lane chip test signoff early docs clean FORCE
 .DELETE_ON_ERROR:
@@ -169,8 +170,8 @@ docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/p
 
 # Sign-off of every level, lane first; the chip runs also when the lane
 # fails. The ECO chip, made on the released chip's routed database, is built
-# and signed off beside the chip's sign-off, and its own checks run beside
-# the chip's last own checks. The project's own checks follow, each with the bad input that it
+# and signed off beside the chip's sign-off, then the metal-only chip made on
+# the ECO chip; their own checks run beside the chip's last own checks. The project's own checks follow, each with the bad input that it
 # must fail: those that read only the layouts run beside the chip's
 # sign-off, and those that read its reports run after it. An own check
 # whose name stands in signoff/pending is reported open and does not fail
@@ -178,12 +179,13 @@ docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/p
 OWN_BESIDE := scan-sim xcheck xcheck-gates utilization antenna pads
 OWN_BESIDE_CASES := scan-sim-case xcheck-case xcheck-gates-case utilization-case antenna-case pads-case
 OWN_AFTER := flat-timing current-density sdf-sim test-release
-OWN_AFTER_CASES := flat-timing-case flat-timing-round-case current-density-case sdf-sim-case test-release-case
+OWN_AFTER_CASES := flat-timing-case flat-timing-round-case flat-timing-lead-case current-density-case sdf-sim-case test-release-case
 OWN_CHECKS := $(OWN_BESIDE) $(OWN_AFTER)
 OWN_CASES := $(OWN_BESIDE_CASES) $(OWN_AFTER_CASES)
 CHIP_SIGNOFF_LOG := $(BUILD)/signoff_osoyoos_corr.log
 ECO_RUN_LOG := $(BUILD)/eco_signoff_run.log
 ECO_CHECKS_LOG := $(BUILD)/eco_checks.log
+METAL_CHECKS_LOG := $(BUILD)/metal_checks.log
 
 # Run each own check, and note whether it passed
 #   $(call own_checks,CHECKS,STATUS_FILE)
@@ -199,20 +201,25 @@ own_checks = for check in $(1); do \
 	done
 
 signoff: chip
-	@lane=0; chip=0; eco=0; eco_checks=0; rm -f $(BUILD)/own.status; \
+	@lane=0; chip=0; eco=0; eco_checks=0; metal=0; metal_checks=0; rm -f $(BUILD)/own.status; \
 	$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) || lane=$$?; \
 	( $(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) > $(CHIP_SIGNOFF_LOG) 2>&1; \
 		echo $$? > $(CHIP_SIGNOFF_LOG).status ) & \
-	( $(MAKE) --no-print-directory eco-signoff-run > $(ECO_RUN_LOG) 2>&1; echo $$? > $(ECO_RUN_LOG).status ) & \
+	( $(MAKE) --no-print-directory eco-signoff-run > $(ECO_RUN_LOG) 2>&1; echo $$? > $(ECO_RUN_LOG).status; \
+		$(MAKE) --no-print-directory metal-signoff-run > $(METAL_SIGNOFF_LOG) 2>&1; echo $$? > $(METAL_SIGNOFF_LOG).status ) & \
 	$(call own_checks,$(OWN_BESIDE) $(OWN_BESIDE_CASES),$(BUILD)/own.status); \
 	wait; cat $(CHIP_SIGNOFF_LOG); chip=$$(cat $(CHIP_SIGNOFF_LOG).status); \
 	cat $(ECO_RUN_LOG); eco=$$(cat $(ECO_RUN_LOG).status); \
-	echo "make: sign-off exit codes: corr_lane $$lane, osoyoos_corr $$chip, osoyoos_corr_eco $$eco"; \
-	( $(MAKE) --no-print-directory eco-checks > $(ECO_CHECKS_LOG) 2>&1; echo $$? > $(ECO_CHECKS_LOG).status ) & \
+	cat $(METAL_SIGNOFF_LOG); metal=$$(cat $(METAL_SIGNOFF_LOG).status); \
+	echo "make: sign-off exit codes: corr_lane $$lane, osoyoos_corr $$chip, osoyoos_corr_eco $$eco, osoyoos_corr_metal $$metal"; \
+	( $(MAKE) --no-print-directory eco-checks > $(ECO_CHECKS_LOG) 2>&1; echo $$? > $(ECO_CHECKS_LOG).status; \
+		$(MAKE) --no-print-directory metal-checks > $(METAL_CHECKS_LOG) 2>&1; echo $$? > $(METAL_CHECKS_LOG).status ) & \
 	$(call own_checks,$(OWN_AFTER) $(OWN_AFTER_CASES),$(BUILD)/own.status); \
 	wait; cat $(ECO_CHECKS_LOG); eco_checks=$$(cat $(ECO_CHECKS_LOG).status); \
-	echo "make: ECO chip own checks exit code $$eco_checks"; \
-	test $$lane -eq 0 && test $$chip -eq 0 && test ! -e $(BUILD)/own.status && test $$eco -eq 0 && test $$eco_checks -eq 0
+	cat $(METAL_CHECKS_LOG); metal_checks=$$(cat $(METAL_CHECKS_LOG).status); \
+	echo "make: ECO chip own checks exit code $$eco_checks, metal-only chip own checks exit code $$metal_checks"; \
+	test $$lane -eq 0 && test $$chip -eq 0 && test ! -e $(BUILD)/own.status && test $$eco -eq 0 && test $$eco_checks -eq 0 \
+		&& test $$metal -eq 0 && test $$metal_checks -eq 0
 
 clean:
 	rm -rf $(BUILD)/corr_lane $(BUILD)/osoyoos_corr $(BUILD)/signoff

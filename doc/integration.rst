@@ -98,6 +98,13 @@ Release 1.1, the ECO chip
 
 Release 1.1 adds the SAMPLE_LOST interrupt (:doc:`interface`, Sample loss) as an ECO on the routed chip of release 1.0.1. The lanes, their views, the pad ring, the die and every kept cell's place are those of release 1.0.1; only the top's netlist, routing and fill change. ``make eco-handoff`` packs the same views as ``make handoff`` into ``build/handoff_eco/``, with the chip's GDS, netlists, abstract, timing views and SPEF taken from the ECO's routed database (``build/eco/osoyoos_corr/``) and its parasitics checked against the ECO's sign-off run. The lane's files there equal those of ``build/handoff/``. The ECO chip's ports, pins and timing budgets are unchanged, so an integration that takes release 1.0.1 takes release 1.1 with new views and no other change. A host detects release 1.1 by writing IRQ_ENABLE bit 5 and reading it back.
 
+Release 1.3, the metal-only chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 both levels carry spare cells in their base layers (:doc:`specification`, Spare cells). The product chip is the ECO chip of that release, with SAMPLE_LOST made again on the new layout. The POLARITY register (:doc:`interface`, Pin polarity) is then made on the product chip on metal and via layers alone: spare cells are rewired where they stand, no cell is added, removed, moved or resized, and the front-end layers, Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of the product chip, fill included. The change may alter Metal1 to Metal5 and Via1 to Via4 with their fill; ``make metal-xor`` compares the two GDS files layer by layer and fails on any other difference.
+
+``make metal-handoff`` packs the metal-only chip's views into ``build/handoff_metal/`` as ``make eco-handoff`` does for the product chip, with ``masks.txt`` beside them, which names each mask that the change alters from the XOR and states that every other mask is the product chip's. At the pins the change alters only the levels of IRQ and EPOCH, and only after the host writes POLARITY; ports, pins, pad order and timing budgets are those of the product chip. The CORE_CLK to EPOCH arc passes one more gate after the pin register. On a board with active-low pins, IRQ and EPOCH are active from RST_N until the host writes POLARITY, and the pads have no enable that could hide this. A host tells the metal-only chip from every other by ID's revision field (0x0002).
+
 Supplies and pads
 -----------------
 

@@ -1,0 +1,40 @@
+# osoyoos_corr with POLARITY, made on metal and via layers alone on the
+# product chip (the chip with the SAMPLE_LOST ECO)
+include = ["signoff/osoyoos_corr.limits.toml", "signoff/osoyoos_corr.common.toml"]
+name = "osoyoos_corr_metal"
+design = "build/metal/src/design.json"
+
+[files]
+synth = "build/metal/osoyoos_corr/synth/osoyoos_corr.v"
+def = "build/metal/osoyoos_corr/final.def"
+gds = "build/metal/osoyoos_corr/final.gds"
+
+# Every cell stays where the product chip has it, fill included, so the base
+# masks are reused; only the changed nets' wiring and the fill of the layers
+# they run on may differ.
+[frozen]
+start = "build/eco/osoyoos_corr/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change: spare cells are rewired in place, the changed nets are routed on Metal2 and Metal3 with every other net held, and the old wiring of the changed nets comes off wherever it ran below Via4"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The changed nets of build/metal/osoyoos_corr/changed_nets.txt
+[[goal]]
+figure = "nets_rerouted"
+max = 150
