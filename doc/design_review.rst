@@ -241,6 +241,98 @@ The row below comes from a failure of the project's gate-level simulation with t
      - The specification (Test, "TEST_MODE and the resets") asks that every register behind the tracking reset's bypass leaves reset on one edge for a change within the tester's budget; the route stage feeds both lane pins by trees of their own (``flow/osoyoos_corr/reset_feed.tcl``), and ``make test-release`` times the release at both corners.
      - ``make test-release`` and ``make sdf-sim`` in the release 1.2 run (``runs/test_release.rst``)
 
+The rows below come from the plan of release 1.3 (spare cells in both levels and the POLARITY register as a metal-only change). DR-SPR-1 to DR-SPR-5 were found in the plan before it was taken up; the SP and PC rows come from a review of the spare-cell plan and the change's plan against the requirements, by a reviewer who had no part in either, before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-SPR-1
+     - A spare flop with its clock, scan input or scan enable tied fails sign-off's endpoint, constrained and floorplan checks, and a dont_touch flop stops the tree builder.
+     - serious
+     - Spare flops are added after the first global placement and before stitching with only D tied; the stitcher chains them, repair puts them on the reset and scan-enable trees and the tree builder gives them a leaf; they carry no dont_touch.
+     - ``make flow-check`` and sign-off (constrained, clocks) on the layouts with spares (``runs/spare_cells.rst``)
+   * - DR-SPR-2
+     - Routing a change on the routed database rewires unchanged nets on every layer: release 1.2's SAMPLE_LOST stage rerouted 123 nets that it had not changed, six clock nets among them.
+     - serious
+     - The metal-only stage routes the changed nets in a session of their own, from a DEF in which every other net is held as special wiring (``flow/def_hold.py``), and splices their wiring into the patched DEF (``flow/def_splice.py``), which fails where any other net differs.
+     - sign-off's frozen check (``nets_rerouted``) and ``make metal-xor`` on the metal-only chip
+   * - DR-SPR-3
+     - A netlist mapped by copying the cones of the changed registers asks for kinds that the spare mix lacks and copies the existing address decode.
+     - serious
+     - The patched RTL is synthesized again with every kind outside the mix set dont_use, and ``flow/metal_patch.py`` reuses every net of the product chip that equals a net of the patch (by simulation, and exhaustively where the support has at most 22 inputs); only the rest is mapped onto spares.
+     - ``build/metal/osoyoos_corr/patch.rpt``, ``make metal-equiv``
+   * - DR-SPR-4
+     - A thirteenth bench run fails sign-off's limit of twelve.
+     - moderate
+     - The POLARITY part is a third part of ``+test=overrun`` after a new power-on, as SAMPLE_LOST's is.
+     - sign-off's bench group on the metal-only chip
+   * - DR-SPR-5
+     - Polarity bits in CONTROL are cleared by every whole CONTROL write (the integration notes' BIST exit and capture restart), and a polarity folded into EPOCH's pin register, which is on the tracking reset, drives EPOCH active through every TRACK_RESET.
+     - serious
+     - POLARITY is a register of its own at 0x000B on the core reset, and EPOCH_LOW is applied after the pin register.
+     - ``+test=overrun`` (POLARITY part: TRACK_RESET and CAPTURE_RESET pulses with both bits set); mutants 05 and 11 of ``make metal-mutants``
+   * - SP-1
+     - The clusters did not stay at their points: placed before the timing-driven placement and held only after legalization, the cells of a top register cluster ended at a median of 391 um from its point, and a grid cluster's flop 608 um away.
+     - serious
+     - Every spare is legalized at its point as soon as it is added and held there; the placement stage fails where a cluster reaches beyond 60 um (50 um in the lane), and ``spares.rpt`` gives each cluster's spread on the placed layout.
+     - ``build/*/spares.rpt`` of the layouts in ``runs/spare_cells.rst``
+   * - SP-2
+     - The grid left the gaps between the top memories and the band under the parameter memory without a cluster, 534 um from the nearest one.
+     - moderate
+     - An anchored cluster at each memory's read registers, a 6 x 6 grid at the top and a 30 um margin around every macro. Every row is not yet within a set distance of a cluster; this is listed in ``runs/spare_cells.rst``.
+     - ``build/osoyoos_corr/spares.rpt``
+   * - SP-3
+     - Every top spare flop is on the core clock and the core reset, so no spare flop serves the tracking reset, SCLK or SAMPLE_CLK.
+     - moderate
+     - The EPOCH pin register's cluster takes the tracking reset. SCLK and SAMPLE_CLK get none, because a chain takes only one root besides the core clock; the specification says so.
+     - ``build/osoyoos_corr/spares.rpt``, sign-off crossings
+   * - SP-4
+     - The clock power of the spare flops was estimated at an even share and left out the leaves that serve only spares; the lane's first sign-off with spares rose from 6.34 to 6.49 mW.
+     - moderate
+     - The spare flops' share is measured on the layouts and named in the record.
+     - ``runs/spare_cells.rst``
+   * - SP-5
+     - The lane's clock leaves are at the fanout limit of 8, so a lane change cannot tap a leaf.
+     - minor
+     - The specification says that a lane change takes a clock pin one level above the leaves; the top keeps a free slot at every leaf.
+     - none (text)
+   * - SP-6
+     - A spare flop's tie ran to wherever the flop ended, up to 666 um on Metal4 and Metal5.
+     - minor
+     - The spares are held at their cluster's point from the start, so each tie net stays inside its cluster.
+     - ``build/*/spares.rpt``
+   * - SP-7
+     - The plan gave 20 gates for a general cluster (19), 17,101 um2 of area (17,099) and 48.59% as the starting utilization with scan flops (52.85%).
+     - minor
+     - The figures were corrected with the plan's new clusters.
+     - none (text)
+   * - PC-1
+     - EPOCH (the pin register XOR EPOCH_LOW) can glitch when a POLARITY write loads at the edge where the pin register changes, and the load edge follows the frame by several core cycles, so the host cannot see EPOCH inactive beforehand.
+     - moderate
+     - The form that the plan asks for is kept, and ``doc/interface.rst`` tells the host to write POLARITY while TRACK_RESET is 1, when the pin register cannot change.
+     - none (text); no simulation with delays was run on the write
+   * - PC-2
+     - On an active-low board IRQ and EPOCH are active from every RST_N until the host writes POLARITY.
+     - moderate
+     - No fix within the change (the pads have no enable, and no pin is free for a strap); ``doc/interface.rst`` and ``doc/integration.rst`` state it.
+     - ``+test=overrun`` checks both pins low after RST_N
+   * - PC-3
+     - TRACK_RESET with a SETUP word waiting raises SETUP_DROPPED, which moves IRQ when its enable is set, so "neither reset moves a pin" is too broad.
+     - minor
+     - ``doc/interface.rst`` says that neither reset moves a pin through POLARITY, while events that the reset raises still do.
+     - none (text)
+   * - PC-4
+     - ``doc/interface.rst`` was written for active-high pins and one ID.
+     - minor
+     - The register, the pins' polarity, the ID's revision by chip and two rows of "Requests that meet" were added.
+     - ``+test=overrun`` (POLARITY part)
+
 Results of the first full pass
 ------------------------------
 

@@ -494,6 +494,118 @@ Both levels build their trees with the router's tree builder. The lane's tree st
    * - static IR drop
      - 1.0% in the lane and 2.0% from the pads to the lane pins and top cells, 3% in all
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers, so that a small functional change after the base masks are made can be wired on metal and via layers alone. The mix is taken from the change that each level is likely to take. At the top this is a register or an interrupt source in the register file, of the size of SAMPLE_LOST (release 1.1). In a lane it is a change to the sequencer or the dump, a quarter of that size.
+
+SAMPLE_LOST added 12 registers, and the cones that the release 1.1 ECO copied held 120 gates of 18 kinds. Of these, 44 gates only rebuild the address decode and the write strobe from the command registers, which a metal-only change takes from the existing nets. The change as it would be mapped onto spares therefore needs 12 flops with reset and 76 gates. A register cluster holds a quarter of the whole 120-gate change kind by kind, so that four of them also take a change that cannot reuse the decode.
+
+.. list-table:: SAMPLE_LOST's gates by kind against the clusters
+   :header-rows: 1
+
+   * - kind
+     - SAMPLE_LOST's cones
+     - without the decode copies
+     - register cluster
+     - general cluster
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 12
+     - 12
+     - 3
+     - 1
+   * - ``inv_1``
+     - 26
+     - 10
+     - 7
+     - 2
+   * - ``nor2_1``, ``nand2_1``
+     - 18, 11
+     - 10, 2
+     - 5, 3
+     - 1, 1
+   * - ``nor2b_1``, ``nand2b_1``
+     - 5, 5
+     - 2, 3
+     - 2, 2
+     - 1, 1
+   * - ``and2_1``, ``or2_1``
+     - 8, 1
+     - 6, 1
+     - 2, 1
+     - 1, 1
+   * - ``nor3_1``, ``nand3_1``, ``nand3b_1``, ``or3_1``
+     - 8, 3, 1, 2
+     - 7, 3, 1, 1
+     - 2, 1, 1, 1
+     - 1, 1, 0, 0
+   * - ``nand4_1``, ``nor4_1``, ``and4_1``
+     - 3, 1, 2
+     - 3, 0, 1
+     - 1, 1, 1
+     - 0
+   * - ``a21oi_1``, ``o21ai_1``, ``a22oi_1``
+     - 0, 2, 12
+     - 0, 2, 12
+     - 1, 1, 3
+     - 1, 1, 1
+   * - ``mux2_1``, ``xor2_1``, ``xnor2_1``
+     - 0, 0, 3
+     - 0, 0, 3
+     - 1, 1, 1
+     - 1, 1, 1
+   * - ``buf_2``, ``buf_8`` (drives a clock leaf)
+     - 9, 0
+     - 9, 0
+     - 3, 1
+     - 1, 1
+   * - ``dlygate4sd3_1`` (hold), ``antennanp``, ``tiehi``
+     - 0
+     - 0
+     - 1, 2, 1
+     - 1, 1, 1
+   * - gates, without diodes and ties
+     - 120
+     - 76
+     - 43
+     - 19
+
+Each cluster also holds the ``sg13g2_tielo`` cells that tie its inputs low, one for every 8 input pins (the cells' fanout limit), so a register cluster has 62 cells and a general one 28.
+
+.. list-table:: Clusters by level
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells (flops)
+     - area (um2)
+     - leakage, typ / slow (nW)
+   * - top
+     - 4 register clusters over the register file, split by x; one general cluster each at the SPI port, the IRQ register, the EPOCH pin register and the read registers of each of the three memories; 12 general clusters on the open points of a 6 x 6 grid over the core (the west channel and the top region)
+     - 780 (31)
+     - 9,038
+     - 115 / 469
+   * - each lane
+     - 1 register cluster at the sequencer; 2 general clusters over the dump, split by x; 4 general clusters on the open points of a 6 x 2 grid over the lane's rows
+     - 230 (9)
+     - 2,665
+     - 34 / 139
+   * - chip
+     - 23 + 4 x 7
+     - 1,700 (67)
+     - 19,699
+     - 251 / 1,025
+
+The clusters are placed by query after the first global placement. An anchored cluster sits at the center of its anchor's placed registers, and a grid point counts as open where it lies 30 um (10 um in the lane) from every macro and partition. Every spare is legalized at its point at once and held there from then on, so that each cluster stays within 60 um of its point (50 um in the lane), which the placement stage checks. ``build/<level>/spares.rpt`` lists each cluster with its point and the mean and largest distance of its cells from it.
+
+The spare flops join the clock and reset nets of a nearby register and the scan enable, with only D tied low: the register file's ``irq_q`` at the top (the core clock and the core reset), the EPOCH pin register for its own cluster (the core clock and the tracking reset), and the sequencer's ``running_q`` in a lane. They are added before the scan chains are stitched, so that the stitcher chains them, repair puts them on their region's reset and scan-enable trees and the tree builder gives them a leaf. They carry no dont_touch, because a dont_touch flop stops the tree builder and the floorplan check wants every scan flop in a chain and on SCAN_EN's tree. No spare flop is on the SPI's SCLK or the capture's SAMPLE_CLK, because a chain takes only one root besides the core clock; a change in those domains needs new base layers. Every other spare is dont_touch, its inputs tied to the tie cells of its cluster and its output open, so that neither repair nor the SAMPLE_LOST stage's sweep of dead gates removes it. Every spare is named ``spare_c<cluster>_<kind>_<n>``.
+
+The top keeps a free slot at every clock leaf (cluster size 7), so a change there can tap a leaf. The lane's leaves are built in clusters of 8, the cells' fanout limit, so a lane change that needs a new clock pin takes it one level above the leaves.
+
+The spares take 0.71% of the core (19,699 of 2,778,822 um2). The plan's starting utilization with every flop at its scan flop's area is 52.85% without them and 53.56% with them. The floorplan is sized before the spares are added, and the 0.56 points over the 53% target are accepted, since the utilization check allows 54%. The 67 spare flops are 0.8% of the chip's 8,230 chained flops, and the spares leak 1.0 uW at the slow corner, which is below the power figure's resolution. Their clock power and the layouts' figures are measured in ``runs/spare_cells.rst``.
+
+A metal-only change alters Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal1 to Metal5. A spare's input pin leaves its tie on Metal1 and Via1, and its new wiring runs on the signal layers. Existing nets that gain a load are routed again whole, and their old wiring ran on Metal2 to Metal5, so those layers change where it lay; on Metal2 and Metal3 alone the register file's region overflowed at global route. Every other layer stays as the base: the front-end layers, Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
 Timing views and corners
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
