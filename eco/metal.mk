@@ -184,40 +184,32 @@ $(METAL_CHIP_DIR)/final.odb: $(METAL_CHIP_DIR)/final.def $(CHIP_SETUP) $(FLOW)/o
 METAL_EQUIV_DIR := $(CHECK_DIR)/metal_equiv
 METAL_SCAN_OUTS := SCAN_OUT
 
-.PHONY: metal-equiv
-metal-equiv: $(METAL_CHIP_DIR)/final.odb $(METAL_NETLIST)
-	@echo "equiv: osoyoos_corr netlist of $(METAL_CHIP_DIR)/final.odb"
-	@$(call stage_netlist,$(METAL_CHIP_DIR)/final.odb,$(METAL_EQUIV_DIR)/prep/final.v)
+# Prove one chip's routed database against the patched RTL
+#   $(call metal_equiv_run,DATABASE,FOLDER,EXPECTED_EXIT)
+define metal_equiv_run
+	@echo "equiv: osoyoos_corr netlist of $(1)"
+	@$(call stage_netlist,$(1),$(2)/prep/final.v)
 	@awk '/^ *bondpad_70x70 |^ *sg13g2_IOPadOut16mA u_pad_SCAN_OUT_/{skip = 1} !skip {print} skip && /\);/{skip = 0}' \
-		$(METAL_EQUIV_DIR)/prep/final.v > $(METAL_EQUIV_DIR)/prep/no_bond.v
-	@tests/equiv/drop_ports.py $(METAL_EQUIV_DIR)/prep/no_bond.v $(METAL_EQUIV_DIR)/prep/no_scan_out.v --top osoyoos_corr --port $(METAL_SCAN_OUTS)
-	@tests/equiv/tie_pin.py $(METAL_EQUIV_DIR)/prep/no_scan_out.v $(METAL_EQUIV_DIR)/prep/netlist.v --pin u_pad_SCAN_EN/p2c --value 0
+		$(2)/prep/final.v > $(2)/prep/no_bond.v
+	@tests/equiv/drop_ports.py $(2)/prep/no_bond.v $(2)/prep/no_scan_out.v --top osoyoos_corr --port $(METAL_SCAN_OUTS)
+	@tests/equiv/tie_pin.py $(2)/prep/no_scan_out.v $(2)/prep/netlist.v --pin u_pad_SCAN_EN/p2c --value 0
 	@echo "equiv: osoyoos_corr reference from the patched RTL, corr_lane a black box"
-	@$(call equiv_ref_command,osoyoos_corr,$(METAL_EQUIV_DIR)/prep/reference.v,$(SYNTH_LIBS_osoyoos_corr),$(metal_rtl_files),corr_lane,$(METAL_SCAN_OUTS)) \
-		> $(METAL_EQUIV_DIR)/prep/reference.log 2>&1 || { tail -n 20 $(METAL_EQUIV_DIR)/prep/reference.log; exit 1; }
-	@tests/equiv/tie_pin.py $(METAL_EQUIV_DIR)/prep/reference.v $(METAL_EQUIV_DIR)/prep/reference.v --pin u_pad_SCAN_EN/p2c --value 0
-	@sed -i "s/\.scan_in([^)]*)/.scan_in(1'b0)/" $(METAL_EQUIV_DIR)/prep/reference.v $(METAL_EQUIV_DIR)/prep/netlist.v
-	@$(call equiv_job_command,$(METAL_EQUIV_DIR),osoyoos_corr,$(METAL_EQUIV_DIR)/prep/reference.v,$(METAL_EQUIV_DIR)/prep/netlist.v,\
-		$(SYNTH_LIBS_osoyoos_corr),CORE_CLK SAMPLE_CLK SCLK,SCAN_EN=0,$(METAL_SYNTH_DIR)/stages,control_rule=off $(EQUIV_KEYS))
+	@$(call equiv_ref_command,osoyoos_corr,$(2)/prep/reference.v,$(SYNTH_LIBS_osoyoos_corr),$(metal_rtl_files),corr_lane,$(METAL_SCAN_OUTS)) \
+		> $(2)/prep/reference.log 2>&1 || { tail -n 20 $(2)/prep/reference.log; exit 1; }
+	@tests/equiv/tie_pin.py $(2)/prep/reference.v $(2)/prep/reference.v --pin u_pad_SCAN_EN/p2c --value 0
+	@sed -i "s/\.scan_in([^)]*)/.scan_in(1'b0)/" $(2)/prep/reference.v $(2)/prep/netlist.v
+	@$(call equiv_job_command,$(2),osoyoos_corr,$(2)/prep/reference.v,$(2)/prep/netlist.v,\
+		$(SYNTH_LIBS_osoyoos_corr),CORE_CLK SAMPLE_CLK SCLK,SCAN_EN=0,$(METAL_SYNTH_DIR)/stages,control_rule=off $(EQUIV_KEYS),$(3))
+endef
 
-# The GDS: the spliced layout merged as the chip's is, then the product
-# chip's GDS with the altered layers' wiring taken from it and their metal
-# fill made again; every other layer, fill and cell stays the product's.
-# The altered layers are METAL_CHANGE_LAYERS of checks/gds_xor.mk.
+.PHONY: metal-equiv metal-equiv-case
+metal-equiv: $(METAL_CHIP_DIR)/final.odb $(METAL_NETLIST)
+	$(call metal_equiv_run,$(METAL_CHIP_DIR)/final.odb,$(METAL_EQUIV_DIR),0)
 
-$(METAL_CHIP_DIR)/final.gds: $(METAL_CHIP_DIR)/final.def $(ECO_CHIP_DIR)/final.gds $(LAYOUT_GDS_corr_lane) \
-		$(FLOW)/merge_gds.py $(FLOW)/finish_metal_gds.py $(FLOW)/gds_fill.py
-	@echo "flow: osoyoos_corr metal-only GDS"
-	@klayout -zz -rd design=$(METAL_CHIP_DIR)/final.def -rd top=osoyoos_corr \
-		-rd lefs="$(CHIP_MERGE_LEFS)" -rd gds="$(CHIP_MERGE_GDS)" -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.map \
-		-rd empty='RM_IHPSG13_1P_BITKIT_.*' -rd out=$(METAL_CHIP_DIR)/merged.gds -r $(FLOW)/merge_gds.py \
-		> $(METAL_CHIP_DIR)/logs/merge.out 2>&1 || { tail -n 20 $(METAL_CHIP_DIR)/logs/merge.out; exit 1; }
-	@$(CHIP_FINISH_ENV) klayout -n sg13g2 -zz -rd product=$(ECO_CHIP_DIR)/final.gds -rd merged=$(METAL_CHIP_DIR)/merged.gds \
-		-rd layers="$(METAL_CHANGE_LAYERS)" -rd output=$@ -r $(FLOW)/finish_metal_gds.py \
-		> $(METAL_CHIP_DIR)/logs/finish.out 2>&1 || { tail -n 20 $(METAL_CHIP_DIR)/logs/finish.out; exit 1; }
-	@grep '^finish' $(METAL_CHIP_DIR)/logs/finish.out | tail -n 3
-
-metal-chip: $(METAL_CHIP_DIR)/final.gds $(METAL_CHIP_DIR)/final.odb
+# The product chip, which lacks POLARITY, against the same RTL must give exit 1
+metal-equiv-case: $(ECO_CHIP_DIR)/route.odb $(METAL_NETLIST)
+	@echo "equiv: the product chip against the patched RTL, which must give exit 1"
+	$(call metal_equiv_run,$(ECO_CHIP_DIR)/route.odb,$(METAL_EQUIV_DIR)_case,1)
 
 # Sign-off of the metal-only chip and its own checks: those that run on the
 # ECO chip, the mutants of the new logic, the XOR against the product chip
@@ -265,7 +257,7 @@ metal-own:
 
 metal-checks:
 	@own=0; $(MAKE) --no-print-directory metal-own || own=1; \
-	for check in metal-mutants metal-mutants-case metal-xor metal-xor-case metal-equiv; do \
+	for check in metal-mutants metal-mutants-case metal-xor metal-xor-case metal-equiv metal-equiv-case; do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$check; then echo "own: PASS $$check ($$(( $$(date +%s) - start )) s)"; \
 		elif grep -q "^$$check " signoff/pending; then echo "own: OPEN $$check, listed in signoff/pending"; \

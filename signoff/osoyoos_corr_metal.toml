@@ -15,8 +15,8 @@ gds = "build/metal/osoyoos_corr/final.gds"
 [frozen]
 start = "build/eco/osoyoos_corr/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: spare cells are rewired in place, the changed nets are routed on Metal2 and Metal3 with every other net held, and the old wiring of the changed nets comes off wherever it ran below Via4"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change: spare cells are rewired in place, and the changed nets, existing nets that gain a load among them, are routed again on the signal layers Metal2 to Metal5 with every other net held; Metal1 to Metal5, Via1 to Via4 and their fill may change, TopVia1 and above may not"
 
 [[goal]]
 figure = "cells_added"
