@@ -211,6 +211,24 @@ metal-equiv-case: $(ECO_CHIP_DIR)/route.odb $(METAL_NETLIST)
 	@echo "equiv: the product chip against the patched RTL, which must give exit 1"
 	$(call metal_equiv_run,$(ECO_CHIP_DIR)/route.odb,$(METAL_EQUIV_DIR)_case,1)
 
+# The GDS: the spliced layout merged as the chip's is, then the product
+# chip's GDS with the altered layers' wiring taken from it and their metal
+# fill made again; every other layer, fill and cell stays the product's.
+# The altered layers are METAL_CHANGE_LAYERS of checks/gds_xor.mk.
+$(METAL_CHIP_DIR)/final.gds: $(METAL_CHIP_DIR)/final.def $(ECO_CHIP_DIR)/final.gds $(LAYOUT_GDS_corr_lane) \
+		$(FLOW)/merge_gds.py $(FLOW)/finish_metal_gds.py $(FLOW)/gds_fill.py
+	@echo "flow: osoyoos_corr metal-only GDS"
+	@klayout -zz -rd design=$(METAL_CHIP_DIR)/final.def -rd top=osoyoos_corr \
+		-rd lefs="$(CHIP_MERGE_LEFS)" -rd gds="$(CHIP_MERGE_GDS)" -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.map \
+		-rd empty='RM_IHPSG13_1P_BITKIT_.*' -rd out=$(METAL_CHIP_DIR)/merged.gds -r $(FLOW)/merge_gds.py \
+		> $(METAL_CHIP_DIR)/logs/merge.out 2>&1 || { tail -n 20 $(METAL_CHIP_DIR)/logs/merge.out; exit 1; }
+	@$(CHIP_FINISH_ENV) klayout -n sg13g2 -zz -rd product=$(ECO_CHIP_DIR)/final.gds -rd merged=$(METAL_CHIP_DIR)/merged.gds \
+		-rd layers="$(METAL_CHANGE_LAYERS)" -rd output=$@ -r $(FLOW)/finish_metal_gds.py \
+		> $(METAL_CHIP_DIR)/logs/finish.out 2>&1 || { tail -n 20 $(METAL_CHIP_DIR)/logs/finish.out; exit 1; }
+	@grep '^finish' $(METAL_CHIP_DIR)/logs/finish.out | tail -n 3
+
+metal-chip: $(METAL_CHIP_DIR)/final.gds $(METAL_CHIP_DIR)/final.odb
+
 # Sign-off of the metal-only chip and its own checks: those that run on the
 # ECO chip, the mutants of the new logic, the XOR against the product chip
 # and the equivalence of its netlist with the patched RTL
