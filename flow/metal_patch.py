@@ -407,6 +407,7 @@ def main():
     parser.add_argument("--width", type=int, default=2048)
     parser.add_argument("--seed", default="metal")
     parser.add_argument("--prefix", default="metal_")
+    parser.add_argument("--fanout", type=int, default=8, help="the cells' fanout limit")
     parser.add_argument("--ignore", action="append", default=[],
                         help="an endpoint that the layout flow rewires (scan), as INSTANCE/PIN with wildcards")
     parser.add_argument("--out", required=True, help="Tcl data file")
@@ -547,6 +548,9 @@ def main():
         if match is not None:
             sources[net] = ("layout", match)
             return sources[net]
+        return build(net)
+
+    def build(net):
         name, pin = patched.driver[net]
         instance = patched.instances[name]
         if instance["master"] in ("sg13g2_tielo", "sg13g2_tiehi"):
@@ -554,18 +558,54 @@ def main():
             return sources[net]
         if instance["master"] not in kinds:
             fail(f"the patch needs {instance['master']} ({name}), which the spares do not hold")
+        key = f"{name}#{len(gates)}" if name in gates else name
         gate = f"{args.prefix}g{len(gates)}"
-        gates[name] = {"name": gate, "master": instance["master"], "output": pin, "net": f"{args.prefix}n{len(gates)}", "pins": {}}
-        sources[net] = ("patch", gates[name]["net"])
+        gates[key] = {"name": gate, "master": instance["master"], "output": pin, "net": f"{args.prefix}n{len(gates)}", "pins": {}}
+        if net not in sources or sources[net][0] != "patch":
+            sources[net] = ("patch", gates[key]["net"])
+        result = ("patch", gates[key]["net"])
         for input_pin in sorted(cells[instance["master"]]["inputs"]):
             if input_pin in instance["pins"]:
-                gates[name]["pins"][input_pin] = take(instance["pins"][input_pin])
-        order.append(name)
-        return sources[net]
+                gates[key]["pins"][input_pin] = use(instance["pins"][input_pin])
+        order.append(key)
+        return result
 
+    # Each use of a product chip's net adds a load to it; a net at the
+    # cells' fanout limit gives way to an equal net with room, else the
+    # patch builds the function again
+    added = Counter()
+
+    def room(layout_net):
+        return len(layout.loads.get(layout_net, [])) + added[layout_net] < args.fanout
+
+    def use(net):
+        source = take(net)
+        if source[0] != "layout":
+            return source
+        if room(source[1]):
+            added[source[1]] += 1
+            return source
+        signature = sim_patched.value(net)
+        left = sim_patched.support(net, EXHAUSTIVE_LIMIT)
+        ones = bin(signature).count("1")
+        balanced = min(ones, args.width - ones) >= args.width // 20
+        for candidate in sorted(by_signature.get(signature, [])):
+            if not room(candidate):
+                continue
+            if (left is None and balanced) or (left is not None and equal_exhaustively(net, candidate, left)):
+                added[candidate] += 1
+                return ("layout", candidate)
+        if sim_patched.source_key(net) is None and net in patched.driver:
+            return build(net)
+        note(f"WARNING {source[1]} takes a load over the fanout limit of {args.fanout}, for want of an equal net")
+        fanout_misses.append(source[1])
+        added[source[1]] += 1
+        return source
+
+    fanout_misses = []
     loads = []
     for key, net, state in changed:
-        source = take(net)
+        source = use(net)
         if key[0] == "reg":
             target = ("new", key[1]) if state == "new" else ("layout", layout_registers[key[1]])
             loads.append((target, "D", source))
@@ -600,6 +640,7 @@ def main():
         report.write(f"{'gates':28} {len(order)}\n")
         reused = sum(1 for s in sources.values() if s[0] == "layout")
         report.write(f"{'reused_layout_nets':28} {reused}\n")
+        report.write(f"{'fanout_misses':28} {len(fanout_misses)}\n")
         for master, count in sorted(kinds_used.items()):
             report.write(f"{'gates_' + master.replace('sg13g2_', ''):28} {count}\n")
         for key, net, state in changed:

@@ -209,23 +209,43 @@ foreach {value master pin} {0 sg13g2_tielo L_LO 1 sg13g2_tiehi L_HI} {
   $tie setDoNotTouch 1
 }
 
-# Map each gate, in order, onto the nearest free spare of its kind
+# Where each patch net goes: the gates and endpoints that it feeds
+set consumers {}
 foreach entry $::metal_gates {
   lassign $entry gate master output net_name pins
-  set near {}
   foreach {pin source} $pins {
-    switch [lindex $source 0] {
-      layout {
-        set point [net_center [layout_net [lindex $source 1]]]
-        if {$point ne ""} {
-          lappend near $point
+    if {[lindex $source 0] eq "patch"} {
+      dict lappend consumers [lindex $source 1] [list gate $net_name]
+    }
+  }
+}
+foreach entry $::metal_loads {
+  lassign $entry kind target pin source_kind source
+  if {$source_kind eq "patch"} {
+    dict lappend consumers $source [list $kind $target]
+  }
+}
+
+# Map the gates onto spares from the endpoints back, each onto the nearest
+# free spare of its kind to what it feeds, so that a cone stays together
+# beside its endpoint
+set gate_spare {}
+foreach entry [lreverse $::metal_gates] {
+  lassign $entry gate master output net_name pins
+  set near {}
+  if {[dict exists $consumers $net_name]} {
+    foreach consumer [dict get $consumers $net_name] {
+      lassign $consumer kind name
+      switch $kind {
+        gate {
+          lappend near [inst_center [dict get $gate_spare $name]]
         }
-      }
-      patch {
-        lappend near [inst_center [dict get $gate_spare [lindex $source 1]]]
-      }
-      new {
-        lappend near [inst_center [dict get $register_flop [lindex $source 1]]]
+        new {
+          lappend near [inst_center [dict get $register_flop $name]]
+        }
+        layout {
+          lappend near [inst_center [layout_inst $name]]
+        }
       }
     }
   }
@@ -233,14 +253,24 @@ foreach entry $::metal_gates {
     set near [list $center]
   }
   set chosen [nearest_spare $master [mean_point $near]]
+  dict set gate_spare $net_name $chosen
+}
+
+# Connect each mapped gate
+foreach entry $::metal_gates {
+  lassign $entry gate master output net_name pins
+  set chosen [dict get $gate_spare $net_name]
   $chosen setDoNotTouch 0
   set net [odb::dbNet_create $block $net_name]
   dict set patch_nets $net_name $net
-  dict set gate_spare $net_name $chosen
+}
+foreach entry $::metal_gates {
+  lassign $entry gate master output net_name pins
+  set chosen [dict get $gate_spare $net_name]
   foreach {pin source} $pins {
     reconnect [$chosen findITerm $pin] [source_net $source]
   }
-  reconnect [$chosen findITerm $output] $net
+  reconnect [$chosen findITerm $output] [dict get $patch_nets $net_name]
   lappend used [list $chosen $gate]
 }
 
