@@ -129,6 +129,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 # Accept a driver whose net joins only a port, its pad cell and its bond
 # pad, which abut and carry no routed wire
 set joints 0
+set open_outputs 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
@@ -139,6 +140,11 @@ foreach line [split $annotation "\n"] {
     set net [get_nets -quiet $name]
   } else {
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  # A spare cell's open output has no net and no parasitics to annotate
+  if {$net eq "NULL"} {
+    incr open_outputs
+    continue
   }
   if {[llength $net] != 1} {
     continue
@@ -154,9 +160,9 @@ foreach line [split $annotation "\n"] {
     incr joints
   }
 }
-set unannotated [expr {$unannotated - $joints}]
+set unannotated [expr {$unannotated - $joints - $open_outputs}]
 emit annotation $unannotated $partial
-puts "flat: $mode $corner: $unannotated unannotated and $partial partially annotated drivers, besides $joints port-to-pad joints"
+puts "flat: $mode $corner: $unannotated unannotated and $partial partially annotated drivers, besides $joints port-to-pad joints and $open_outputs open outputs"
 
 # Record every transition limit that the constraints set
 set ::slew_limits {}

@@ -84,6 +84,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   fail "cannot read the parasitic annotation report"
 }
 set joints 0
+set open_outputs 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
@@ -92,6 +93,11 @@ foreach line [split $annotation "\n"] {
   set net [get_nets -quiet $name]
   if {[llength $net] != 1} {
     set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  # A spare cell's open output has no net and no parasitics to annotate
+  if {$net eq "NULL"} {
+    incr open_outputs
+    continue
   }
   if {[llength $net] != 1} {
     continue
@@ -107,7 +113,7 @@ foreach line [split $annotation "\n"] {
     incr joints
   }
 }
-set unannotated [expr {$unannotated - $joints}]
+set unannotated [expr {$unannotated - $joints - $open_outputs}]
 if {$unannotated > 0 || $partial > 0} {
   fail "$unannotated drivers are not annotated and $partial partly, see $annotation_report"
 }
