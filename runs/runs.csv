@@ -86,3 +86,6 @@ reset feed step 4 (release 1.2 work),osoyoos_corr,3,sign-off timing electrical p
 release 1.2 (c5b65f4),corr_lane,3,sign-off,0.462,0,0.100,,0,147384,runs/release_1.2.rst
 release 1.2 (c5b65f4),osoyoos_corr,3,sign-off,0.358,0,0.019,,0,334401,runs/release_1.2.rst
 release 1.2 (c5b65f4),osoyoos_corr_eco,3,sign-off,0.358,0,0.019,,0,336165,runs/release_1.2.rst
+spares (0e7dab4 flow),corr_lane,3,sign-off,0.246,0,0.085,,0,151172,runs/spare_cells.rst
+spares (0e7dab4 flow),osoyoos_corr_eco,3,sign-off,0.302,0,0.067,,0,343361,runs/spare_cells.rst
+metal-only POLARITY (c05ce5f),osoyoos_corr_metal,3,sign-off slack,-1.231,,0.087,,,,runs/metal_polarity.rst

@@ -6,6 +6,10 @@ osoyoos-corr is a 48-channel GPS L1 C/A vector-tracking correlator chip in IHP S
 
 On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS at the lane, the chip and the ECO chip, and every own check and case passed, with the open items of `signoff/pending` reported as open (release 1.2, below). The RTL is frozen (see below); release 1.1 added an interrupt as an ECO on the routed chip, and release 1.2 rebuilds the clock trees.
 
+## Release 1.3, in work
+
+Release 1.3 is not cut yet, and release 1.2 stays the signed-off state. Its layouts carry spare cells in both levels ([doc/specification.rst](doc/specification.rst), Spare cells; [runs/spare_cells.rst](runs/spare_cells.rst)), build the lanes' reset feeds at the clock stage with the release timed in the flow, tap the top memories from buffers, and trim the memory and clock-mux taps on the routed chip in a stage of its own. On the ECO chip made again on them, the POLARITY register and ID revision 0x0002 are made on metal and via layers alone: `make metal-chip` maps a patch onto the spares, routes the changed nets with every other net held, and keeps every base layer and TopMetal1 and TopMetal2 of the product chip, which `make metal-xor` checks ([runs/metal_polarity.rst](runs/metal_polarity.rst)). The layouts of this state do not yet meet release 1.2's targets: the flat clock skew is 0.651 ns, the top memories' leads and the lanes' accumulator read paths miss, and the metal-only chip misses setup by 1.23 ns on the POLARITY write path; those records give the causes. No release run has been made.
+
 ## Release 1.2
 
 Release 1.2 is commit c5b65f4. It rebuilds both clock trees on the frozen RTL to a skew budget and a clock power budget ([doc/specification.rst](doc/specification.rst), Floorplan and clocking): one root point feeds the four lanes at equal depth and wire length, the top's trees are balanced a branch at a time with delay cells, and every share is trimmed to its target less the offset between the placement estimate and the routed layout ([runs/clock_tree.rst](runs/clock_tree.rst)). The flat clock skew fell from 0.600 to 0.415 ns at the slow corner (0.227 ns fast) in every mode, and the clock networks' power from 8.21 to 6.45 mW. The route stage now ends by feeding the lanes' `rst_n` and `test_mode` pins by trees of their own, so that TEST_MODE releases every lane on one clock edge, and `make test-release` times that release on the layout ([runs/test_release.rst](runs/test_release.rst)); a first candidate, 74e4d1c, failed the simulation with the layout's delays there and is not a release. The SAMPLE_LOST ECO of release 1.1 was made again with the same script, extended for full reset and scan-enable nets, on the new routed chip. On a clean clone of c5b65f4, with `build/` empty and the locked limits beside it, one `make signoff` ended with exit 0 after 87.1 minutes: SIGNOFF PASS at the lane (30 groups), the chip (31) and the ECO chip (32), every own check and case passing, and the items that `signoff/pending` lists (memory clock leads and the shift group's median, 1 to 13 ps outside their 20 ps trim tolerance) reported open; `make handoff` and `make eco-handoff` then packed the views with manifests of that commit ([runs/release_1.2.rst](runs/release_1.2.rst)).
@@ -54,6 +58,7 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 
 ## Open items
 
+- Release 1.3's layouts (above, in work): flat skew 0.651 ns against 0.6, the parameter memory's read registers behind their gate 0.30 ns after the top's median, with a spare cluster in their band; the lanes' accumulator read paths 0.345 ns against 0.4; TEST_MODE's release in the lanes -0.27 to -0.51 ns at the slow corner; chip clock power 0.05 mW over release 1.2's plus the spare flops' share; the metal-only chip's setup -1.23 ns (listed in `signoff/pending`) ([runs/spare_cells.rst](runs/spare_cells.rst), [runs/metal_polarity.rst](runs/metal_polarity.rst)).
 - The top memories' clock leads miss their 20 ps trim tolerance: the parameter memory (0.267 ns) and epoch memory 0 (0.278 ns) against 0.30 ns, because each lead follows the cells of its delay chain, which the placement estimate reads 0.04 to 0.10 ns differently. The shift group (the SPI and sample registers behind the clock muxes) sits -0.021 ns from the target against 0.02 ns, after the route stage's reset feeds moved it by 3 ps. They stand in `signoff/pending`, and `make flat-timing` reports them open; the skew keeps 0.085 ns of the budget's 0.50 ns (`runs/clock_tree.rst`, `runs/test_release.rst`).
 - The chip's hold slack is +0.019 ns at the fast corner, against +0.080 ns in release 1.1.
 - A trunk along the lane was weighed only at the placement estimate, as a first cut without repeaters, and not routed.
@@ -76,9 +81,10 @@ You need the installed sign-off command `signoff` (it judges the design; the pro
 | `make test` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow through global placement of both levels, the floorplan check, equivalence of the placed lane and the synthesized chip with their RTL, the four-state check, and sign-off's early checks on both placed levels |
 | `make synth` | synthesis of the lane and the chip |
 | `make chip` | both levels to GDS, with the lane's LEF and Liberty views |
-| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks, each with the bad input that it must fail: `scan-sim`, `xcheck`, `xcheck-gates`, `utilization`, `antenna` and `pads` beside the chip's sign-off, `flat-timing`, `current-density`, `sdf-sim` and `test-release` after it; then the ECO chip of release 1.1, built and signed off beside the chip, with its own checks and mutants |
+| `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks, each with the bad input that it must fail: `scan-sim`, `xcheck`, `xcheck-gates`, `utilization`, `antenna` and `pads` beside the chip's sign-off, `flat-timing`, `current-density`, `sdf-sim` and `test-release` after it; then the ECO chip of release 1.1, built and signed off beside the chip, with its own checks and mutants, and the metal-only chip made on it, with its own |
 | `make handoff` | the hand-off views of both routed levels into `build/handoff/`, with a manifest and consistency checks ([doc/integration.rst](doc/integration.rst)) |
 | `make eco-chip`, `make eco-signoff`, `make eco-handoff` | the ECO chip from the released routed chip, its sign-off and own checks, and its hand-off views into `build/handoff_eco/` |
+| `make metal-chip`, `make metal-signoff`, `make metal-handoff` | the metal-only chip (POLARITY on the ECO chip's spares), its sign-off and own checks (those of the ECO chip, `metal-mutants`, `metal-xor`, `metal-equiv` and their cases), and its hand-off views with the mask list into `build/handoff_metal/` |
 | `make docs` | the chip and lane pictures, the pad list and the bond diagram, from the routed layouts |
 | `make correlate` | the flow's routed chip timing against sign-off's, endpoint by endpoint in each mode |
 | `make cells-by-unit`, `make mutant-equiv`, `make mutant-prove` | standard cells by unit from synthesis; the proofs of surviving mutants |
