@@ -1,19 +1,19 @@
 name,figure,value
 corr_lane,bench_bist_cycles,2573
 corr_lane,bench_lane_block_cycles,110
-corr_lane,cell_area_um2,147384
+corr_lane,cell_area_um2,151172
 corr_lane,core_area_um2,333663
 corr_lane,die_area_um2,345199
-corr_lane,excepted_endpoints,448
+corr_lane,excepted_endpoints,466
 corr_lane,exceptions,6
-corr_lane,hold_slack_ns,0.10009
+corr_lane,hold_slack_ns,0.085229
 corr_lane,max_delays_ns,47.518
 corr_lane,period_ns,7.518
-corr_lane,power_mw,6.34188
-corr_lane,setup_slack_ns,0.461767
+corr_lane,power_mw,6.47891
+corr_lane,setup_slack_ns,0.246113
 corr_lane,synth_cells,5611
-corr_lane,timed_endpoints,11340
-corr_lane,wire_length_um,670282
+corr_lane,timed_endpoints,11403
+corr_lane,wire_length_um,689193
 osoyoos_corr,bench_bist_cycles,2573
 osoyoos_corr,bench_lane_block_cycles,110
 osoyoos_corr,cell_area_um2,334225
@@ -31,16 +31,16 @@ osoyoos_corr,timed_endpoints,24742
 osoyoos_corr,wire_length_um,1.84263e+06
 osoyoos_corr_eco,bench_bist_cycles,2573
 osoyoos_corr_eco,bench_lane_block_cycles,110
-osoyoos_corr_eco,cell_area_um2,335989
+osoyoos_corr_eco,cell_area_um2,343361
 osoyoos_corr_eco,core_area_um2,2.77812e+06
 osoyoos_corr_eco,die_area_um2,5.7252e+06
-osoyoos_corr_eco,excepted_endpoints,2874
+osoyoos_corr_eco,excepted_endpoints,2936
 osoyoos_corr_eco,exceptions,15
-osoyoos_corr_eco,hold_slack_ns,0.018636
+osoyoos_corr_eco,hold_slack_ns,0.066623
 osoyoos_corr_eco,max_delays_ns,59.518
 osoyoos_corr_eco,period_ns,7.518
-osoyoos_corr_eco,power_mw,29.6472
-osoyoos_corr_eco,setup_slack_ns,0.369985
+osoyoos_corr_eco,power_mw,30.7256
+osoyoos_corr_eco,setup_slack_ns,0.302396
 osoyoos_corr_eco,synth_cells,13869
-osoyoos_corr_eco,timed_endpoints,24862
-osoyoos_corr_eco,wire_length_um,1.85145e+06
+osoyoos_corr_eco,timed_endpoints,25079
+osoyoos_corr_eco,wire_length_um,1.87195e+06
