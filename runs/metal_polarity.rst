@@ -1,7 +1,7 @@
 POLARITY as a metal-only change
 ===============================
 
-Release 1.3 adds the POLARITY register (0x000B: IRQ_LOW and EPOCH_LOW, section "Pin polarity" of ``doc/interface.rst``) and ID revision 0x0002 to the product chip, the ECO chip with SAMPLE_LOST, on metal and via layers alone. The RTL, model and bench changes stand in ``eco/pin_polarity/`` as patches that ``make metal-src`` applies to a copy after SAMPLE_LOST's. The figures below come from the layouts built by ``make chip``, ``make eco-chip`` and ``make metal-chip`` in one working tree on 2026-12-26, at the flow of commit 0e7dab4 with the record of this file's commit, not from a release run.
+Release 1.3 adds the POLARITY register (0x000B: IRQ_LOW and EPOCH_LOW, section "Pin polarity" of ``doc/interface.rst``) and ID revision 0x0002 to the product chip, the ECO chip with SAMPLE_LOST, on metal and via layers alone. The RTL, model and bench changes stand in ``eco/pin_polarity/`` as patches that ``make metal-src`` applies to a copy after SAMPLE_LOST's. The figures below come from the layouts built by ``make chip``, ``make eco-chip`` and ``make metal-chip`` in one working tree on 2026-12-26 (the lane, the chip and the ECO chip with the flow of commit 0e7dab4, the metal-only chip with that of c05ce5f), not from a release run.
 
 The change at gate level
 ------------------------
@@ -31,7 +31,7 @@ The changed nets, 156 of them with the tie nets that lost their loads and the ol
 
 Two tries did not route:
 
-- On Metal2 and Metal3 alone the global route overflowed in the register file's region, because nets of the product chip that gain a load are routed again whole, and 65 of them run across the register file. The routing layers are therefore Metal2 to Metal5, the route stage's signal layers (``::metal(route_layers)``).
+- On Metal2 and Metal3 alone the global route overflowed in the register file's region, because nets of the product chip that gain a load are routed again whole, and the patch reuses 65 of them. The routing layers are therefore Metal2 to Metal5, the route stage's signal layers (``::metal(route_layers)``).
 - The output pin of ``spare_c3_a22oi_1_2`` had no access point past the held wiring. The make rule leaves such a spare out and makes the edit again, and the second round routed with no violation (``build/metal/osoyoos_corr/excluded_spares.txt``).
 
 Layers and masks
