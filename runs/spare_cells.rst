@@ -130,7 +130,7 @@ What failed or went unchecked
 -----------------------------
 
 - The flat clock skew (0.651 ns), the top memories' leads and the lanes' accumulator read paths miss on this layout (above), and the chip's clock power is 0.05 mW over release 1.2's plus the spare flops' share; the chip's hold slack is +0.067 ns at the fast corner, short of release 1.1's +0.080 ns.
-- The chip's own whole sign-off with ``--record`` ran beside the lane's, whose folder it read while that run rewrote it, so its LVS item of the lane stopped; the other checks are in its log.
+- The chip's own whole sign-off with ``--record`` is not usable: it ran beside the lane's, whose folder it read while that run rewrote it, so its LVS item of the lane stopped, the levels check found no judgement of the lane's GDS, and its workload power came out at 4.71 mW without the lanes. Its DRC also reported 8,192 Metal1 pin markers off the 5 nm grid near (1404, 1341) um, which the ECO chip's DRC, on the same lanes and top, did not; this was not traced. Its figures were not recorded. Setup (+0.302 ns) and hold (+0.102 ns at the fast corner) passed in it. The ECO chip, this chip with SAMPLE_LOST, signed off with SIGNOFF PASS.
 - The lane's setup slack fell from +0.462 to +0.246 ns. The register cluster sits at the center of the sequencer's registers and the general ones over the dump, held from the first placement on, so the timing-driven placement places the sequencer's and the dump's logic around them. The slack still passes; no other place for the clusters was tried.
 - The grid does not guarantee that every row lies within a set distance of a cluster (the worst register of the top lies 307 um from one); a grid by rows was not built (DR SP-2).
 - No spare flop is on SCLK or SAMPLE_CLK, so a change in those domains needs new base layers (DR SP-3).
