@@ -85,7 +85,7 @@ The first mapping put seven loads on nets of the product chip that were already 
 
 Each spare is a drive-1 cell at the end of a long wire, and the command address arrives 0.5 ns late through its clock gate. Three mappings were tried: each gate nearest the nets that feed it (-1.45 ns), nearest what it feeds, from the endpoints back (-1.23 ns, kept), and half way between (-1.97 ns). The miss stands in ``signoff/pending`` under ``osoyoos_corr_metal:slack``, and the change is open. Hold (+0.087 ns), slew, load and fanout passed in the same run.
 
-A whole run of the metal-only chip with ``--record`` was started on this layout; its verdict was not in when this record was written.
+A whole run of the metal-only chip with ``--record`` on this layout had passed 27 groups when this record was written, among them lock, design, structure, frozen, routing, placement, grid, antenna, crossings, equiv, rtl, bench, coverage, gatesim, mutants, LVS, IR drop, power and electrical; slack (the listed miss) and DRC had not reported, so its figures were not recorded. ``make metal-mutants`` caught all twelve mutants and ``make metal-mutants-case`` saw the comment-only patch survive.
 
 What failed or went unchecked
 -----------------------------
