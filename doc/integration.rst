@@ -340,7 +340,7 @@ With TEST_MODE at 1 and SCAN_EN at 0 the whole chip also works on CORE_CLK alone
 Memory BIST
 ~~~~~~~~~~~
 
-BIST runs under function conditions, with TEST_MODE and SCAN_EN low and CORE_CLK at 133 MHz. Keep TRACK_RESET at 0 and TEST_MODE low during a run. TRACK_RESET holds the lanes in reset, so that their memories fail, and TEST_MODE bypasses it in the lanes (the bench's ``test=bist`` run shows both). You start BIST with a write of 1 to bit 0 of the BIST register (0x0009). A start is ignored while BIST runs or while TRACK_RESET is 1. STATUS (0x0007) bit 1 is set while BIST runs.
+BIST runs under function conditions, with TEST_MODE and SCAN_EN low and CORE_CLK at 133 MHz. Keep TRACK_RESET at 0 and TEST_MODE low during a run. TRACK_RESET during a run holds the lanes' BIST collars in reset, so that the lanes' memories go untested and the run can still report a pass; where the reset ends inside the run, as when TEST_MODE lifts it, the lanes' memories fail (the bench's ``test=bist`` run shows the latter). You start BIST with a write of 1 to bit 0 of the BIST register (0x0009). A start is ignored while BIST runs or while TRACK_RESET is 1. STATUS (0x0007) bit 1 is set while BIST runs.
 
 The run takes about 2,600 core cycles against the specification's limit of 20,000 (2,573 in the bench run ``test=bist``). When it ends, BIST_DONE rises and stays high until the next start or RST_N, and IRQ_STATUS bit 3 is set, which raises IRQ when IRQ_ENABLE bit 3 is set. Then read the BIST register.
 

@@ -45,7 +45,7 @@ Pins
    * - MISO
      - out
      - SCLK
-     - SPI data out, changes at the falling edge; 0 when no read data is shifted
+     - SPI data out, changes at the falling edge; 0 in a frame when no read data is shifted
    * - IRQ
      - out
      - CORE_CLK
@@ -124,7 +124,7 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
    * - 0x0001
      - CONTROL
      - RW
-     - bit 0 CAPTURE_EN, bit 1 FREEZE, bit 4 TRACK_RESET, bit 5 CAPTURE_RESET; reset 0
+     - bit 0 CAPTURE_EN, bit 1 FREEZE, bit 4 TRACK_RESET, bit 5 CAPTURE_RESET; reset 0. Clearing CAPTURE_EN drops a partly captured block.
    * - 0x0002
      - CHAN_ENABLE
      - RW
@@ -140,7 +140,7 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
    * - 0x0005
      - IRQ_STATUS
      - R/W1C
-     - bit 0 RESULTS, bit 1 OVERRUN, bit 2 SETUP_DROPPED, bit 3 BIST_DONE, bit 4 EPOCH_MISSED, bit 5 SAMPLE_LOST (release 1.1)
+     - bit 0 RESULTS, bit 1 OVERRUN, bit 2 SETUP_DROPPED, bit 3 BIST_DONE, bit 4 EPOCH_MISSED (set only when FREEZE stops a swap), bit 5 SAMPLE_LOST (release 1.1)
    * - 0x0006
      - IRQ_ENABLE
      - RW
@@ -148,7 +148,7 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
    * - 0x0007
      - STATUS
      - RO
-     - bit 0 host bank (0: u_epoch_ram0), bit 1 BIST running, bit 2 tracking halted, bits 47..16 epoch number of the host bank
+     - bit 0 host bank (0: u_epoch_ram0; 1 after RST_N and TRACK_RESET, so epoch 0 goes to u_epoch_ram0), bit 1 BIST running, bit 2 tracking halted, bits 47..16 epoch number of the host bank (all ones until the first swap)
    * - 0x0008
      - OVERRUN
      - RO
@@ -156,7 +156,7 @@ Unmapped addresses read as 0 and ignore writes. Bits that are not listed read as
    * - 0x0009
      - BIST
      - RW
-     - write bit 0 = 1 to start; read: bit 0 running, bit 1 done, bit 2 pass, bits 26..16 fail map
+     - write bit 0 = 1 to start; read: bit 0 running, bit 1 done, bit 2 pass (set with done when the fail map is 0), bits 26..16 fail map
    * - 0x000A
      - BLOCK_CYCLES
      - RO, write clears
@@ -206,7 +206,7 @@ Normal operation
 
 After RST_N you load the parameter memory, set up each channel through the SETUP window, write LOOP_GAINS and IRQ_ENABLE, enable the channels, and set CAPTURE_EN. The capture starts with the sample taken at the third rising SAMPLE_CLK edge after CAPTURE_EN has reached the register file, when SAMPLE_CLK is stopped during the write (with a running clock, the second or third edge). From then on, each epoch's results raise RESULTS. You then read the host bank through the EPOCH window, check that its words 0 and 255 hold the same epoch number, and clear RESULTS.
 
-An enable change takes effect at the first block issued to the lanes after the write, or at the block after it when that block is the first of an epoch. A block is issued shortly after its last sample has been captured. A write whose 88th bit is taken between 200 ns after the first sample of block n and the last sample of block n therefore takes effect at block n, or at block n+1 when block n is the first of an epoch.
+An enable change takes effect at the first block issued to the lanes after the write, or at the block after it when that block is the first of an epoch. A block is issued shortly after its last sample has been captured. A write whose 88th bit is taken between 200 ns after the first sample of block n and the last sample of block n therefore takes effect at block n, or at block n+1 when block n is the first of an epoch. An EPOCH_BLOCKS write is taken with block 0 in the same band, so a write in block 0's band sets the length of the epoch that block 0 starts. A write that sets or releases TRACK_RESET or starts BIST acts at block n when its 88th bit is taken between 200 ns after the first sample of block n and 150 ns before its last sample (after a release, block n is block 0 of epoch 0). Those two pass a synchronizer, which is why their band ends earlier: a release needs its 88th bit about 3 core cycles before the block's last sample.
 
 Sample loss
 -----------
@@ -272,13 +272,13 @@ Resets
      - minimum length
      - ports during and after
    * - RST_N low
-     - the whole chip; register values return to their reset values
+     - the whole chip; register values return to their reset values; the memories keep their contents; a write not yet done when RST_N falls is lost
      - 4 SAMPLE_CLK cycles (245 ns), with CORE_CLK and SAMPLE_CLK running and CS_N high; SCLK may run
      - MISO and BIST_DONE low; IRQ and EPOCH low, as POLARITY's reset value 0 gives; frames are ignored until RST_N is high; the first frame after it works
    * - CS_N high
      - the SPI frame logic only (bit count, command and shift register); RST_N does not clear it, so CS_N must be high during RST_N
      - one SCLK cycle (40 ns)
-     - an unfinished write is not done; a request already made completes; after a read frame cut short, MISO keeps its last bit until the first falling SCLK edge of the next frame
+     - an unfinished write is not done; a request already made completes; MISO is free while CS_N is high
    * - TRACK_RESET = 1
      - lanes, vector engine, epoch timer, effective enables, ages, bank select; the tracking halt
      - held until written to 0; any SPI frame is longer than the 4 core cycles needed
@@ -302,7 +302,7 @@ Requests that meet
    * - host SETUP word and engine rate word
      - The engine has priority on the rate bus; the SETUP word waits until the broadcast is idle. A SETUP word for a channel whose bit is set in CHAN_ENABLE or in the effective enables is dropped and sets SETUP_DROPPED. The engine sends rate words only to channels included at their dump, so never to a channel that was disabled or held out then. A channel disabled after its dump still receives its word as its pending rate.
    * - host PARAM access and engine access
-     - The engine has priority; the host request waits (at most about 100 core cycles). A host write and an engine write of the same previous-prompt word in one epoch leave the later one, and the order is free while the channel is being dumped. A host write of a base rate or line of sight during the update (from block ``EPOCH_BLOCKS-1`` to block 2) may be used for part of that update; write them outside it.
+     - The engine has priority; the host request waits (at most about 100 core cycles). A host write and an engine write of the same previous-prompt word in one epoch leave the later one, and the order is free while the channel is being dumped. A host write of a base rate, a line of sight or LOOP_GAINS during the update (from block ``EPOCH_BLOCKS-1`` to block 2) may be used for part of that update, since the engine reads KC and KF at each dump and KCODE at each rate; write them outside it.
    * - host EPOCH read and bank swap
      - The window always reads the bank that is the host bank at the moment of the access, so a read across a swap mixes two epochs, which words 0 and 255 show. With FREEZE set no swap happens: the engine writes the next epoch into the same active bank and sets EPOCH_MISSED instead of RESULTS.
    * - BIST start while tracking
