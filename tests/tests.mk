@@ -8,7 +8,7 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 PAD_MODELS := $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 MEMORY_MODELS := tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
 
-.PHONY: equiv-lane equiv-lane-case equiv-chip xcheck xcheck-case xcheck-gates xcheck-gates-case scan-sim scan-sim-case
+.PHONY: equiv-lane equiv-lane-case equiv-lane-rule-case equiv-spare-case equiv-chip xcheck xcheck-case xcheck-gates xcheck-gates-case scan-sim scan-sim-case
 
 # A check judges the stage that is there, and builds it only where it is
 # missing, so that a layout older than the RTL fails rather than being redone.
@@ -33,17 +33,22 @@ EQUIV_LANE_CASE := tests/cases/equiv/lane_and_to_or.sed
 define equiv_lane_prepare
 	@echo "equiv: corr_lane netlist of $(LANE_DIR)/place.odb"
 	@$(call stage_netlist,$(LANE_DIR)/place.odb,$(EQUIV_LANE_PREP)/place.v)
-	@tests/equiv/drop_ports.py $(EQUIV_LANE_PREP)/place.v $(EQUIV_LANE_PREP)/netlist.v --top corr_lane --port scan_out
+	@tests/equiv/drop_ports.py $(EQUIV_LANE_PREP)/place.v $(EQUIV_LANE_PREP)/ported.v --top corr_lane --port scan_out
+	@tests/equiv/drop_spares.py $(EQUIV_LANE_PREP)/ported.v $(EQUIV_LANE_PREP)/netlist.v --top corr_lane \
+		--spare '$(EQUIV_SPARE_FLOPS)' --tie '$(EQUIV_SPARE_TIES)'
 	@echo "equiv: corr_lane reference from the RTL"
 	@$(call equiv_ref_command,corr_lane,$(EQUIV_LANE_PREP)/reference.v,$(SYNTH_LIBS_corr_lane),$(LANE_RTL),,scan_out) \
 		> $(EQUIV_LANE_PREP)/reference.log 2>&1 || { tail -n 20 $(EQUIV_LANE_PREP)/reference.log; exit 1; }
 endef
 
-# The lane's spare flops have no partner in the RTL. Their outputs reach only
-# the scan chain, and the guard against pulses that the RTL lacks refuses a
-# register without a partner, so the lane is proved with that guard off, as
-# the chip is.
-equiv_lane_job = $(call equiv_job_command,$(1),corr_lane,$(EQUIV_LANE_PREP)/reference.v,$(2),$(SYNTH_LIBS_corr_lane),clk,scan_en=0,$(LANE_SYNTH_DIR)/stages,control_rule=off $(EQUIV_KEYS),$(3))
+# The lane's spare flops have no partner in the RTL, and the guard against
+# pulses that the RTL lacks refuses a register without one. They are checked
+# on their own (data input tied, output on scan inputs alone) and taken out
+# of a copy of the netlist, their chain closed over them, so that every other
+# register is proved with the guard on.
+EQUIV_SPARE_FLOPS := spare_c*_sdf*
+EQUIV_SPARE_TIES := spare_c*_tie*
+equiv_lane_job = $(call equiv_job_command,$(1),corr_lane,$(EQUIV_LANE_PREP)/reference.v,$(2),$(SYNTH_LIBS_corr_lane),clk,scan_en=0,$(LANE_SYNTH_DIR)/stages,$(EQUIV_KEYS),$(3))
 
 equiv-lane: $(call built_if_missing,$(LANE_DIR)/place.odb)
 	$(equiv_lane_prepare)
@@ -57,6 +62,45 @@ equiv-lane-case: $(call built_if_missing,$(LANE_DIR)/place.odb)
 	test "$$changed" -eq 1 || { echo "equiv: $(EQUIV_LANE_CASE) changed $$changed lines, not one"; exit 1; }
 	@echo "equiv: $(EQUIV_LANE_CASE) applied, which must give exit 1"
 	@$(call equiv_lane_job,$(CHECK_DIR)/equiv_lane_case,$(EQUIV_LANE_PREP)/netlist_case.v,1)
+
+# A register that the RTL lacks, on the lane's clock, reset and scan-enable
+# trees and in its chain: one spare flop renamed, so that it is not taken
+# out by name. Its output reaches only the chain, so the logic is the same
+# and the job with the guard off passes it; only the guard fails it, as a
+# register with no partner whose clock and clear it cannot judge. The case
+# runs the job both ways.
+EQUIV_LANE_RULE_CASE := tests/cases/equiv/lane_extra_flop.sed
+equiv_lane_rule_off = $(call equiv_job_command,$(1),corr_lane,$(EQUIV_LANE_PREP)/reference.v,$(2),$(SYNTH_LIBS_corr_lane),clk,scan_en=0,$(LANE_SYNTH_DIR)/stages,control_rule=off $(EQUIV_KEYS),$(3))
+
+equiv-lane-rule-case: $(call built_if_missing,$(LANE_DIR)/place.odb)
+	$(equiv_lane_prepare)
+	@sed -f $(EQUIV_LANE_RULE_CASE) $(EQUIV_LANE_PREP)/ported.v > $(EQUIV_LANE_PREP)/ported_rule_case.v
+	@changed=$$(diff $(EQUIV_LANE_PREP)/ported.v $(EQUIV_LANE_PREP)/ported_rule_case.v | grep -c '^>'); \
+	test "$$changed" -eq 1 || { echo "equiv: $(EQUIV_LANE_RULE_CASE) changed $$changed lines, not one"; exit 1; }
+	@tests/equiv/drop_spares.py $(EQUIV_LANE_PREP)/ported_rule_case.v $(EQUIV_LANE_PREP)/netlist_rule_case.v --top corr_lane \
+		--spare '$(EQUIV_SPARE_FLOPS)' --tie '$(EQUIV_SPARE_TIES)'
+	@echo "equiv: $(EQUIV_LANE_RULE_CASE) applied; with the guard off it must pass"
+	@$(call equiv_lane_rule_off,$(CHECK_DIR)/equiv_lane_rule_off,$(EQUIV_LANE_PREP)/netlist_rule_case.v,0)
+	@echo "equiv: with the guard on it must fail on the extra register"
+	@$(call equiv_lane_job,$(CHECK_DIR)/equiv_lane_rule_case,$(EQUIV_LANE_PREP)/netlist_rule_case.v,2)
+	@grep -q 'control-hazard extra_sdfrbpq_1_0 ' $(CHECK_DIR)/equiv_lane_rule_case/eqcheck.out \
+		|| { echo "equiv: the guard did not name the extra register"; exit 1; }
+	@echo "equiv: the guard failed the extra register, as it must"
+
+# The spare check before the job: a spare flop whose output reaches logic
+# must fail it
+EQUIV_SPARE_CASE := tests/cases/equiv/spare_q_to_logic.sed
+
+equiv-spare-case: $(call built_if_missing,$(LANE_DIR)/place.odb)
+	$(equiv_lane_prepare)
+	@sed -f $(EQUIV_SPARE_CASE) $(EQUIV_LANE_PREP)/ported.v > $(EQUIV_LANE_PREP)/ported_spare_case.v
+	@changed=$$(diff $(EQUIV_LANE_PREP)/ported.v $(EQUIV_LANE_PREP)/ported_spare_case.v | grep -c '^>'); \
+	test "$$changed" -eq 1 || { echo "equiv: $(EQUIV_SPARE_CASE) changed $$changed lines, not one"; exit 1; }
+	@if tests/equiv/drop_spares.py $(EQUIV_LANE_PREP)/ported_spare_case.v $(EQUIV_LANE_PREP)/netlist_spare_case.v \
+		--top corr_lane --spare '$(EQUIV_SPARE_FLOPS)' --tie '$(EQUIV_SPARE_TIES)'; then \
+		echo "equiv: the spare check passed a spare flop that drives logic"; exit 1; \
+	fi
+	@echo "equiv: the spare check failed a spare flop that drives logic, as it must"
 
 # Chip synthesis, with the lanes as black boxes
 
