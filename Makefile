@@ -145,7 +145,7 @@ test:
 	$(SIGNOFF) run signoff/osoyoos_corr.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/osoyoos_corr.ci
 	$(MAKE) flow-place
 	$(MAKE) flow-check flow-check-case
-	$(MAKE) equiv-lane equiv-lane-case equiv-chip
+	$(MAKE) equiv-lane equiv-lane-case equiv-lane-rule-case equiv-spare-case equiv-chip
 	$(MAKE) xcheck xcheck-case
 	$(MAKE) utilization-case current-density-case
 	$(MAKE) early
