@@ -182,7 +182,7 @@ endef
 
 $(CHIP_DIR)/trim.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/route.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/trim.tcl \
 		$(FLOW)/osoyoos_corr/trim_measure.tcl $(FLOW)/osoyoos_corr/reset_feed.tcl $(LAYOUT_DEF_corr_lane) \
-		$(SDC_FILES_osoyoos_corr)
+		$(SDC_FILES_osoyoos_corr) $(BONDPAD_LIBS)
 	@mkdir -p $(TRIM_DIR)
 	@$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only parasitics --out $(TRIM_SIGNOFF_LANE) \
 		> $(TRIM_DIR)/signoff_corr_lane.log 2>&1 || { tail -n 20 $(TRIM_DIR)/signoff_corr_lane.log; exit 1; }
