@@ -633,7 +633,7 @@ Every step that times the design or writes a view reads one set of Liberty files
 
 The routed levels are extracted once with the platform's OpenRCX rules, the same rules file that sign-off reads, and each corner reads that extraction with its capacitance scaled as sign-off scales its corners (maximum RC at slow, minimum at fast, resistance nominal). Nets without wires, the pad nets that abut, keep no extracted capacitance. The route stages time both corners on these files, the lane's timing views are written one corner a session from them, and the hand-off SPEF of each corner is the same file. The bond pad's generated view (0.1 pF) is read from placement on, so the clock and port paths through the pads carry its load in the flow as in sign-off.
 
-Signals use Metal1 to Metal5. Each lane has Metal1 rails, Metal5 straps over its macros and its logic, and TopMetal1 straps with its supply pins on TopMetal1. The chip has a TopMetal1 and TopMetal2 mesh with a core ring fed by the 20 core supply pads, and TopMetal2 joins each lane's TopMetal1 pins.
+Signals use Metal1 to Metal5. Each lane has Metal1 rails joined straight to TopMetal1 straps, which are its supply pins, and Metal5 straps over its memories alone, which join their Metal4 supply pins to TopMetal1; Metal2 to Metal5 carry no supply strap over the logic. The chip has a TopMetal1 and TopMetal2 mesh with a core ring fed by the 20 core supply pads, and TopMetal2 joins each lane's TopMetal1 pins.
 
 Cells by unit
 ~~~~~~~~~~~~~

@@ -15,6 +15,10 @@ set targets(corr_lane) {
   chains 1
   top_signal_layer Metal5
   supply_pin_layer TopMetal1
+  supply_rail_layer Metal1
+  supply_grid_layers {TopMetal1 TopMetal2}
+  supply_memory_layer Metal5
+  supply_patch_max {1.0 12.0}
 }
 set targets(osoyoos_corr) {
   row_density_max 0.70
@@ -44,6 +48,10 @@ set targets(osoyoos_corr) {
   chains 4
   chain_balance 0.05
   top_signal_layer Metal5
+  supply_rail_layer Metal1
+  supply_grid_layers {TopMetal1 TopMetal2}
+  supply_memory_layer Metal5
+  supply_patch_max {1.0 12.0}
 }
 set target $targets($level)
 
@@ -222,6 +230,66 @@ foreach net [$block getNets] {
   }
 }
 result "signal wires" [expr {[llength $high_nets] == 0}] "[llength $high_nets] nets above [dict get $target top_signal_layer]"
+
+# Hold the supply straps to the grid's layers: the cells' rails, the grid
+# layers anywhere, and the memory layer only over the memories and their
+# keep-outs. Vias may stand anywhere.
+set rail_layer [dict get $target supply_rail_layer]
+set grid_layers [dict get $target supply_grid_layers]
+set memory_layer [dict get $target supply_memory_layer]
+set memory_boxes {}
+foreach inst [insts_of_master RM_IHPSG13_*] {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  lappend memory_boxes [list [expr {$x0 - $halo_x - 0.01}] [expr {$y0 - $halo_y - 0.01}] \
+    [expr {$x1 + $halo_x + 0.01}] [expr {$y1 + $halo_y + 0.01}]]
+}
+set patch_max [dict get $target supply_patch_max]
+set straps 0
+set patches 0
+set stray {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      # The grid builder pads a via stack with thin patches of metal, at most
+      # as long as the widest strap or ring above; they are part of the via
+      # stack, not straps
+      set layer [[$sbox getTechLayer] getName]
+      set sides [lsort -real [list [um [$sbox getDX]] [um [$sbox getDY]]]]
+      if {[$sbox getWireShapeType] eq "DRCFILL" && [lindex $sides 0] <= [lindex $patch_max 0]
+          && [lindex $sides 1] <= [lindex $patch_max 1]} {
+        incr patches
+        continue
+      }
+      incr straps
+      if {$layer eq $rail_layer || $layer in $grid_layers} {
+        continue
+      }
+      set inside 0
+      if {$layer eq $memory_layer} {
+        lassign [box_um $sbox] x0 y0 x1 y1
+        foreach memory $memory_boxes {
+          lassign $memory mx0 my0 mx1 my1
+          if {$x0 >= $mx0 && $y0 >= $my0 && $x1 <= $mx1 && $y1 <= $my1} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {!$inside} {
+        lassign [box_um $sbox] x0 y0 x1 y1
+        lappend stray [format "%s %s (%.2f %.2f %.2f %.2f)" [$net getName] $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+result "supply straps" [expr {$straps > 0 && [llength $stray] == 0}] \
+  "$straps supply shapes and $patches via patches, [llength $stray] outside $rail_layer rails, [join $grid_layers {, }] and $memory_layer over memories [lrange $stray 0 1]"
 
 # Lane ports: west edge, layers, spread, clock at mid-height
 if {$level eq "corr_lane"} {

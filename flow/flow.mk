@@ -221,15 +221,36 @@ flow-check: $(LANE_DIR)/place.odb $(CHIP_DIR)/place.odb
 	LEVEL=corr_lane DEF=$(LANE_DIR)/place.def $(CHECK_RUN)
 	LEVEL=osoyoos_corr DEF=$(CHIP_DIR)/place.def $(CHECK_RUN)
 
-# Show that the check fails on a lane with its memories and ports misplaced
+# Show that the check fails on a lane with its memories and ports misplaced,
+# and on the placed lane with its grid built as it was up to release 1.3's
+# spare-cell layouts, with supply straps on Metal4 and Metal5 over its logic,
+# where the supply straps must be its only failure
 CHECK_CASE := tests/cases/floorplan/lane_misplaced.def
+GRID_CASE := tests/cases/floorplan/lane_old_grid.tcl
+GRID_CASE_DIR := $(BUILD)/checks/floorplan_case
 
-flow-check-case: $(FLOW)/check_floorplan.tcl $(CHECK_CASE)
+flow-check-case: $(FLOW)/check_floorplan.tcl $(CHECK_CASE) $(GRID_CASE) $(LANE_DIR)/place.odb
 	@echo "flow: floorplan check on $(CHECK_CASE), which must fail"
 	@if LEVEL=corr_lane DEF=$(CHECK_CASE) $(CHECK_RUN); then \
 		echo "flow: the check passed a bad floorplan"; exit 1; \
 	else \
 		echo "flow: the check failed the bad floorplan, as it must"; \
+	fi
+	@mkdir -p $(GRID_CASE_DIR)
+	@echo "flow: the placed lane with its old grid ($(GRID_CASE)), which must fail on its supply straps alone"
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) DEF=$(LANE_DIR)/place.def OUT=$(GRID_CASE_DIR)/lane_old_grid.def \
+		$(OPENROAD) -no_init -no_splash -exit $(GRID_CASE) > $(GRID_CASE_DIR)/grid.log 2>&1 \
+		|| { tail -n 20 $(GRID_CASE_DIR)/grid.log; exit 1; }
+	@if LEVEL=corr_lane DEF=$(GRID_CASE_DIR)/lane_old_grid.def $(CHECK_RUN) > $(GRID_CASE_DIR)/check.log 2>&1; then \
+		echo "flow: the check passed the old grid"; exit 1; \
+	fi
+	@grep 'FAIL' $(GRID_CASE_DIR)/check.log
+	@if grep 'FAIL ' $(GRID_CASE_DIR)/check.log | grep -qv 'FAIL  supply straps'; then \
+		echo "flow: the check failed the old grid, but not on its supply straps alone"; exit 1; \
+	elif grep -q 'FAIL  supply straps' $(GRID_CASE_DIR)/check.log; then \
+		echo "flow: the check failed the old grid on its supply straps, as it must"; \
+	else \
+		echo "flow: the check failed the old grid without a result"; exit 1; \
 	fi
 
 include $(FLOW)/handoff.mk

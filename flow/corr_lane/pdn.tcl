@@ -14,19 +14,14 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build rails, Metal5 straps and TopMetal1 straps, which become the pins.
-# Metal5 runs parallel to the rails, so short Metal4 straps join the two.
+# Build rails and TopMetal1 straps, which become the pins. The rails join
+# TopMetal1 straight, as the chip's do, so that Metal2 to Metal5 stay signal
+# layers over the logic.
 define_pdn_grid -name lane -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid lane -layer Metal1 -width $::grid(rail_width) -followpins
-add_pdn_stripe -grid lane -layer Metal4 -width $::grid(metal4_width) \
-  -pitch $::grid(metal4_pitch) -offset [expr {$::grid(metal4_pitch) / 4}]
-add_pdn_stripe -grid lane -layer Metal5 -width $::grid(metal5_width) \
-  -pitch $::grid(metal5_pitch) -offset $::grid(metal5_offset)
 add_pdn_stripe -grid lane -layer TopMetal1 -width $::grid(topmetal1_width) \
   -pitch $::grid(topmetal1_pitch) -offset [expr {$::grid(topmetal1_pitch) / 4}]
-add_pdn_connect -grid lane -layers {Metal1 Metal4}
-add_pdn_connect -grid lane -layers {Metal4 Metal5}
-add_pdn_connect -grid lane -layers {Metal5 TopMetal1}
+add_pdn_connect -grid lane -layers {Metal1 TopMetal1}
 
 # Cross the memories' Metal4 supply pins with Metal5 straps
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist} \

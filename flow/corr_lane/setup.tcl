@@ -70,12 +70,6 @@ set ::spare(radius) 50.0
 
 # Power grid
 set ::grid(rail_width) 0.44
-set ::grid(metal4_width) 1.6
-set ::grid(metal4_pitch) 50.4
-set ::grid(metal5_width) 1.6
-set ::grid(metal5_pitch) 30.24
-# Center the Metal5 straps between two rails
-set ::grid(metal5_offset) 12.43
 set ::grid(macro_metal5_width) 2.0
 set ::grid(macro_metal5_pitch) 8.0
 set ::grid(topmetal1_width) 3.2
