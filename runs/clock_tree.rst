@@ -142,7 +142,7 @@ The spine was replaced by one root point in the west channel: two pair buffers f
      - 1,091; 51, 150, 770, 16
      - +0.368 / +0.103, one repair buffer at 311.5 fF
    * - 13
-     - route-stage load margin of a third; the param memory's offset corrected
+     - the param memory's offset corrected; a route-stage load margin of a third (``::repair(route_cap_margin)``) was set in the settings, but no script read it, and the route stage repaired with the fifth of ``::repair(shift_design_margin)`` as before
      - 0.421 / 0.241, 0.455
      - 2.384 / 2.806
      - 2.396 / 6.569

@@ -228,13 +228,11 @@ set ::repair(hold_margin) 0.13
 # into the core lost 0.1 ns of hold from the tree to the routed layout
 set ::repair(shift_hold_margin) 0.2
 # Keep a fifth of each slew and load limit in hand in scan shift, which is
-# repaired only here: routed and extracted at the slow corner, a scan enable
-# net came to 324 fF on a 300 fF limit
+# repaired only at the clock stage and on the global routes: routed and
+# extracted at the slow corner, a scan enable net came to 324 fF on a 300 fF
+# limit. Loads that the global routes still underestimate are repaired on the
+# detailed routes (route.tcl)
 set ::repair(shift_design_margin) 20
-# Keep a third of each load limit in hand on the routes: a repair buffer
-# whose global route gave under 240 fF came to 311.5 fF extracted at the
-# slow corner, on a 300 fF limit
-set ::repair(route_cap_margin) 35
 
 # Routing
 set ::route(signal_layers) Metal2-Metal5
