@@ -259,7 +259,10 @@ proc fanout {net} {
 # A net with room for one more load, logically the given one: the net itself,
 # or a tap that this stage adds beside its driver on the driver's input net,
 # of the driver's own master, so that a clock tap sits at the same depth of
-# the tree as the leaf it relieves
+# the tree as the leaf it relieves. The driver may be a buffer or an
+# inverter, which repair also strings into reset and scan-enable trees; a
+# tap of the driver's own master on its input gives the net's own value
+# either way.
 set ::taps {}
 set ::tap_count 0
 proc room_on {net x y} {
@@ -272,8 +275,12 @@ proc room_on {net x y} {
   }
   set leaf [$driver getInst]
   set master [[$leaf getMaster] getName]
-  if {![string match sg13g2_buf_* $master]} {
-    flow_fail "net [$net getName] is full and driven by $master [$leaf getName], not a buffer"
+  if {[string match sg13g2_buf_* $master]} {
+    set output_pin X
+  } elseif {[string match sg13g2_inv_* $master]} {
+    set output_pin Y
+  } else {
+    flow_fail "net [$net getName] is full and driven by $master [$leaf getName], not a buffer or an inverter"
   }
   set parent [[$leaf findITerm A] getNet]
   if {[dict exists $::taps [$net getName]]} {
@@ -302,7 +309,7 @@ proc room_on {net x y} {
     $output setNonDefaultRule [$net getNonDefaultRule]
   }
   [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $output
+  [$buffer findITerm $output_pin] connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend ::new_insts $buffer
