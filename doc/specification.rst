@@ -604,7 +604,7 @@ The top keeps a free slot at every clock leaf (cluster size 7), so a change ther
 
 The spares take 0.71% of the core (19,699 of 2,778,822 um2). The plan's starting utilization with every flop at its scan flop's area is 52.85% without them and 53.56% with them. The floorplan is sized before the spares are added, and the 0.56 points over the 53% target are accepted, since the utilization check allows 54%. The 67 spare flops are 0.8% of the chip's 8,230 chained flops, and the spares leak 1.0 uW at the slow corner, which is below the power figure's resolution. Their clock power and the layouts' figures are measured in ``runs/spare_cells.rst``.
 
-A metal-only change alters Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal1 to Metal5. A spare's input pin leaves its tie on Metal1 and Via1, and its new wiring runs on the signal layers. Existing nets that gain a load are routed again whole, and their old wiring ran on Metal2 to Metal5, so those layers change where it lay; on Metal2 and Metal3 alone the register file's region overflowed at global route. Every other layer stays as the base: the front-end layers, Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+A metal-only change alters Metal1 to Metal5 and Via1 to Via4, with the metal fill of Metal1 to Metal5. A spare's input pin leaves its tie on Metal1 and Via1, and its new wiring runs on the signal layers. Existing nets that gain a load are routed again whole on Metal1 to Metal5, and their old wiring ran on Metal2 to Metal5, so those layers change where it lay; on Metal2 and Metal3 alone the register file's region overflowed at global route, and without Metal1 the held wiring can wall in a rerouted net's pins. Every other layer stays as the base: the front-end layers, Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2.
 
 Timing views and corners
 ~~~~~~~~~~~~~~~~~~~~~~~~
