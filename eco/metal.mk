@@ -134,18 +134,26 @@ $(METAL_CHIP_DIR)/patch.tcl $(METAL_CHIP_DIR)/patch.rpt &: $(METAL_MAP_NETLIST) 
 
 # The edit on the product chip's routed database, then the changed nets
 # routed alone with every other net held as special wiring. Where the held
-# wiring shuts in a spare's pin, that spare is left out and the edit made
-# again, at most six times.
+# wiring shuts in a spare's pin, or where the route leaves a violation beside
+# a used spare (within 20 um of its origin), that spare is left out and the
+# edit made again, at most six times.
 METAL_ROUNDS := 1 2 3 4 5 6
 $(METAL_CHIP_DIR)/routed.def $(METAL_CHIP_DIR)/patched.def $(METAL_CHIP_DIR)/changed_nets.txt &: $(METAL_CHIP_DIR)/patch.tcl \
-		$(ECO_CHIP_DIR)/route.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/metal.tcl $(FLOW)/def_hold.py $(FLOW)/osoyoos_corr/metal_route.tcl
+		$(ECO_CHIP_DIR)/route.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/metal.tcl $(FLOW)/def_hold.py $(FLOW)/osoyoos_corr/metal_route.tcl \
+		$(FLOW)/metal_blame.py
 	@rm -f $(METAL_CHIP_DIR)/excluded_spares.txt $(METAL_CHIP_DIR)/routed.def
 	@for round in $(METAL_ROUNDS); do \
 		$(MAKE) --no-print-directory metal-round || exit 1; \
 		test -f $(METAL_CHIP_DIR)/routed.def && break; \
 		spare=$$(grep -o 'No access point for spare_[^/]*' $(METAL_CHIP_DIR)/logs/metal_route.log | head -n 1 | awk '{print $$NF}'); \
-		test -n "$$spare" || { tail -n 20 $(METAL_CHIP_DIR)/logs/metal_route.out; exit 1; }; \
-		echo "flow: $$spare has a pin that the held wiring shuts in; edit again without it"; \
+		if test -n "$$spare"; then \
+			echo "flow: $$spare has a pin that the held wiring shuts in; edit again without it"; \
+		else \
+			spare=$$(test -f $(METAL_CHIP_DIR)/metal_route_drc.rpt && python3 $(FLOW)/metal_blame.py \
+				--violations $(METAL_CHIP_DIR)/metal_route_drc.rpt --spares $(METAL_CHIP_DIR)/spares_used.rpt --within 20); \
+			test -n "$$spare" || { tail -n 20 $(METAL_CHIP_DIR)/logs/metal_route.out; exit 1; }; \
+			echo "flow: $$spare lies beside a violation that the route left; edit again without it"; \
+		fi; \
 		echo $$spare >> $(METAL_CHIP_DIR)/excluded_spares.txt; \
 	done; \
 	test -f $(METAL_CHIP_DIR)/routed.def || { echo "flow: FAIL, the changed nets did not route in $(words $(METAL_ROUNDS)) rounds"; exit 1; }
