@@ -179,7 +179,7 @@ docs: $(LAYOUT_DEF_osoyoos_corr) $(LAYOUT_DEF_corr_lane) flow/picture.tcl flow/p
 OWN_BESIDE := scan-sim xcheck xcheck-gates utilization antenna pads
 OWN_BESIDE_CASES := scan-sim-case xcheck-case xcheck-gates-case utilization-case antenna-case pads-case
 OWN_AFTER := flat-timing current-density sdf-sim test-release
-OWN_AFTER_CASES := flat-timing-case flat-timing-round-case flat-timing-lead-case current-density-case sdf-sim-case test-release-case
+OWN_AFTER_CASES := flat-timing-case flat-timing-round-case flat-timing-lead-case flat-timing-pending-case current-density-case sdf-sim-case test-release-case
 OWN_CHECKS := $(OWN_BESIDE) $(OWN_AFTER)
 OWN_CASES := $(OWN_BESIDE_CASES) $(OWN_AFTER_CASES)
 CHIP_SIGNOFF_LOG := $(BUILD)/signoff_osoyoos_corr.log

@@ -42,7 +42,7 @@ $(foreach corner,$(CORNERS),\
 	$(eval FLAT_LANE_SPEF_$(corner) ?= $(BUILD)/signoff/corr_lane/parasitics/$(FLAT_CORNER_$(corner)).spef))
 FLAT_SIGNOFF_REPORTS ?= corr_lane=$(BUILD)/signoff/corr_lane/report.json osoyoos_corr=$(BUILD)/signoff/osoyoos_corr/report.json
 
-.PHONY: flat-timing flat-timing-case flat-timing-round-case flat-timing-lead-case
+.PHONY: flat-timing flat-timing-case flat-timing-round-case flat-timing-lead-case flat-timing-pending-case
 
 # One session of the timer, which prints its progress and leaves its figures
 #   $(call flat_session,OUTDIR,MODE,CORNER,LANE_NETLIST)
@@ -67,8 +67,8 @@ flat_run = failed=0; rm -f $(1)/summary.tsv $(1)/report.txt; mkdir -p $(1); \
 	test $$failed -eq 0
 
 # Judge the sessions of one run; the lead tolerance at the fast corner is
-# the trim's unless given
-#   $(call flat_summary,OUTDIR,MODES,CORNERS,SKEW_LIMIT[,LEAD_TOLERANCE])
+# the trim's and the list of open items signoff/pending unless given
+#   $(call flat_summary,OUTDIR,MODES,CORNERS,SKEW_LIMIT[,LEAD_TOLERANCE[,PENDING]])
 flat_summary = python3 checks/flat_summary.py $(foreach mode,$(2),$(foreach corner,$(3),$(1)/$(mode)_$(corner))) \
 		--summary $(1)/summary.tsv --report $(1)/report.txt --clock $(FLAT_CLOCK) \
 		--insertion $(FLAT_INSERTION_NS) --skew $(4) --skew-modes $(FLAT_SKEW_MODES) \
@@ -77,7 +77,7 @@ flat_summary = python3 checks/flat_summary.py $(foreach mode,$(2),$(foreach corn
 		$(if $(filter $(FLAT_LEAD_CORNER),$(3)),--lead-corner $(FLAT_LEAD_CORNER) \
 		--lead-tolerance $(if $(5),$(5),$(FLAT_TRIM_NS))) \
 		--margin $(FLAT_MARGIN_NS) --margin-modes $(FLAT_MARGIN_MODES) \
-		--pending signoff/pending --pending-key $(FLAT_PENDING_KEY) \
+		--pending $(if $(6),$(6),signoff/pending) --pending-key $(FLAT_PENDING_KEY) \
 		--clock-cells corr_lane=$(1)/clock_cells_corr_lane.json osoyoos_corr=$(1)/clock_cells_osoyoos_corr.json \
 		--signoff $(FLAT_SIGNOFF_REPORTS)
 
@@ -122,6 +122,38 @@ flat-timing-round-case:
 	else \
 		echo "flat: the check failed, but not on the skew"; exit 1; \
 	fi
+
+# Open a listed miss only up to the figure that its row names: judge the
+# function session at the slow corner of the last run again with the skew
+# limit 1 ps under the skew that it measured, and a list of open items whose
+# row keeps open a skew 0.5 ps smaller, which must fail on the skew; then with
+# the row's figure at the skew itself, which must open it
+FLAT_PENDING_DIR := $(FLAT_DIR)/pending_case
+
+flat-timing-pending-case:
+	@test -f $(FLAT_DIR)/$(FLAT_ROUND_SESSION)/figures.tsv || { echo "flat: run make flat-timing first"; exit 1; }
+	@rm -rf $(FLAT_PENDING_DIR) && mkdir -p $(FLAT_PENDING_DIR) && cp -r $(FLAT_DIR)/$(FLAT_ROUND_SESSION) $(FLAT_DIR)/clock_cells_*.json $(FLAT_PENDING_DIR)/
+	@skew=$$(awk -F'\t' '$$1 == "skew" && $$2 == "$(FLAT_CLOCK)" {print $$3}' $(FLAT_PENDING_DIR)/$(FLAT_ROUND_SESSION)/figures.tsv); \
+	test -n "$$skew" || { echo "flat: no skew of $(FLAT_CLOCK) in $(FLAT_ROUND_SESSION)"; exit 1; }; \
+	limit=$$(python3 -c "print(f'{$$skew - 0.001:.4f}')"); \
+	shown=$$(python3 -c "print(f'{$$skew:.3f}')"); \
+	smaller=$$(python3 -c "print(f'{float(\"$$shown\") - 0.0005:.4f}')"); \
+	echo "$(FLAT_PENDING_KEY):$(FLAT_CLOCK).skew  $$smaller ns in func at slow: the case's row, smaller than the miss" \
+		> $(FLAT_PENDING_DIR)/pending_smaller; \
+	echo "$(FLAT_PENDING_KEY):$(FLAT_CLOCK).skew  $$shown ns in func at slow: the case's row, at the miss" \
+		> $(FLAT_PENDING_DIR)/pending_equal; \
+	echo "flat: skew $$shown ns judged against $$limit ns, listed open up to $$smaller ns, which must fail"; \
+	( $(call flat_summary,$(FLAT_PENDING_DIR),func,slow,$$limit,,$(FLAT_PENDING_DIR)/pending_smaller) ) \
+		> $(FLAT_PENDING_DIR)/smaller.log 2>&1; \
+	grep -qP '^$(FLAT_CLOCK)\.skew\tfunc\tslow\t.*\tmiss\t' $(FLAT_PENDING_DIR)/summary.tsv \
+		|| { echo "flat: the check opened a skew beyond its row's figure"; exit 1; }; \
+	echo "flat: the check failed the skew beyond its row's figure, as it must"; \
+	echo "flat: the same, listed open up to $$shown ns, which must open it"; \
+	( $(call flat_summary,$(FLAT_PENDING_DIR),func,slow,$$limit,,$(FLAT_PENDING_DIR)/pending_equal) ) \
+		> $(FLAT_PENDING_DIR)/equal.log 2>&1; \
+	grep -qP '^$(FLAT_CLOCK)\.skew\tfunc\tslow\t.*\topen\t' $(FLAT_PENDING_DIR)/summary.tsv \
+		|| { echo "flat: the check did not open the skew at its row's figure"; exit 1; }; \
+	echo "flat: the check opened the skew at its row's figure"
 
 # Fail a memory's fast lead 0.4 ps further from its proportion than the
 # tolerance: judge the function sessions of the last run again with the

@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import sys
 
 CORNER_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -34,6 +35,42 @@ RECORDS = {
 
 class Broken(Exception):
     pass
+
+
+MODES = ("func", "bist", "shift")
+CORNERS = ("slow", "typ", "fast")
+
+
+def parse_pending(reason):
+    """The figure, unit, modes and corners at the head of a row's reason."""
+    match = re.match(r"^([+-]?\d+(?:\.\d+)?)\s+(ns|mW)\s+in\s+(.+?)\s+at\s+(.+?)\s*:", reason)
+    if match is None:
+        return None
+    modes = [word for word in re.split(r",\s*|\s+and\s+", match.group(3)) if word]
+    corners = [word for word in re.split(r",\s*|\s+and\s+", match.group(4)) if word]
+    if not modes or not corners or any(mode not in MODES for mode in modes) \
+            or any(corner not in CORNERS for corner in corners):
+        return None
+    return {"figure": float(match.group(1)), "unit": match.group(2), "modes": modes, "corners": corners}
+
+
+def within_listed(value, limit, listed):
+    """Whether a missed figure lies no further past its limit than the listed one."""
+    try:
+        measured = round(float(value), 6)
+    except ValueError:
+        return False
+    listed = round(listed, 6)
+    match = re.match(r"^(<=|>=)\s*(\S+)$", limit)
+    if match:
+        return measured <= listed if match.group(1) == "<=" else measured >= listed
+    match = re.match(r"^(?:(\S+)\s+)?within\s+(\S+)$", limit)
+    if match:
+        target = float(match.group(1)) if match.group(1) else 0.0
+        return (measured - target) * (listed - target) > 0 and abs(measured - target) <= abs(listed - target)
+    if limit == "0":
+        return measured <= listed
+    return False
 
 
 def number(text, where):
@@ -179,22 +216,39 @@ def main():
     notes = []
     opened = []
 
-    # Figures whose misses stand in the list of open items
-    listed = set()
+    # Figures whose misses stand in the list of open items. Each row names
+    # the figure that it keeps open, its modes and its corners:
+    #   KEY:NAME  FIGURE UNIT in MODE[, MODE and MODE] at CORNER[ and CORNER]: cause
+    # and only a miss in those modes and corners, no further past its limit
+    # than that figure, is opened; a larger miss still fails.
+    listed = {}
     if options.pending:
         if not os.path.isfile(options.pending):
             print(f"flat: {options.pending} is missing")
             return 1
         with open(options.pending) as handle:
-            for line in handle:
+            for number_of_line, line in enumerate(handle, 1):
                 key = line.split()[0] if line.strip() and not line.startswith("#") else ""
-                if key.startswith(options.pending_key + ":"):
-                    listed.add(key.split(":", 1)[1])
+                if not key.startswith(options.pending_key + ":"):
+                    continue
+                row = parse_pending(line[len(key):].strip())
+                if row is None:
+                    misses.append(f"{options.pending}:{number_of_line}: row {key} does not begin "
+                                  "'FIGURE UNIT in MODES at CORNERS:'")
+                    continue
+                listed[key.split(":", 1)[1]] = row
 
     def figure(name, mode, corner, value, unit, limit, verdict, where=""):
         if verdict == "miss" and name in listed:
-            verdict = "open"
-            opened.append(f"{name} {mode} {corner}: {value} {unit} against {limit} ({where})")
+            row = listed[name]
+            if mode in row["modes"] and corner in row["corners"] and unit == row["unit"] \
+                    and within_listed(value, limit, row["figure"]):
+                verdict = "open"
+                opened.append(f"{name} {mode} {corner}: {value} {unit} against {limit} ({where}), "
+                              f"within the listed {row['figure']:g} {row['unit']}")
+            else:
+                where = (f"{where}; beyond the row of {options.pending}, which keeps {row['figure']:g} "
+                         f"{row['unit']} open in {' '.join(row['modes'])} at {' '.join(row['corners'])}")
         rows.append((name, mode, corner, value, unit, limit, verdict, where))
         if verdict == "miss":
             misses.append(f"{name} {mode} {corner}: {value} {unit} against {limit} ({where})")
@@ -488,7 +542,7 @@ def main():
         print(f"flat: and {len(misses) - 40} more misses in {options.report}")
     for item in opened:
         print(f"flat: OPEN {item}, listed in {options.pending}")
-    for name in sorted(listed - {row[0] for row in rows if row[6] == "open"}):
+    for name in sorted(set(listed) - {row[0] for row in rows if row[6] == "open"}):
         print(f"flat: {options.pending_key}:{name} is listed in {options.pending}, but nothing of it fails")
     if not sessions or misses:
         print("flat: FAIL")
