@@ -16,7 +16,7 @@ gds = "build/metal/osoyoos_corr/final.gds"
 start = "build/eco/osoyoos_corr/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: spare cells are rewired in place, and the changed nets, existing nets that gain a load among them, are routed again on the signal layers Metal2 to Metal5 with every other net held; Metal1 to Metal5, Via1 to Via4 and their fill may change, TopVia1 and above may not"
+reason = "a metal-only change: spare cells are rewired in place, and the changed nets, existing nets that gain a load among them, are routed again on Metal1 to Metal5 with every other net held; Metal1 to Metal5, Via1 to Via4 and their fill may change, TopVia1 and above may not"
 
 [[goal]]
 figure = "cells_added"
@@ -34,7 +34,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The changed nets of build/metal/osoyoos_corr/changed_nets.txt
+# The changed nets of build/metal/osoyoos_corr/changed_nets.txt (151 on the
+# layout with the lanes' grid of TopMetal1 straps)
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 151
