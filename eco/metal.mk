@@ -249,7 +249,8 @@ metal_design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(o
 METAL_OWN_VARS = CHECK_DIR=$(METAL_CHECK_DIR) CHIP_DIR=$(METAL_CHIP_DIR) CHIP_RTL="$(metal_design_files)" \
 	SYNTH_NETLIST_osoyoos_corr=$(METAL_SIGNOFF_DIR)/layout/final.v \
 	SYNTH_NETLIST_corr_lane=$(BUILD)/signoff/corr_lane/layout/final.v XCHECK_EXTRA_MODELS=tb/models/bondpad_70x70.sv \
-	XCHECK_GATES_ARGS=+stitched \
+	XCHECK_ARGS=+id_revision=2 XCHECK_GATES_ARGS="+stitched +id_revision=2" \
+	SCAN_CHIP_STAGE=final SCAN_REPORTS="$(ECO_CHIP_DIR)/scan.rpt $(LANE_DIR)/scan.rpt" \
 	LAYOUT_GDS_osoyoos_corr=$(METAL_CHIP_DIR)/final.gds \
 	FLAT_CHIP_NETLIST=$(METAL_SIGNOFF_DIR)/layout/final.v FLAT_PENDING_KEY=metal-flat-timing \
 	$(foreach corner,slow fast,FLAT_CHIP_SPEF_$(corner)=$(METAL_SIGNOFF_DIR)/parasitics/$(FLAT_CORNER_$(corner)).spef) \

@@ -122,6 +122,8 @@ XCHECK_FILES_rtl = $(CHIP_RTL) $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) tes
 # and its SCAN_OUT pins carry the chains (XCHECK_GATES_ARGS=+stitched)
 XCHECK_EXTRA_MODELS ?=
 XCHECK_GATES_ARGS ?=
+# Options of the RTL run (the metal-only chip gives +id_revision=2)
+XCHECK_ARGS ?=
 XCHECK_FILES_gates = rtl/corr_lane_pkg.sv $(MEMORY_MODELS) $(PAD_MODELS) $(CELL_MODELS) $(XCHECK_EXTRA_MODELS) \
 	$(SYNTH_NETLIST_corr_lane) $(SYNTH_NETLIST_osoyoos_corr) tests/xcheck/xcheck_tb.sv
 XCHECK_CASE ?= tests/cases/xcheck/generator_word_x.args
@@ -152,7 +154,7 @@ xcheck_caught = if grep -q '^status 0$$' $(XCHECK_DIR)/$(1).log; then \
 
 xcheck:
 	@echo "xcheck: chip RTL from reset through two epochs, in four states"
-	$(call xcheck_run,rtl,xcheck,)
+	$(call xcheck_run,rtl,xcheck,$(XCHECK_ARGS))
 	@$(call xcheck_passed,xcheck)
 
 xcheck-case:
@@ -174,6 +176,8 @@ xcheck-gates-case: $(call built_if_missing,$(SYNTH_NETLIST_osoyoos_corr))
 
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_STAGE ?= route
+# The chip's stage (the metal-only chip keeps its chains in its final stage)
+SCAN_CHIP_STAGE ?= $(SCAN_STAGE)
 SCAN_REPORTS = $(CHIP_DIR)/scan.rpt $(LANE_DIR)/scan.rpt
 SCAN_FILES = $(CELL_MODELS) $(PAD_MODELS) $(MEMORY_MODELS) tb/models/bondpad_70x70.sv \
 	$(SCAN_DIR)/corr_lane.v $(SCAN_DIR)/osoyoos_corr.v tests/scan/scan_tb.sv
@@ -182,17 +186,17 @@ SCAN_CASE ?= tests/cases/scan/chain1_long.args
 # Write both netlists and shift through them with the report's lengths
 #   $(call scan_run,NAME,LENGTH_OPTIONS)
 define scan_run
-	@for file in $(LANE_DIR)/$(SCAN_STAGE).odb $(CHIP_DIR)/$(SCAN_STAGE).odb $(SCAN_REPORTS); do \
+	@for file in $(LANE_DIR)/$(SCAN_STAGE).odb $(CHIP_DIR)/$(SCAN_CHIP_STAGE).odb $(SCAN_REPORTS); do \
 		test -f $$file || { echo "scan: FAIL, $$file is missing"; exit 1; }; \
 	done
-	@for dir in $(LANE_DIR) $(CHIP_DIR); do \
-		if test $$dir/scan.rpt -nt $$dir/$(SCAN_STAGE).odb; then \
-			echo "scan: FAIL, $$dir/scan.rpt is newer than $$dir/$(SCAN_STAGE).odb"; exit 1; \
+	@for stage in $(LANE_DIR)/$(SCAN_STAGE) $(CHIP_DIR)/$(SCAN_CHIP_STAGE); do \
+		if test $$(dirname $$stage)/scan.rpt -nt $$stage.odb; then \
+			echo "scan: FAIL, $$(dirname $$stage)/scan.rpt is newer than $$stage.odb"; exit 1; \
 		fi; \
 	done
-	@echo "scan: netlists of the $(SCAN_STAGE) stage"
+	@echo "scan: netlists of the lane's $(SCAN_STAGE) stage and the chip's $(SCAN_CHIP_STAGE) stage"
 	@$(call stage_netlist,$(LANE_DIR)/$(SCAN_STAGE).odb,$(SCAN_DIR)/corr_lane.v)
-	@$(call stage_netlist,$(CHIP_DIR)/$(SCAN_STAGE).odb,$(SCAN_DIR)/osoyoos_corr.v)
+	@$(call stage_netlist,$(CHIP_DIR)/$(SCAN_CHIP_STAGE).odb,$(SCAN_DIR)/osoyoos_corr.v)
 	@printf '%s\n' $(SCAN_FILES) > $(SCAN_DIR)/files.f
 	@lengths=$$(tests/scan/chain_lengths.py $(SCAN_REPORTS) $(2)) || exit 1; \
 	$(call sim_sdf_command,$(SCAN_DIR)/files.f,scan_tb,scan_tb.dut,tests/scan/shift_delays.sdf,$$lengths) \

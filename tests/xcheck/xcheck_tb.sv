@@ -175,6 +175,7 @@ module xcheck_tb;
     logic [63:0] first_epoch;
     logic [63:0] dump_mask;
     int edges;
+    int unsigned revision;
 
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("plant_x=%s", plant));
@@ -194,8 +195,11 @@ module xcheck_tb;
       fail("IRQ, EPOCH, MISO and BIST_DONE are not all low after the reset");
     watching = 1;
 
+    // The revision field is 0x0001 but on the metal-only chip with POLARITY
+    // (+id_revision=2)
+    if (!$value$plusargs("id_revision=%d", revision)) revision = 1;
     read_reg(16'h0000, "ID", data);
-    if (data !== (64'h4F53_4F59_0001_0000 | 64'(NUM_TAPS))) fail("ID does not match");
+    if (data !== (64'h4F53_4F59_0000_0000 | (64'(revision) << 16) | 64'(NUM_TAPS))) fail("ID does not match");
 
     // Set up the channels and the loop, then start the capture
     foreach (CHANNEL_LIST[n]) setup_channel(CHANNEL_LIST[n]);
