@@ -102,6 +102,12 @@ foreach line [split $annotation "\n"] {
   if {[llength $net] != 1} {
     continue
   }
+  # So has a driver left with no load, as a metal-only change leaves the
+  # nets that it takes a spare's or a gate's last load from
+  if {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet [get_name $net]]] == 0} {
+    incr open_outputs
+    continue
+  }
   set others 0
   foreach pin [get_pins -quiet -of_objects $net] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
