@@ -3,6 +3,8 @@ POLARITY as a metal-only change
 
 Release 1.3 adds the POLARITY register (0x000B: IRQ_LOW and EPOCH_LOW, section "Pin polarity" of ``doc/interface.rst``) and ID revision 0x0002 to the product chip, the ECO chip with SAMPLE_LOST, on metal and via layers alone. The RTL, model and bench changes stand in ``eco/pin_polarity/`` as patches that ``make metal-src`` applies to a copy after SAMPLE_LOST's. The figures below come from the layouts built by ``make chip``, ``make eco-chip`` and ``make metal-chip`` in one working tree on 2026-12-26 (the lane, the chip and the ECO chip with the flow of commit 0e7dab4, the metal-only chip with that of c05ce5f), not from a release run.
 
+The change was made again on the layouts with the lanes' grid of TopMetal1 straps, routed on Metal1 to Metal5; that run's figures (45 spares, 151 nets, setup -0.852 ns) are in ``runs/lane_grid.rst``.
+
 The change at gate level
 ------------------------
 

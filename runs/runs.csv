@@ -89,3 +89,7 @@ release 1.2 (c5b65f4),osoyoos_corr_eco,3,sign-off,0.358,0,0.019,,0,336165,runs/r
 spares (0e7dab4 flow),corr_lane,3,sign-off,0.246,0,0.085,,0,151172,runs/spare_cells.rst
 spares (0e7dab4 flow),osoyoos_corr_eco,3,sign-off,0.302,0,0.067,,0,343361,runs/spare_cells.rst
 metal-only POLARITY (c05ce5f),osoyoos_corr_metal,3,sign-off slack,-1.231,,0.087,,,,runs/metal_polarity.rst
+lane grid on TopMetal1 (7120534 flow),corr_lane,3,sign-off,0.234,0,0.103,,0,151343,runs/lane_grid.rst
+lane grid on TopMetal1 (7120534 flow),osoyoos_corr,3,sign-off,0.326,0,0.102,,0,338576,runs/lane_grid.rst
+lane grid on TopMetal1 (7120534 flow),osoyoos_corr_eco,3,sign-off,0.325,0,0.101,,0,340296,runs/lane_grid.rst
+lane grid on TopMetal1 (7120534 flow),osoyoos_corr_metal,3,sign-off,-0.852,,0.106,,0,340296,runs/lane_grid.rst

@@ -1,46 +1,61 @@
 name,figure,value
 corr_lane,bench_bist_cycles,2573
 corr_lane,bench_lane_block_cycles,110
-corr_lane,cell_area_um2,151172
+corr_lane,cell_area_um2,151343
 corr_lane,core_area_um2,333663
 corr_lane,die_area_um2,345199
 corr_lane,excepted_endpoints,466
 corr_lane,exceptions,6
-corr_lane,hold_slack_ns,0.085229
+corr_lane,hold_slack_ns,0.103159
 corr_lane,max_delays_ns,47.518
 corr_lane,period_ns,7.518
-corr_lane,power_mw,6.47891
-corr_lane,setup_slack_ns,0.246113
+corr_lane,power_mw,6.50386
+corr_lane,setup_slack_ns,0.233691
 corr_lane,synth_cells,5611
 corr_lane,timed_endpoints,11403
-corr_lane,wire_length_um,689193
+corr_lane,wire_length_um,676227
 osoyoos_corr,bench_bist_cycles,2573
 osoyoos_corr,bench_lane_block_cycles,110
-osoyoos_corr,cell_area_um2,334225
+osoyoos_corr,cell_area_um2,338576
 osoyoos_corr,core_area_um2,2.77812e+06
 osoyoos_corr,die_area_um2,5.7252e+06
-osoyoos_corr,excepted_endpoints,2850
+osoyoos_corr,excepted_endpoints,2912
 osoyoos_corr,exceptions,15
-osoyoos_corr,hold_slack_ns,0.018398
+osoyoos_corr,hold_slack_ns,0.102217
 osoyoos_corr,max_delays_ns,59.518
 osoyoos_corr,period_ns,7.518
-osoyoos_corr,power_mw,29.5407
-osoyoos_corr,setup_slack_ns,0.370267
+osoyoos_corr,power_mw,30.5745
+osoyoos_corr,setup_slack_ns,0.325707
 osoyoos_corr,synth_cells,13786
-osoyoos_corr,timed_endpoints,24742
-osoyoos_corr,wire_length_um,1.84263e+06
+osoyoos_corr,timed_endpoints,24959
+osoyoos_corr,wire_length_um,1.82618e+06
 osoyoos_corr_eco,bench_bist_cycles,2573
 osoyoos_corr_eco,bench_lane_block_cycles,110
-osoyoos_corr_eco,cell_area_um2,343361
+osoyoos_corr_eco,cell_area_um2,340296
 osoyoos_corr_eco,core_area_um2,2.77812e+06
 osoyoos_corr_eco,die_area_um2,5.7252e+06
 osoyoos_corr_eco,excepted_endpoints,2936
 osoyoos_corr_eco,exceptions,15
-osoyoos_corr_eco,hold_slack_ns,0.066623
+osoyoos_corr_eco,hold_slack_ns,0.100818
 osoyoos_corr_eco,max_delays_ns,59.518
 osoyoos_corr_eco,period_ns,7.518
-osoyoos_corr_eco,power_mw,30.7256
-osoyoos_corr_eco,setup_slack_ns,0.302396
+osoyoos_corr_eco,power_mw,30.6864
+osoyoos_corr_eco,setup_slack_ns,0.325238
 osoyoos_corr_eco,synth_cells,13869
 osoyoos_corr_eco,timed_endpoints,25079
-osoyoos_corr_eco,wire_length_um,1.87195e+06
+osoyoos_corr_eco,wire_length_um,1.83595e+06
+osoyoos_corr_metal,bench_bist_cycles,2573
+osoyoos_corr_metal,bench_lane_block_cycles,110
+osoyoos_corr_metal,cell_area_um2,340296
+osoyoos_corr_metal,core_area_um2,2.77812e+06
+osoyoos_corr_metal,die_area_um2,5.7252e+06
+osoyoos_corr_metal,excepted_endpoints,2936
+osoyoos_corr_metal,exceptions,15
+osoyoos_corr_metal,hold_slack_ns,0.105535
+osoyoos_corr_metal,max_delays_ns,59.518
+osoyoos_corr_metal,period_ns,7.518
+osoyoos_corr_metal,power_mw,30.6985
+osoyoos_corr_metal,setup_slack_ns,-0.852164
+osoyoos_corr_metal,synth_cells,13980
+osoyoos_corr_metal,timed_endpoints,25085
+osoyoos_corr_metal,wire_length_um,1.85537e+06

@@ -3,6 +3,8 @@ Spare cells
 
 Release 1.3 puts spare cells into the base layers of the lane and the chip, as planned in ``doc/specification.rst`` (Spare cells). The figures below come from the layouts that ``make chip`` built in one working tree on 2026-12-26 with the flow of commit 0e7dab4, and from whole sign-off runs of them with ``--record``; they are not a release run. Release 1.2's figures come from its release run (``runs/release_1.2.rst``).
 
+The layouts that followed, with the lanes' grid of TopMetal1 straps, are recorded in ``runs/lane_grid.rst``.
+
 The first layout with spares placed the clusters before the timing-driven placement and held them only after legalization, so the cells drifted up to 608 um from their points (DR SP-1). The flow now legalizes every spare at its point as soon as it is added and holds it there, and the placement stage fails where a cluster spreads beyond 60 um (50 um in the lane).
 
 Count and mix

@@ -8,7 +8,7 @@ On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS
 
 ## Release 1.3, in work
 
-Release 1.3 is not cut yet, and release 1.2 stays the signed-off state. Its layouts carry spare cells in both levels ([doc/specification.rst](doc/specification.rst), Spare cells; [runs/spare_cells.rst](runs/spare_cells.rst)), build the lanes' reset feeds at the clock stage with the release timed in the flow, tap the top memories from buffers, and trim the memory and clock-mux taps on the routed chip in a stage of its own. On the ECO chip made again on them, the POLARITY register and ID revision 0x0002 are made on metal and via layers alone: `make metal-chip` maps a patch onto the spares, routes the changed nets with every other net held, and keeps every base layer and TopMetal1 and TopMetal2 of the product chip, which `make metal-xor` checks ([runs/metal_polarity.rst](runs/metal_polarity.rst)). The layouts of this state do not yet meet release 1.2's targets: the flat clock skew is 0.651 ns, the top memories' leads and the lanes' accumulator read paths miss, and the metal-only chip misses setup by 1.23 ns on the POLARITY write path; those records give the causes. No release run has been made.
+Release 1.3 is not cut yet, and release 1.2 stays the signed-off state. The layouts of this state carry spare cells in both levels ([doc/specification.rst](doc/specification.rst), Spare cells; [runs/spare_cells.rst](runs/spare_cells.rst)), build the lanes' reset feeds at the clock stage, tap the top memories from buffers, trim the memory and clock-mux taps on the routed chip, and give the lane a power grid of TopMetal1 straps joined straight to its Metal1 rails, with Metal5 only over its memories ([runs/lane_grid.rst](runs/lane_grid.rst)). On the ECO chip made on them, the POLARITY register and ID revision 0x0002 are made on metal and via layers alone (`make metal-chip`, [runs/metal_polarity.rst](runs/metal_polarity.rst)). Whole sign-off runs of these layouts end in SIGNOFF PASS at the lane, the chip and the ECO chip; the metal-only chip misses setup by 0.852 ns on the POLARITY write path, and sign-off counts one cell added there that its own instance lists do not show (a `tool:` row in `signoff/pending`). Flat timing misses the skew limit in scan shift (0.789 ns), and TEST_MODE's release misses in three lanes; the targets table gives every figure. No release run has been made.
 
 ## Release 1.2
 
@@ -26,31 +26,33 @@ Since release 1.0, every step that times the design or writes a view reads one s
 
 ## Targets
 
-Measured figures come from the release 1.2 run at commit c5b65f4 unless the last column names another run; `runs/` has their records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
+Measured figures come from whole sign-off runs with `--record` of the layouts of this state (release 1.3 in work, not a release), made on 2026-12-26 with the flow at commit 7120534, and from the project's own checks on them ([runs/lane_grid.rst](runs/lane_grid.rst)); the release 1.2 figure stands beside a changed one where it helps. `runs/` has the records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
 
 | target (specification) | limit | measured | from |
 | --- | --- | --- | --- |
-| core clock, lane | 133 MHz (7.518 ns) | +0.462 ns setup, +0.100 ns hold | lane sign-off |
-| core clock, chip | 133 MHz (7.518 ns) | function and BIST +0.358 ns setup; shift +1.917 ns; hold +0.019 ns | chip sign-off |
-| flat timing, both levels | no failing path, every mode and corner | setup +0.405 ns, hold +0.019 ns | `make flat-timing` |
-| clock insertion, pad to any flop or macro | at most 3.5 ns | 2.825 ns in every mode | `make flat-timing` |
-| clock skew over all flops and macros | at most 0.6 ns; 0.50 ns in the release's budget | 0.415 ns (0.227 ns fast) in every mode | `make flat-timing`, `runs/clock_tree.rst` |
-| SRAM clocks ahead of their level's registers | 0.30 ns within 0.02 ns | lanes 0.311 to 0.316 ns; top 0.267 to 0.281 ns, the parameter memory (0.267 ns) and epoch memory 0 (0.278 ns) open in `signoff/pending` | `make flat-timing` |
-| macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.487 ns | `make flat-timing` |
+| core clock, lane | 133 MHz (7.518 ns) | +0.234 ns setup, +0.103 ns hold (release 1.2: +0.462, +0.100) | lane sign-off |
+| core clock, chip | 133 MHz (7.518 ns) | +0.326 ns setup, +0.102 ns hold at the fast corner (release 1.2: +0.358, +0.019) | chip sign-off |
+| flat timing, both levels | no failing path, every mode and corner | setup +0.234 ns, hold +0.102 ns | `make flat-timing` |
+| clock insertion, pad to any flop or macro | at most 3.5 ns | 2.843 ns in function and BIST, 3.183 ns in scan shift | `make flat-timing` |
+| clock skew over all flops and macros | at most 0.6 ns; 0.50 ns in the budget | function and BIST 0.448 ns (0.230 ns fast); **scan shift 0.789 ns, not met** (0.274 ns fast): the SPI and sample registers behind the clock muxes arrive 0.185 ns after the levels' mean; open in `signoff/pending` | `make flat-timing`, `runs/lane_grid.rst` |
+| SRAM clocks ahead of their level's registers | 0.30 ns within 0.02 ns | state memories 0.298 ns, parameter memory 0.312 ns; **not met**: epoch memories 0.331 and 0.342 ns, the lanes' accumulator memories 0.275 to 0.276 ns, open in `signoff/pending` | `make flat-timing` |
+| macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.785 ns (the lanes' accumulator read paths 0.793 ns) | `make flat-timing` |
 | lane block time | at most 120 core cycles | 110 cycles | bench run `test=workload`, in sign-off's bench and gate simulation |
-| BIST, March C- over 11 macros | within 20,000 cycles, names a failing macro | 2,573 cycles on the routed netlist, also with the layout's delays at both corners; stuck bits in one and in two memories are named | sign-off `gatesim`, `make sdf-sim`, `runs/test_results.rst` |
-| cells | about 31,000 at NUM_TAPS 5, about 25,900 corrected to NUM_TAPS 3 | 36,230 after synthesis (four lanes of 5,611 and a top of 13,786); 50,697 placed in the final layouts with scan, trees and repair | `make cells-by-unit`, sign-off `size` and `placement`, `runs/num_taps.rst` |
-| starting utilization | 53%, square core | 52.85% in the plan, with every flop at its scan twin's area, from which the outline was derived; 48.59% as synthesized, before scan; 57.84% at the end | `make utilization` |
+| BIST, March C- over 11 macros | within 20,000 cycles, names a failing macro | 2,573 cycles on the routed netlist, also with the layout's delays at both corners on the chip, the ECO chip and the metal-only chip | sign-off `gatesim`, `make sdf-sim`, `runs/test_results.rst` |
+| cells | about 31,000 at NUM_TAPS 5, about 25,900 corrected to NUM_TAPS 3 | 36,230 after synthesis (four lanes of 5,611 and a top of 13,786); 35,097 counted over the levels by sign-off | `make cells-by-unit`, sign-off `size` and `levels`, `runs/num_taps.rst` |
+| starting utilization | 53%, square core | 53.56% in the plan with the spares (52.85% without), from which the outline was derived | `make utilization`, `runs/spare_cells.rst` |
 | die and core | at most 5,726,000 um2 chip and 345,300 um2 lane | die 2,392.74 um square (5,725,205 um2); lane 1,404.96 x 245.70 um (345,199 um2) | sign-off `goals` |
-| static IR drop | 1.0% lane, 2.0% chip | chip 0.37% (4.45 mV); lane 0.04% (0.52 mV) | sign-off `ir` |
-| current density | the technology LEF's DC limits | worst 0.283 of the limit at the chip, 0.099 in the lane | `make current-density` |
+| signal and grid layers | signals on Metal1 to Metal5; grid on TopMetal1 and TopMetal2, plus Metal5 over macros | lane: Metal1 rails joined to TopMetal1 straps, Metal5 straps over its two memories only; chip: TopMetal1 and TopMetal2 mesh and ring, Metal5 over its three memories; no supply strap elsewhere, signals on Metal2 to Metal5 | `make flow-check` (supply straps, failing on the lane's former grid in `flow-check-case`) |
+| static IR drop | 1.0% lane, 2.0% chip | chip 0.47% (5.61 mV); lane 0.03% (0.33 mV) | sign-off `ir` |
+| current density | the technology LEF's DC limits | worst 0.265 of the limit at the chip, 0.112 in the lane | `make current-density` |
 | antennas across the lanes' edges | no marker | none with the stricter copy of the kit's deck | `make antenna` |
-| DRC and LVS | clean, no waiver | both levels clean with the chip's seal ring and fill; LVS 21 of 21 items at the chip | sign-off `drc`, `lvs` |
-| power, workload at typical | below release 1.1's 31.37 mW | 29.54 mW (each lane 6.34 mW) | sign-off `power` |
-| clock power, top and four lanes | at least 20% below release 1.1's 8.21 mW | 6.45 mW (top 2.28, each lane 1.04), 21.4% less | sign-off `clock_power_mw` |
-| scan | four chains, each shifts | 2,041, 2,041, 2,040 and 2,041 flops shift a pattern through, also with the layout's delays | `make scan-sim`, `make sdf-sim` |
-| TEST_MODE's release of the tracking reset | every register on one clock edge | recovery slack of the lanes +0.163 ns at slow, the top +0.853 ns | `make test-release`, `make sdf-sim`, `runs/test_release.rst` |
-| interrupt on a lost sample clock (release 1.1) | within a few microseconds, made as an ECO on the routed chip | IRQ at the 517th core edge (3.9 us) after the last block's toggle; made again on release 1.2's chip: 146 cells added, 12 removed, no kept cell moved or resized; ECO chip setup +0.358 ns, hold +0.019 ns, 29.65 mW | ECO sign-off, `test=overrun` (its SAMPLE_LOST part), `runs/eco_sample_lost.rst` |
+| DRC and LVS | clean, no waiver | both levels and the ECO and metal-only chips clean with the chip's seal ring and fill; LVS 21 of 21 items at the chip | sign-off `drc`, `lvs` |
+| power, workload at typical | below release 1.1's 31.37 mW | 30.58 mW (each lane 6.50 mW); ECO chip 30.69 mW | sign-off `power` |
+| clock power, top and four lanes | release 1.2's 6.45 mW plus the spare flops' share (0.59 mW) | 7.13 mW (top 2.48, each lane 1.16): **0.09 mW over** | sign-off `clock_power_mw` |
+| scan | four chains, each shifts | 2,058, 2,057, 2,058 and 2,057 flops shift a pattern through, also with the layout's delays on the chip, the ECO chip and the metal-only chip | `make scan-sim`, `make sdf-sim` |
+| TEST_MODE's release of the tracking reset | every register on one clock edge | **not met**: recovery of lanes 0 to 2 at -0.10 to -0.11 ns at slow (lane 3 +0.05 to +0.06 ns, the top +1.19 ns), at the sequencer's `slot_start_q`; open in `signoff/pending` | `make test-release`, `runs/lane_grid.rst` |
+| interrupt on a lost sample clock (release 1.1) | within a few microseconds, made as an ECO on the routed chip | IRQ at the 517th core edge (3.9 us) after the last block's toggle; made again on this chip: 140 cells added, 12 removed, no kept cell moved or resized; ECO chip setup +0.325 ns, hold +0.101 ns | ECO sign-off, `test=overrun` (its SAMPLE_LOST part), `runs/eco_sample_lost.rst` |
+| POLARITY on metal and via layers alone (release 1.3, in work) | no base layer changed, signs off | 45 spares rewired, 151 nets routed again on Metal1 to Metal5, base layers and TopMetal1 and TopMetal2 unchanged; **setup -0.852 ns, open** | metal-only sign-off, `make metal-xor`, `runs/lane_grid.rst` |
 | pin order and package | the previous part's sides | kept; 7 x 7 mm 56-lead QFN, wires 2.01 to 2.70 mm under an assumed 3.0 mm limit | `make pads`, `doc/pads.rst` |
 | flow against sign-off | within 50 ps | every hold and scan-shift endpoint of the worst ten within 50 ps; seven slow-corner setup endpoints 61 to 77 ps pessimistic in the flow, each explained | `make correlate`, `runs/flow_correlation.rst` (layout of f1a0bed) |
 
@@ -58,11 +60,12 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 
 ## Open items
 
-- Release 1.3's layouts (above, in work): flat skew 0.651 ns against 0.6, the parameter memory's read registers behind their gate 0.30 ns after the top's median, with a spare cluster in their band; the lanes' accumulator read paths 0.345 ns against 0.4; TEST_MODE's release in the lanes -0.27 to -0.51 ns at the slow corner; chip clock power 0.05 mW over release 1.2's plus the spare flops' share; the metal-only chip's setup -1.23 ns (listed in `signoff/pending`) ([runs/spare_cells.rst](runs/spare_cells.rst), [runs/metal_polarity.rst](runs/metal_polarity.rst)).
-- The top memories' clock leads miss their 20 ps trim tolerance: the parameter memory (0.267 ns) and epoch memory 0 (0.278 ns) against 0.30 ns, because each lead follows the cells of its delay chain, which the placement estimate reads 0.04 to 0.10 ns differently. The shift group (the SPI and sample registers behind the clock muxes) sits -0.021 ns from the target against 0.02 ns, after the route stage's reset feeds moved it by 3 ps. They stand in `signoff/pending`, and `make flat-timing` reports them open; the skew keeps 0.085 ns of the budget's 0.50 ns (`runs/clock_tree.rst`, `runs/test_release.rst`).
-- The chip's hold slack is +0.019 ns at the fast corner, against +0.080 ns in release 1.1.
+- Flat timing on this state's layouts (`runs/lane_grid.rst`): the clock skew in scan shift is 0.789 ns against 0.6, from the SPI and sample registers behind the clock muxes, 0.185 ns after the levels' mean; the epoch memories lead their registers by 0.331 and 0.342 ns and the lanes' accumulator memories by 0.275 to 0.276 ns, against 0.30 within 0.02; lane 3's register median sits 0.020 ns under the mean (lanes 2 and 3 are 0.03 ns earlier than lanes 0 and 1, not traced). The clock offsets of both levels were not measured again for the lane's new grid. Each stands in `signoff/pending` with its figure.
+- TEST_MODE's release misses in lanes 0 to 2: -0.10 to -0.11 ns of recovery at the slow corner, at the sequencer's `slot_start_q`, against the flow's bound on the lane's own release path (`::reset_feed(lane_release_path)`, 2.80 ns).
+- The chip's clock networks draw 7.13 mW, 0.09 mW over release 1.2's 6.45 mW plus the spare flops' share.
+- The metal-only chip misses setup by 0.852 ns on the POLARITY write path (the mapping takes the nearest free spare of each kind and does not weigh timing), and sign-off's `goals` counts one cell added that its own instance lists of the start and final layouts do not show; both stand in `signoff/pending`, the second as a `tool:` row, with the flow's own count (nothing added, removed, moved or resized) and `make metal-xor` standing in. Its hand-off was run only on a stand-in layout.
+- The lane's equivalence job lets off logic that can pulse a clock or reset alike in both designs (`logic_that_cancels: allow`, needed for the reset synchronizer's clear select), so an AND-OR TEST_MODE bypass with a static hazard passes it (`tools/README.rst`).
 - A trunk along the lane was weighed only at the placement estimate, as a first cut without repeaters, and not routed.
-- TEST_MODE's release keeps only +0.163 ns of recovery slack at the slow corner; the longest part is the lane's own path from its `rst_n` pin to its latest register (2.8 ns, in the lane's layout, unchanged in this release) (`runs/test_release.rst`).
 - Mutant 108 stays undecided at every scope tried; 12 and 21 are proved at unit scope under written input rules, and the rule of 12 rests on the specification and a monitor over the bench runs. Mutant 97 is caught only with CORE_CLK slowed sixteen-fold (`runs/rtl_freeze.rst`).
 - The bond pad's 0.1 pF is an estimate from its plate, and the package sizes and 3.0 mm wire limit in `doc/pads.rst` are assumed.
 - The SAMPLE_LOST latency's 518-edge branch (a synchronizer that takes three edges) is reached by no simulation without delays, and the own checks' failing cases were not repeated on the ECO chip (`runs/eco_sample_lost.rst`).
@@ -78,7 +81,7 @@ You need the installed sign-off command `signoff` (it judges the design; the pro
 
 | command | what it does |
 | --- | --- |
-| `make test` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow through global placement of both levels, the floorplan check, equivalence of the placed lane and the synthesized chip with their RTL, the four-state check, and sign-off's early checks on both placed levels |
+| `make test` | the continuous-integration test: sign-off's lock, design, bench, coverage and mutant checks on both levels, the flow through global placement of both levels, the floorplan check (supply straps included) with its cases, equivalence of the placed lane (the guard against pulses on, spare flops checked and taken out) and the synthesized chip with their RTL, with the lane's cases, the four-state check, and sign-off's early checks on both placed levels |
 | `make synth` | synthesis of the lane and the chip |
 | `make chip` | both levels to GDS, with the lane's LEF and Liberty views |
 | `make signoff` | both levels to GDS, the whole sign-off of each, then the project's own checks, each with the bad input that it must fail: `scan-sim`, `xcheck`, `xcheck-gates`, `utilization`, `antenna` and `pads` beside the chip's sign-off, `flat-timing`, `current-density`, `sdf-sim` and `test-release` after it; then the ECO chip of release 1.1, built and signed off beside the chip, with its own checks and mutants, and the metal-only chip made on it, with its own |
