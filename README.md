@@ -42,7 +42,7 @@ Measured figures come from whole sign-off runs with `--record` of the layouts of
 | cells | about 31,000 at NUM_TAPS 5, about 25,900 corrected to NUM_TAPS 3 | 36,230 after synthesis (four lanes of 5,611 and a top of 13,786); 35,097 counted over the levels by sign-off | `make cells-by-unit`, sign-off `size` and `levels`, `runs/num_taps.rst` |
 | starting utilization | 53%, square core | 53.56% in the plan with the spares (52.85% without), from which the outline was derived | `make utilization`, `runs/spare_cells.rst` |
 | die and core | at most 5,726,000 um2 chip and 345,300 um2 lane | die 2,392.74 um square (5,725,205 um2); lane 1,404.96 x 245.70 um (345,199 um2) | sign-off `goals` |
-| signal and grid layers | signals on Metal1 to Metal5; grid on TopMetal1 and TopMetal2, plus Metal5 over macros | lane: Metal1 rails joined to TopMetal1 straps, Metal5 straps over its two memories only; chip: TopMetal1 and TopMetal2 mesh and ring, Metal5 over its three memories; no supply strap elsewhere, signals on Metal2 to Metal5 | `make flow-check` (supply straps, failing on the lane's former grid in `flow-check-case`) |
+| signal and grid layers | signals on Metal1 to Metal5; grid on TopMetal1 and TopMetal2, plus Metal5 over macros | lane: Metal1 rails joined to TopMetal1 straps, Metal5 straps over its two memories only; chip: TopMetal1 and TopMetal2 mesh and ring, Metal5 over its three memories; no supply strap elsewhere; signals routed on Metal2 to Metal5 (the metal-only change also on Metal1) | `make flow-check` (supply straps, failing on the lane's former grid in `flow-check-case`) |
 | static IR drop | 1.0% lane, 2.0% chip | chip 0.47% (5.61 mV); lane 0.03% (0.33 mV) | sign-off `ir` |
 | current density | the technology LEF's DC limits | worst 0.265 of the limit at the chip, 0.112 in the lane | `make current-density` |
 | antennas across the lanes' edges | no marker | none with the stricter copy of the kit's deck | `make antenna` |
