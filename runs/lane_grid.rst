@@ -56,7 +56,7 @@ The metal-only chip's ``goals`` item ``cells_added`` reads 1 while sign-off's ow
 Own checks
 ----------
 
-On the chip: ``scan-sim`` (chains of 2,058, 2,057, 2,058 and 2,057 flops), ``xcheck``, ``xcheck-gates``, ``utilization``, ``antenna`` (0 markers), ``pads`` and their cases pass; ``current-density`` passes (worst 0.265 of the limit, VSS Metal1, at the chip; 0.112 in the lane). On the ECO chip ``scan-sim``, ``xcheck``, ``xcheck-gates``, ``current-density``, ``sdf-sim``, ``antenna``, ``eco-mutants`` and its case pass. On the metal-only chip ``scan-sim``, ``xcheck`` and ``xcheck-gates`` (after the two fixes of their settings named in the commit that made them), ``current-density``, ``sdf-sim``, ``antenna``, ``metal-mutants`` and its case pass. On the chip ``sdf-sim`` passes too. ``flat-timing`` and ``test-release`` miss on all three chips (below) and are reported open under their rows in ``signoff/pending``; the failing cases of the flat-timing, current-density, sdf-sim and test-release checks ran on the chip (``flat-timing-case`` after its sed was made to match the lane's new root buffer, ``sg13g2_buf_8``).
+On the chip: ``scan-sim`` (chains of 2,058, 2,057, 2,058 and 2,057 flops), ``xcheck``, ``xcheck-gates``, ``utilization``, ``antenna`` (0 markers), ``pads`` and their cases pass; ``current-density`` passes (worst 0.265 of the limit, VSS Metal1, at the chip; 0.112 in the lane). On the ECO chip ``scan-sim``, ``xcheck``, ``xcheck-gates``, ``current-density``, ``sdf-sim``, ``antenna``, ``eco-mutants`` and its case pass. On the metal-only chip ``scan-sim``, ``xcheck`` and ``xcheck-gates`` (after the two fixes of their settings named in the commit that made them), ``current-density``, ``sdf-sim``, ``antenna``, ``metal-mutants`` and its case pass. On the chip ``sdf-sim`` passes too. ``flat-timing`` and ``test-release`` miss on all three chips (below) and are reported open under their rows in ``signoff/pending``: with the rows of commit 8cf7222, ``make flat-timing`` passes with its misses open on the chip, and ``make eco-checks`` and ``make metal-checks`` (in the second tree) end with every check passing and ``test-release`` open, ``metal-xor``, ``metal-equiv`` and their cases among them; the failing cases of the flat-timing, current-density, sdf-sim and test-release checks ran on the chip (``flat-timing-case`` after its sed was made to match the lane's new root buffer, ``sg13g2_buf_8``).
 
 Flat timing (``make flat-timing``) on the chip at the slow corner: skew 0.448 ns in function and BIST (0.230 ns fast), 0.789 ns in scan shift (0.274 ns fast), insertion 2.843 ns (3.183 ns in shift), every memory path at least 0.785 ns of setup slack (the lanes' accumulator read paths 0.793 ns), setup +0.234 ns and hold +0.102 ns. Its misses, each listed in ``signoff/pending`` with its figure, modes and corner and opened only up to it:
 
