@@ -66,6 +66,18 @@ sim_sdf_summary_command = tools/sim_sdf_summary.py --log $(1) --violations $(2) 
 equiv_ref_command = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(5)) \
 	$(addprefix --remove-port ,$(6)) --threads $(EQUIV_THREADS) --findings $(2).findings -o $(2) $(4)
 
+# Job keys: where a reset synchronizer's clear and test reset are one net, its
+# test-mode select has equal arms by design, and the checker is told to
+# accept that; the guard against pulses is turned off where a job has
+# several clocks
+EQUIV_KEYS := logic_that_cancels=allow
+EQUIV_GUARD_OFF := control_rule=off
+
+# Whether a job in DIR stopped at the guard against pulses on NAME, a
+# register with no partner in the reference
+#   $(call equiv_guard_named,DIR,NAME)
+equiv_guard_named = grep -q 'control-hazard $(2) ' $(1)/eqcheck.out
+
 # Equivalence job, run in the real path of DIR with its inputs one folder
 # below, and passed only on exit 0 unless another code is expected
 #   $(call equiv_job_command,DIR,TOP,REFERENCE,NETLIST,LIBERTY,CLOCKS,CONSTANTS,HINTS,KEYS,EXPECT)
