@@ -34,7 +34,7 @@ MUTANT_BOXES_21 := corr_lane sample_capture block_receiver block_issue epoch_tim
 MUTANT_CLOCKS_21 := core_clk sample_clk sclk
 MUTANT_RESETS_21 := rst_n=0
 MUTANT_CONSTANTS_21 := scan_en=0
-MUTANT_KEYS_21 := control_rule=off $(EQUIV_KEYS)
+MUTANT_KEYS_21 := $(EQUIV_GUARD_OFF) $(EQUIV_KEYS)
 
 # The whole lane, with its memories as black boxes
 MUTANT_TOP_108 := corr_lane
@@ -51,7 +51,7 @@ MUTANT_FILES_12 = $(filter-out rtl/osoyoos_corr.sv,$(CHIP_RTL))
 MUTANT_CLOCKS_12 := core_clk sample_clk sclk
 MUTANT_RESETS_12 := rst_n=0
 MUTANT_CONSTANTS_12 := scan_en=0
-MUTANT_KEYS_12 := control_rule=off $(EQUIV_KEYS)
+MUTANT_KEYS_12 := $(EQUIV_GUARD_OFF) $(EQUIV_KEYS)
 
 # Prove one mutant, or expect another exit code
 #   $(call mutant_equiv,NUMBER,EXPECT)

@@ -207,7 +207,7 @@ define metal_equiv_run
 	@tests/equiv/tie_pin.py $(2)/prep/reference.v $(2)/prep/reference.v --pin u_pad_SCAN_EN/p2c --value 0
 	@sed -i "s/\.scan_in([^)]*)/.scan_in(1'b0)/" $(2)/prep/reference.v $(2)/prep/netlist.v
 	@$(call equiv_job_command,$(2),osoyoos_corr,$(2)/prep/reference.v,$(2)/prep/netlist.v,\
-		$(SYNTH_LIBS_osoyoos_corr),CORE_CLK SAMPLE_CLK SCLK,SCAN_EN=0,$(METAL_SYNTH_DIR)/stages,control_rule=off $(EQUIV_KEYS),$(3))
+		$(SYNTH_LIBS_osoyoos_corr),CORE_CLK SAMPLE_CLK SCLK,SCAN_EN=0,$(METAL_SYNTH_DIR)/stages,$(EQUIV_GUARD_OFF) $(EQUIV_KEYS),$(3))
 endef
 
 .PHONY: metal-equiv metal-equiv-case

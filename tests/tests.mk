@@ -19,9 +19,7 @@ built_if_missing = $(if $(wildcard $(1)),,$(1))
 stage_netlist = mkdir -p $(dir $(2)) && STAGE_DB=$(1) STAGE_NETLIST=$(2) \
 	$(call pnr_command,tests/write_netlist.tcl,$(2).log) > $(2).out 2>&1 || { tail -n 20 $(2).out; exit 1; }
 
-# Where a reset synchronizer's clear and test reset are one net, its test-mode
-# select has equal arms by design, and the checker is told to accept that.
-EQUIV_KEYS := logic_that_cancels=allow
+# The job keys (EQUIV_KEYS, EQUIV_GUARD_OFF) stand in tools/tools.mk.
 
 # Lane after placement
 
@@ -70,7 +68,7 @@ equiv-lane-case: $(call built_if_missing,$(LANE_DIR)/place.odb)
 # register with no partner whose clock and clear it cannot judge. The case
 # runs the job both ways.
 EQUIV_LANE_RULE_CASE := tests/cases/equiv/lane_extra_flop.sed
-equiv_lane_rule_off = $(call equiv_job_command,$(1),corr_lane,$(EQUIV_LANE_PREP)/reference.v,$(2),$(SYNTH_LIBS_corr_lane),clk,scan_en=0,$(LANE_SYNTH_DIR)/stages,control_rule=off $(EQUIV_KEYS),$(3))
+equiv_lane_rule_off = $(call equiv_job_command,$(1),corr_lane,$(EQUIV_LANE_PREP)/reference.v,$(2),$(SYNTH_LIBS_corr_lane),clk,scan_en=0,$(LANE_SYNTH_DIR)/stages,$(EQUIV_GUARD_OFF) $(EQUIV_KEYS),$(3))
 
 equiv-lane-rule-case: $(call built_if_missing,$(LANE_DIR)/place.odb)
 	$(equiv_lane_prepare)
@@ -83,7 +81,7 @@ equiv-lane-rule-case: $(call built_if_missing,$(LANE_DIR)/place.odb)
 	@$(call equiv_lane_rule_off,$(CHECK_DIR)/equiv_lane_rule_off,$(EQUIV_LANE_PREP)/netlist_rule_case.v,0)
 	@echo "equiv: with the guard on it must fail on the extra register"
 	@$(call equiv_lane_job,$(CHECK_DIR)/equiv_lane_rule_case,$(EQUIV_LANE_PREP)/netlist_rule_case.v,2)
-	@grep -q 'control-hazard extra_sdfrbpq_1_0 ' $(CHECK_DIR)/equiv_lane_rule_case/eqcheck.out \
+	@$(call equiv_guard_named,$(CHECK_DIR)/equiv_lane_rule_case,extra_sdfrbpq_1_0) \
 		|| { echo "equiv: the guard did not name the extra register"; exit 1; }
 	@echo "equiv: the guard failed the extra register, as it must"
 
@@ -112,7 +110,7 @@ equiv-chip: $(call built_if_missing,$(SYNTH_NETLIST_osoyoos_corr))
 	@$(call equiv_ref_command,osoyoos_corr,$(EQUIV_CHIP_DIR)/prep/reference.v,$(SYNTH_LIBS_osoyoos_corr),$(CHIP_RTL),corr_lane,) \
 		> $(EQUIV_CHIP_DIR)/prep/reference.log 2>&1 || { tail -n 20 $(EQUIV_CHIP_DIR)/prep/reference.log; exit 1; }
 	@$(call equiv_job_command,$(EQUIV_CHIP_DIR),osoyoos_corr,$(EQUIV_CHIP_DIR)/prep/reference.v,$(SYNTH_NETLIST_osoyoos_corr),\
-		$(SYNTH_LIBS_osoyoos_corr),CORE_CLK SAMPLE_CLK SCLK,,$(CHIP_SYNTH_DIR)/stages,control_rule=off $(EQUIV_KEYS))
+		$(SYNTH_LIBS_osoyoos_corr),CORE_CLK SAMPLE_CLK SCLK,,$(CHIP_SYNTH_DIR)/stages,$(EQUIV_GUARD_OFF) $(EQUIV_KEYS))
 
 # Four-state simulation of the chip, on the RTL and on the synthesized netlists
 
