@@ -8,7 +8,7 @@ The lane, the chip, the ECO chip and the metal-only chip were laid out again on 
 Other changes laid out with it
 ------------------------------
 
-- The placed lane's equivalence job keeps its guard against pulses on clocks and clears on; the spare flops, which have no partner in the RTL, are checked on their own and taken out by name (``tests/equiv/drop_spares.py``). ``make equiv-lane-rule-case`` (an extra register on the lane's trees, which the job with the guard off passes) and ``make equiv-spare-case`` fail as they must. A TEST_MODE bypass built as an AND-OR with the select's inverse passed the job with the guard on, because ``logic_that_cancels: allow``, which the reset synchronizer's clear select needs, lets such logic off; that weakness is listed in ``tools/README.rst``.
+- The placed lane's equivalence job keeps its guard against pulses on clocks and clears on; the spare flops, which have no partner in the RTL, are checked on their own and taken out by name (``tests/equiv/drop_spares.py``). ``make equiv-lane-rule-case`` (an extra register on the lane's trees, which the job with the guard off passes) and ``make equiv-spare-case`` fail as they must. A TEST_MODE bypass built as an AND-OR with the select's inverse passed the job with the guard on, because the job's key that the reset synchronizer's clear select with equal arms needs lets such logic off; that weakness is listed in ``tools/README.rst``.
 - The chip's unread route-stage load margin (``::repair(route_cap_margin)``) is gone; the route stage repairs with the scan-shift margin of a fifth, as it did (``runs/clock_tree.rst``, build 13).
 - Flat timing opens a miss listed in ``signoff/pending`` only in the modes and corners that its row names and only up to its figure (``make flat-timing-pending-case``).
 - The SAMPLE_LOST stage hangs a tap on a full reset or scan-enable net driven by an inverter as it does for a buffer: on this chip repair drove ``net3234`` from ``sg13g2_inv_1`` and the stage had stopped there. It added 140 cells and removed 12.

@@ -64,7 +64,7 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 - TEST_MODE's release misses in lanes 0 to 2: -0.10 to -0.11 ns of recovery at the slow corner, at the sequencer's `slot_start_q`, against the flow's bound on the lane's own release path (`::reset_feed(lane_release_path)`, 2.80 ns).
 - The chip's clock networks draw 7.13 mW, 0.09 mW over release 1.2's 6.45 mW plus the spare flops' share.
 - The metal-only chip misses setup by 0.852 ns on the POLARITY write path (the mapping takes the nearest free spare of each kind and does not weigh timing), and sign-off's `goals` counts one cell added that its own instance lists of the start and final layouts do not show; both stand in `signoff/pending`, the second as a `tool:` row, with the flow's own count (nothing added, removed, moved or resized) and `make metal-xor` standing in. Its hand-off was run only on a stand-in layout.
-- The lane's equivalence job lets off logic that can pulse a clock or reset alike in both designs (`logic_that_cancels: allow`, needed for the reset synchronizer's clear select), so an AND-OR TEST_MODE bypass with a static hazard passes it (`tools/README.rst`).
+- The lane's equivalence job lets off logic that can pulse a clock or reset alike in both designs (a key of the job that the reset synchronizer's clear select with equal arms needs), so an AND-OR TEST_MODE bypass with a static hazard passes it (`tools/README.rst`).
 - A trunk along the lane was weighed only at the placement estimate, as a first cut without repeaters, and not routed.
 - Mutant 108 stays undecided at every scope tried; 12 and 21 are proved at unit scope under written input rules, and the rule of 12 rests on the specification and a monitor over the bench runs. Mutant 97 is caught only with CORE_CLK slowed sixteen-fold (`runs/rtl_freeze.rst`).
 - The bond pad's 0.1 pF is an estimate from its plate, and the package sizes and 3.0 mm wire limit in `doc/pads.rst` are assumed.
