@@ -45,7 +45,7 @@ Pins
    * - MISO
      - out
      - SCLK
-     - SPI data out, changes at the falling edge; 0 in a frame when no read data is shifted
+     - SPI data out, changes at the falling edge; in a frame, from its first falling edge, 0 when no read data is shifted
    * - IRQ
      - out
      - CORE_CLK
@@ -278,7 +278,7 @@ Resets
    * - CS_N high
      - the SPI frame logic only (bit count, command and shift register); RST_N does not clear it, so CS_N must be high during RST_N
      - one SCLK cycle (40 ns)
-     - an unfinished write is not done; a request already made completes; MISO is free while CS_N is high
+     - an unfinished write is not done; a request already made completes; MISO is free while CS_N is high and up to the first falling SCLK edge of the next frame
    * - TRACK_RESET = 1
      - lanes, vector engine, epoch timer, effective enables, ages, bank select; the tracking halt
      - held until written to 0; any SPI frame is longer than the 4 core cycles needed
