@@ -240,7 +240,7 @@ proc clock_arrivals {vertex transition} {
   return $found
 }
 
-# Clock pins behind the clock muxes, found through the buffers and gates
+# Clock pins behind the clock muxes, found through the buffers, delay cells and gates
 # of the trees behind them. In scan shift these registers take CORE_CLK
 # through the muxes' test inputs, and they form a group of their own.
 set behind_mux {}
@@ -254,7 +254,7 @@ while {[llength $queue] > 0} {
     set cell [get_cells -of_objects $load]
     set through ""
     switch -glob [get_property $cell ref_name] {
-      sg13g2_buf_* - sg13g2_inv_* { set through [get_pins -of_objects $cell -filter "direction == output"] }
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set through [get_pins -of_objects $cell -filter "direction == output"] }
       sg13g2_*lgcp_* {
         if {[get_property $load lib_pin_name] eq "CLK"} {
           set through [get_pins -of_objects $cell -filter "direction == output"]

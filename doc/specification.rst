@@ -416,9 +416,11 @@ The skew is the largest less the least clock arrival over every flop, lockup lat
 
 The lower bound of the lead comes from the SRAM read paths, which must keep 0.4 ns of setup slack. A shorter lead costs read slack one for one. On the layout of release 1.1 the lanes' state memory led the registers around it by 0.411 ns and its read path (``A_DOUT[27]`` to ``rdata_q[27]``) kept 0.553 ns, so 0.4 ns is kept down to a lead of 0.26 ns. The lanes' accumulator memory needs 0.15 ns and the top's memories need none, because their read slack exceeds their lead. The read slack depends on the capture register's own arrival, not on a median, so ``make flat-timing`` checks the 0.4 ns of every SRAM path directly as well. The upper bound of the lead is what the budget leaves after the other links, 0.38 ns. The top's memories take the same 0.30 ns, so that hold repair on their inputs stays what it was. Hold repair on the SRAM inputs covers the need less the lead at both corners, and its cells are counted in the power figures.
 
-At the fast corner every link is shorter (0.36 to 0.52 of its slow figure on release 1.1), and the same target and trims hold. In scan shift the registers behind the clock muxes form a group of their own: their undelayed arrival is a lower bound on the target, and their median is then delayed to the target within the same 0.02 ns.
+At the fast corner every link is shorter (0.36 to 0.52 of its slow figure on release 1.1), and the same target and trims hold. In scan shift the registers behind the clock muxes form a group of their own: their undelayed arrival is a lower bound on the target, and the registers behind each mux are then delayed to the target by their own median, within the same 0.02 ns. Of a mux domain's two clock gates, the later one sets the domain's target.
 
-Each share is set in the flow at the placement estimate, less that item's measured offset between the estimate and flat timing of the routed layout with sign-off's parasitics: ``::clock(offsets)`` in the chip's settings (each lane, the top, each memory, each clock-mux domain and each branch of the top's tree) and ``::clock(memory_offsets)`` in the lane's settings. ``flow/clock_offsets.py`` measures them after a routed build from the tree stage's reports and a ``make flat-timing`` run, and the settings are trimmed again from them. ``make flat-timing`` judges each lane's and the top's register median against the target, each SRAM's lead against 0.30 ns, within 0.02 ns at the slow corner, and the skew against 0.50 ns as well as the 0.6 ns limit.
+Each share is set in the flow at the placement estimate, less that item's measured offset between the estimate and flat timing of the routed layout with sign-off's parasitics: ``::clock(offsets)`` in the chip's settings (each lane, the top, each memory, each clock-mux domain and each branch of the top's tree) and ``::clock(memory_offsets)`` in the lane's settings. Every chip build measures them on its own routed layout before the trim changes a cell: the trim stage times the route stage flat with sign-off's parasitics in function and scan shift at the slow corner, and ``flow/clock_offsets.py`` writes the settings that this layout gives to ``build/osoyoos_corr/clock_offsets.rpt``. The settings hold the offsets of the last build that was measured. The offsets follow the cells ahead of each branch, so the tree stage sizes the memories' and the clock muxes' taps alone and leaves their chains of ``sg13g2_buf_2``, which keeps the chains alike from build to build.
+
+The trim stage then sizes cells on the routed chip against flat timing with sign-off's parasitics, in two rounds: the buffers between the pair buffers' delay cells and the pair buffers, to bring the five register medians together; each top memory's tap and the three buffers ahead of it, to hold its lead within 0.01 ns of 0.30 ns and bring its fast lead nearest the lanes' proportion; and each clock mux's tap and the buffers and delay cells of its chain, to bring the registers behind that mux to the target. It resizes a cell only where each of its nets joins it to one other cell, because it routes a resized cell's nets again, and a shared distribution net that was routed again moved every arrival behind it (the top memories' by 0.14 ns). The stage ends with a repair of setup and hold on the routed wires, because the trim moves the memories' clocks after the route stage's hold repair. ``make flat-timing`` judges each lane's and the top's register median against the target, each SRAM's lead against 0.30 ns, within 0.02 ns at the slow corner, and the skew against 0.50 ns as well as the 0.6 ns limit.
 
 Clock power budget
 ~~~~~~~~~~~~~~~~~~
@@ -446,9 +448,9 @@ Both levels build their trees with the router's tree builder. The lane's tree st
      - 7
      - the cells' fanout limit of 8; the top keeps one slot at every tree node for the ECO script's leaf taps
    * - slew aim
+     - 0.95 of the libraries' limit
      - 0.9 of the libraries' limit
-     - 0.9 of the libraries' limit
-     - sizes the leaves for 139 ps of clock slew at the slow corner, under the 150 ps limit and not far below it; 1.0 gave 153 ps
+     - sizes the leaves for 134 ps of clock slew at the slow corner in the lane, under the 150 ps limit and not far below it; with its grid on TopMetal1 the lane's leaves came to 128 ps at 0.9, and 1.0 gave 153 ps on the earlier lane
    * - cells
      - buffers and inverters
      - buffers only, ``sg13g2_buf_2`` at the leaves

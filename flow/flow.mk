@@ -180,13 +180,36 @@ define trim_round
 
 endef
 
+# The clock offsets of both levels' tree stages, measured on the routed
+# chip before the trim resizes any cell: flat timing of the route stage with
+# sign-off's parasitics in function and scan shift at the slow corner, read
+# against the tree stages' estimates (flow/clock_offsets.py). The report
+# holds the settings that the tree stages would take from this layout
+OFFSET_DIR := $(TRIM_DIR)/offsets
+offset_session = dir=$(OFFSET_DIR)/$(1)_slow; rm -rf $$dir; mkdir -p $$dir; \
+	FLAT_MODE=$(1) FLAT_CORNER=slow KIT=$(KIT) $(VIEW_ENV) FLAT_OUT=$$dir FLAT_SDC=$(SDC_osoyoos_corr_$(1)) \
+	FLAT_CHIP_NETLIST=$(TRIM_SIGNOFF_CHIP)/layout/final.v FLAT_CHIP_SPEF=$(TRIM_SIGNOFF_CHIP)/parasitics/$(FLAT_CORNER_slow).spef \
+	FLAT_LANE_NETLIST=$(TRIM_SIGNOFF_LANE)/layout/final.v FLAT_LANE_SPEF=$(TRIM_SIGNOFF_LANE)/parasitics/$(FLAT_CORNER_slow).spef \
+	FLAT_LANES="$(FLAT_LANES)" FLAT_MEMORY_COUNT=$(FLAT_MEMORY_COUNT) \
+	$(FLAT_TIMER) -no_init -no_splash -threads $(THREADS) -exit $(FLAT_SCRIPT) > $$dir/session.log 2>&1 \
+	|| { tail -n 20 $$dir/session.log; exit 1; };
+define trim_offsets
+	@echo "flow: osoyoos_corr clock offsets of stage route"
+	@$(call offset_session,func) $(call offset_session,shift) \
+	python3 $(FLOW)/clock_offsets.py --flat $(OFFSET_DIR) --groups $(CHIP_DIR)/clock_groups.tsv \
+		--chip-report $(CHIP_DIR)/clock.rpt --lane-report $(LANE_DIR)/clock.rpt > $(CHIP_DIR)/clock_offsets.rpt
+	@head -n 1 $(CHIP_DIR)/clock_offsets.rpt
+
+endef
+
 $(CHIP_DIR)/trim.odb $(LAYOUT_DEF_osoyoos_corr) &: $(CHIP_DIR)/route.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/trim.tcl \
 		$(FLOW)/osoyoos_corr/trim_measure.tcl $(FLOW)/osoyoos_corr/reset_feed.tcl $(LAYOUT_DEF_corr_lane) \
-		$(SDC_FILES_osoyoos_corr) $(BONDPAD_LIBS)
+		$(SDC_FILES_osoyoos_corr) $(BONDPAD_LIBS) $(FLOW)/clock_offsets.py checks/flat_timing.tcl
 	@mkdir -p $(TRIM_DIR)
 	@$(SIGNOFF) run signoff/corr_lane.toml -j $(SIGNOFF_CORES) --only parasitics --out $(TRIM_SIGNOFF_LANE) \
 		> $(TRIM_DIR)/signoff_corr_lane.log 2>&1 || { tail -n 20 $(TRIM_DIR)/signoff_corr_lane.log; exit 1; }
 	$(call trim_round,route)
+	$(call trim_offsets)
 	$(call trim_round,trim)
 	@grep '^wns\|^tns' $(CHIP_DIR)/trim_timing.rpt
 

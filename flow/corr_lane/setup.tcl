@@ -95,13 +95,14 @@ set ::clock(trim_resolution) 0.005
 # Lead the registers' median by the budget's share, less each memory's
 # offset between this estimate and flat timing of the routed layout
 set ::clock(memory_lead) 0.30
-set ::clock(memory_offsets) {u_acc_ram 0.104 u_state_ram 0.104}
+set ::clock(memory_offsets) {u_acc_ram 0.089 u_state_ram 0.086}
 
 # Clock tree and repair
 set ::cts(options) {-sink_clustering_size 8}
 set ::repair(corners) {slow fast}
-# Keep 0.1 ns of hold slack in hand, which the SRAM inputs needed
-set ::repair(hold_margin) 0.1
+# Keep 0.11 ns of hold slack in hand: the SRAM inputs needed 0.1, and with
+# 0.1 the lane's input ports came to 0.092 ns in sign-off
+set ::repair(hold_margin) 0.11
 # Keep a fifth of each slew limit and half of each load limit in hand at
 # the route stage: extracted at the slow corner, a 630 um wire that the
 # global routes gave under 240 fF came to 328 fF on a 300 fF limit

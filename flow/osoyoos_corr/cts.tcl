@@ -350,9 +350,11 @@ proc gate_median {gate {offsets 1}} {
 # registers up to the gates' 90th percentile median with delay cells in
 # front of each early gate and of the free registers' tap: a branch at a
 # time, not a leaf at a time
+# The gate at the share of the sorted medians, rounded, so that of a clock
+# mux domain's two gates the later one sets the target
 proc gate_target {gates {offsets 1}} {
   set sorted [lsort -real [lmap gate $gates {gate_median $gate $offsets}]]
-  return [list [lindex $sorted [expr {int($::cts(gate_share) * ([llength $sorted] - 1))}]] [lindex $sorted end]]
+  return [list [lindex $sorted [expr {int($::cts(gate_share) * ([llength $sorted] - 1) + 0.5)}]] [lindex $sorted end]]
 }
 proc even_split {split} {
   set label [dict get $split label]
@@ -535,8 +537,12 @@ dict for {lane tap} $taps {
 }
 set result [trim_sizes [trim_choices $top_tap] [list median_error $top_net [expr {$target - [clock_offset top]}]]]
 flow_note [format "%s: %s, error %.3f ns, was %.3f" [$top_tap getName] [lindex $result 2] [lindex $result 1] [lindex $result 0]]
+# The memories' and the clock muxes' taps are sized alone, and their chains
+# keep their buffers: the estimate's error follows the chain's cells, which
+# then stay the same from build to build, and the trim on the routed chip
+# keeps sizes on either side of them to choose from
 dict for {memory tap} $memory_taps {
-  set result [trim_sizes [trim_choices $tap $::clock(memory_tap_trim_cells)] \
+  set result [trim_sizes [list [list $tap $::clock(memory_tap_trim_cells)]] \
     [list pin_error [$memory getName]/A_CLK [memory_target $memory $target]]]
   flow_note [format "%s: %s, error %.3f ns, was %.3f" [$tap getName] [lindex $result 2] [lindex $result 1] [lindex $result 0]]
 }
@@ -544,7 +550,7 @@ proc shift_error {mux target} {
   return [expr {abs([shift_group_median $mux] + [clock_offset [mux_key $mux]] - $target)}]
 }
 dict for {mux tap} $mux_taps {
-  set result [trim_sizes [trim_choices $tap] [list shift_error $mux $target]]
+  set result [trim_sizes [list [list $tap $::clock(tap_trim_cells)]] [list shift_error $mux $target]]
   flow_note [format "%s: %s, error %.3f ns, was %.3f" [$tap getName] [lindex $result 2] [lindex $result 1] [lindex $result 0]]
 }
 detailed_placement

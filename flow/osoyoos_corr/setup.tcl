@@ -148,59 +148,64 @@ set ::clock(memory_tap_trim_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set ::clock(trim_resolution) 0.005
 # Buffers of a delay chain that a trim may size, from the tap back
 set ::clock(trim_depth) 2
+# Buffers of a top memory's chain that the routed trim may size, from the
+# tap back: two reached 0.02 to 0.03 ns, short of a lead 0.05 ns off
+set ::clock(memory_trim_depth) 4
+# Delay cells of a clock mux tap's chain that the routed trim may swap for
+# one another, since a tap's and two buffers' sizes reach some 0.05 ns
+set ::clock(delay_cell_trim_cells) {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set ::clock(memory_lead) 0.30
 set ::clock(lead_tolerance) 0.02
 set ::clock(shift_allowance) 0.0
 set ::clock(offsets) {
-  core_clk_top_free -0.030
-  top 0.024
-  u_core.u_block_issue.u_drop_gate.u_cell 0.067
-  u_core.u_block_receiver.u_data_gate.u_cell 0.010
-  u_core.u_block_receiver.u_index_gate.u_cell 0.016
-  u_core.u_dump_stage.g_lane\[1\].u_gate.u_cell 0.068
-  u_core.u_dump_stage.g_lane\[3\].u_gate.u_cell -0.026
-  u_core.u_epoch_ram0.u_capture_gate.u_cell 0.052
-  u_core.u_epoch_ram1.u_capture_gate.u_cell 0.012
-  u_core.u_epoch_timer.u_enable_gate.u_cell -0.011
-  u_core.u_lane0 -0.011
-  u_core.u_lane1 -0.011
-  u_core.u_lane2 0.000
-  u_core.u_lane3 0.000
-  u_core.u_mbist_ctrl.u_op_gate.u_cell 0.022
-  u_core.u_param_ram.u_capture_gate.u_cell 0.102
-  u_core.u_reg_file.u_chan_gate.u_cell 0.051
-  u_core.u_reg_file.u_gains_gate.u_cell 0.051
-  u_core.u_reg_file.u_xfer_gate.u_cell 0.086
-  u_core.u_sample_capture.u_block_gate.u_cell 0.015
-  u_core.u_spi_port.u_data_gate.u_cell -0.012
-  u_core.u_vector_engine.u_accumulate_gate.u_cell -0.038
-  u_core.u_vector_engine.u_block_gate.u_cell -0.018
-  u_core.u_vector_engine.u_depth_gate.u_cell 0.006
-  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_error_gate.u_cell -0.019
-  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_prompt_gate.u_cell -0.038
-  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_error_gate.u_cell -0.072
-  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_prompt_gate.u_cell -0.029
-  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_error_gate.u_cell -0.044
-  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_prompt_gate.u_cell -0.016
-  u_core.u_vector_engine.u_discriminator.u_capture_gate.u_cell 0.030
-  u_core.u_vector_engine.u_discriminator.u_early_gate.u_cell 0.034
-  u_core.u_vector_engine.u_doppler_gate.u_cell 0.012
-  u_core.u_vector_engine.u_dump_writer.u_skid_gate.u_cell 0.046
-  u_core.u_vector_engine.u_mask_gate.u_cell 0.009
-  u_core.u_vector_engine.u_multiplier0.u_operand_gate.u_cell 0.024
-  u_core.u_vector_engine.u_multiplier0.u_product_gate.u_cell -0.016
-  u_core.u_vector_engine.u_multiplier1.u_operand_gate.u_cell -0.041
-  u_core.u_vector_engine.u_multiplier1.u_product_gate.u_cell -0.028
-  u_core.u_vector_engine.u_rate_bus.u_word_gate.u_cell 0.006
-  u_core.u_vector_engine.u_residual_gate.u_cell 0.022
-  u_core.u_vector_engine.u_stage_a_gate.u_cell 0.041
-  u_core.u_vector_engine.u_stage_b_gate.u_cell 0.047
-  u_core.u_vector_engine.u_sum_b_gate.u_cell 0.046
-  u_core.u_vector_engine.u_sum_x_gate.u_cell 0.038
-  u_core.u_vector_engine.u_sum_z_gate.u_cell 0.055
-  u_sample_clock_mux -0.186
-  u_sample_clock_mux_free -0.006
-  u_spi_clock_mux -0.056
+  core_clk_top_free -0.023
+  top 0.028
+  u_core.u_block_issue.u_drop_gate.u_cell 0.027
+  u_core.u_block_receiver.u_data_gate.u_cell 0.079
+  u_core.u_block_receiver.u_index_gate.u_cell 0.055
+  u_core.u_dump_stage.g_lane\[1\].u_gate.u_cell 0.016
+  u_core.u_dump_stage.g_lane\[2\].u_gate.u_cell 0.010
+  u_core.u_epoch_ram0.u_capture_gate.u_cell 0.099
+  u_core.u_epoch_ram1.u_capture_gate.u_cell 0.097
+  u_core.u_epoch_timer.u_enable_gate.u_cell 0.038
+  u_core.u_lane0 -0.012
+  u_core.u_lane1 -0.012
+  u_core.u_param_ram.u_capture_gate.u_cell 0.180
+  u_core.u_reg_file.u_chan_gate.u_cell 0.042
+  u_core.u_reg_file.u_gains_gate.u_cell 0.070
+  u_core.u_reg_file.u_setup_gate.u_cell 0.092
+  u_core.u_reg_file.u_xfer_gate.u_cell 0.121
+  u_core.u_sample_capture.u_pack_gate.u_cell 0.018
+  u_core.u_spi_port.u_addr_gate.u_cell -0.034
+  u_core.u_vector_engine.u_accumulate_gate.u_cell 0.015
+  u_core.u_vector_engine.u_block_gate.u_cell 0.072
+  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_prompt_gate.u_cell 0.028
+  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_error_gate.u_cell -0.017
+  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_error_gate.u_cell -0.009
+  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_prompt_gate.u_cell 0.034
+  u_core.u_vector_engine.u_discriminator.u_capture_gate.u_cell 0.058
+  u_core.u_vector_engine.u_discriminator.u_early_gate.u_cell 0.033
+  u_core.u_vector_engine.u_doppler_gate.u_cell 0.033
+  u_core.u_vector_engine.u_mask_gate.u_cell 0.029
+  u_core.u_vector_engine.u_multiplier0.u_operand_gate.u_cell 0.013
+  u_core.u_vector_engine.u_multiplier0.u_product_gate.u_cell 0.012
+  u_core.u_vector_engine.u_multiplier1.u_operand_gate.u_cell -0.017
+  u_core.u_vector_engine.u_multiplier1.u_product_gate.u_cell 0.011
+  u_core.u_vector_engine.u_rate_bus.u_word_gate.u_cell 0.071
+  u_core.u_vector_engine.u_residual_gate.u_cell 0.016
+  u_core.u_vector_engine.u_stage_a_gate.u_cell 0.012
+  u_core.u_vector_engine.u_stage_b_gate.u_cell -0.005
+  u_core.u_vector_engine.u_sum_b_gate.u_cell 0.068
+  u_core.u_vector_engine.u_sum_x_gate.u_cell 0.008
+  u_core.u_vector_engine.u_sum_y_gate.u_cell 0.015
+  u_core.u_vector_engine.u_sum_z_gate.u_cell 0.014
+  u_epoch_ram0 0.033
+  u_epoch_ram1 0.035
+  u_param_ram 0.010
+  u_sample_clock_mux -0.080
+  u_sample_clock_mux_free 0.019
+  u_spi_clock_mux -0.075
+  u_spi_clock_mux_free -0.025
 }
 
 # Clock tree and repair
@@ -233,6 +238,10 @@ set ::repair(shift_hold_margin) 0.2
 # limit. Loads that the global routes still underestimate are repaired on the
 # detailed routes (route.tcl)
 set ::repair(shift_design_margin) 20
+# Setup slack that the repair after the clock trim aims for: the lockup
+# latches' half-cycle paths into the lanes' scan inputs are the chip's
+# worst, and their buffers came 0.1 to 0.2 ns short on the routed wires
+set ::repair(routed_setup_margin) 0.35
 
 # Routing
 set ::route(signal_layers) Metal2-Metal5

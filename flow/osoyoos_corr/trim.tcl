@@ -157,6 +157,14 @@ foreach row [read_table shift_slow choices.tsv] {
   lappend values ${mux}_shift_offset_ns [dict get $row before_ns] ${mux}_trimmed_offset_ns [dict get $row after_ns]
 }
 
+# The lanes' taps and their chains, chosen in function at the slow corner
+set level_changes 0
+foreach row [read_table func_slow levels.tsv] {
+  lappend changes [dict get $row cell] [dict get $row size]
+  incr level_changes
+}
+lappend values level_cells $level_changes
+
 # Size the chosen cells in place; the rest of the layout keeps its routes
 set block [ord::get_db_block]
 global_route -start_incremental
@@ -209,6 +217,18 @@ if {[llength $nets] > 0} {
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $::route(end_iteration) -output_drc [file join $path trim_drc.rpt]
 }
+
+# Repair setup and hold on the trimmed layout, with the release of the
+# tracking reset timed: the trim moves the memories' clocks after the route
+# stage's hold repair, and the lockup latches' half-cycle paths into the
+# lanes' scan inputs keep repair buffers that were sized on the global routes
+source [file join [file dirname [file normalize [info script]]] reset_feed.tcl]
+set target [lindex [dict get [read_report [file join $path clock.rpt]] target_ns] 0]
+set release [release_constraints $target]
+if {[info procs pnr_repair_routed_paths] ne ""} {
+  pnr_repair_routed_paths [file join $::platform_dir rcx_patterns.rules] $bottom $top $::route(end_iteration) \
+    $::repair(routed_setup_margin) $::repair(hold_margin)
+}
 check_antennas -report_file [file join $path trim_antennas.rpt]
 lappend values cells_resized [llength $resized] nets_rerouted [llength $nets]
 write_report [file join $path trim_from_$input.rpt] \
@@ -222,9 +242,6 @@ save_stage osoyoos_corr trim
 write_def [file join $path final.def]
 
 # Time the extracted wires, with the release of the tracking reset
-source [file join [file dirname [file normalize [info script]]] reset_feed.tcl]
-set target [lindex [dict get [read_report [file join $path clock.rpt]] target_ns] 0]
-set release [release_constraints $target]
 extract_routed osoyoos_corr [file join $::platform_dir rcx_patterns.rules] $::repair(corners)
 report_stage_timing osoyoos_corr trim $::place(derate)
 report_release "osoyoos_corr trim" [lindex $release 1]
