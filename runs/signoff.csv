@@ -1,49 +1,49 @@
 name,figure,value
 corr_lane,bench_bist_cycles,2573
 corr_lane,bench_lane_block_cycles,110
-corr_lane,cell_area_um2,151343
+corr_lane,cell_area_um2,150873
 corr_lane,core_area_um2,333663
 corr_lane,die_area_um2,345199
 corr_lane,excepted_endpoints,466
 corr_lane,exceptions,6
-corr_lane,hold_slack_ns,0.103159
+corr_lane,hold_slack_ns,0.10962
 corr_lane,max_delays_ns,47.518
 corr_lane,period_ns,7.518
-corr_lane,power_mw,6.50386
-corr_lane,setup_slack_ns,0.233691
+corr_lane,power_mw,6.46886
+corr_lane,setup_slack_ns,0.402513
 corr_lane,synth_cells,5611
 corr_lane,timed_endpoints,11403
-corr_lane,wire_length_um,676227
+corr_lane,wire_length_um,668536
 osoyoos_corr,bench_bist_cycles,2573
 osoyoos_corr,bench_lane_block_cycles,110
-osoyoos_corr,cell_area_um2,338576
+osoyoos_corr,cell_area_um2,342330
 osoyoos_corr,core_area_um2,2.77812e+06
 osoyoos_corr,die_area_um2,5.7252e+06
 osoyoos_corr,excepted_endpoints,2912
 osoyoos_corr,exceptions,15
-osoyoos_corr,hold_slack_ns,0.102217
+osoyoos_corr,hold_slack_ns,0.13461
 osoyoos_corr,max_delays_ns,59.518
 osoyoos_corr,period_ns,7.518
-osoyoos_corr,power_mw,30.5745
-osoyoos_corr,setup_slack_ns,0.325707
+osoyoos_corr,power_mw,30.5668
+osoyoos_corr,setup_slack_ns,0.39761
 osoyoos_corr,synth_cells,13786
 osoyoos_corr,timed_endpoints,24959
-osoyoos_corr,wire_length_um,1.82618e+06
+osoyoos_corr,wire_length_um,1.83326e+06
 osoyoos_corr_eco,bench_bist_cycles,2573
 osoyoos_corr_eco,bench_lane_block_cycles,110
-osoyoos_corr_eco,cell_area_um2,340296
+osoyoos_corr_eco,cell_area_um2,344070
 osoyoos_corr_eco,core_area_um2,2.77812e+06
 osoyoos_corr_eco,die_area_um2,5.7252e+06
 osoyoos_corr_eco,excepted_endpoints,2936
 osoyoos_corr_eco,exceptions,15
-osoyoos_corr_eco,hold_slack_ns,0.100818
+osoyoos_corr_eco,hold_slack_ns,0.134694
 osoyoos_corr_eco,max_delays_ns,59.518
 osoyoos_corr_eco,period_ns,7.518
-osoyoos_corr_eco,power_mw,30.6864
-osoyoos_corr_eco,setup_slack_ns,0.325238
+osoyoos_corr_eco,power_mw,30.6708
+osoyoos_corr_eco,setup_slack_ns,0.396756
 osoyoos_corr_eco,synth_cells,13869
 osoyoos_corr_eco,timed_endpoints,25079
-osoyoos_corr_eco,wire_length_um,1.83595e+06
+osoyoos_corr_eco,wire_length_um,1.84272e+06
 osoyoos_corr_metal,bench_bist_cycles,2573
 osoyoos_corr_metal,bench_lane_block_cycles,110
 osoyoos_corr_metal,cell_area_um2,340296
