@@ -93,3 +93,7 @@ lane grid on TopMetal1 (7120534 flow),corr_lane,3,sign-off,0.234,0,0.103,,0,1513
 lane grid on TopMetal1 (7120534 flow),osoyoos_corr,3,sign-off,0.326,0,0.102,,0,338576,runs/lane_grid.rst
 lane grid on TopMetal1 (7120534 flow),osoyoos_corr_eco,3,sign-off,0.325,0,0.101,,0,340296,runs/lane_grid.rst
 lane grid on TopMetal1 (7120534 flow),osoyoos_corr_metal,3,sign-off,-0.852,,0.106,,0,340296,runs/lane_grid.rst
+clock trees on the lane grid (28d5dec flow),corr_lane,3,sign-off,0.403,0,0.110,,0,150873,runs/grid_clock_trees.rst
+clock trees on the lane grid (28d5dec flow),osoyoos_corr,3,sign-off,0.398,0,0.135,,0,342330,runs/grid_clock_trees.rst
+clock trees on the lane grid (28d5dec flow),osoyoos_corr_eco,3,sign-off,0.397,0,0.135,,0,344070,runs/grid_clock_trees.rst
+clock trees on the lane grid (28d5dec flow),osoyoos_corr_metal,3,sign-off,-0.132,,0.123,,0,344070,runs/grid_clock_trees.rst

@@ -46,16 +46,16 @@ osoyoos_corr_eco,timed_endpoints,25079
 osoyoos_corr_eco,wire_length_um,1.84272e+06
 osoyoos_corr_metal,bench_bist_cycles,2573
 osoyoos_corr_metal,bench_lane_block_cycles,110
-osoyoos_corr_metal,cell_area_um2,340296
+osoyoos_corr_metal,cell_area_um2,344070
 osoyoos_corr_metal,core_area_um2,2.77812e+06
 osoyoos_corr_metal,die_area_um2,5.7252e+06
 osoyoos_corr_metal,excepted_endpoints,2936
 osoyoos_corr_metal,exceptions,15
-osoyoos_corr_metal,hold_slack_ns,0.105535
+osoyoos_corr_metal,hold_slack_ns,0.122777
 osoyoos_corr_metal,max_delays_ns,59.518
 osoyoos_corr_metal,period_ns,7.518
-osoyoos_corr_metal,power_mw,30.6985
-osoyoos_corr_metal,setup_slack_ns,-0.852164
+osoyoos_corr_metal,power_mw,30.6836
+osoyoos_corr_metal,setup_slack_ns,-0.13195
 osoyoos_corr_metal,synth_cells,13980
 osoyoos_corr_metal,timed_endpoints,25085
-osoyoos_corr_metal,wire_length_um,1.85537e+06
+osoyoos_corr_metal,wire_length_um,1.86156e+06
