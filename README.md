@@ -61,7 +61,7 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 ## Open items
 
 - Flat timing on this state's layouts (`runs/grid_clock_trees.rst`): the clock skew is 0.512 ns in every mode, under the 0.6 ns limit but over the budget's 0.50 ns, because the parameter memory's read-data registers come 0.15 ns after the top's median behind a gate with no delay ahead of it. At the fast corner epoch memory 1 and the parameter memory lead their registers by 0.115 and 0.114 ns, 0.025 to 0.027 ns short of 0.467 of their slow lead, the proportion that the lanes' memories keep since the lane's clock leaves were aimed at 0.95 of the slew limit. Three attempts on each are in the record. Each stands in `signoff/pending` with its figure, and so do the metal-only chip's figures, whose clock trees are the ECO chip's.
-- TEST_MODE's release misses in lanes 0 to 2: -0.10 to -0.11 ns of recovery at the slow corner, at the sequencer's `slot_start_q`, against the flow's bound on the lane's own release path (`::reset_feed(lane_release_path)`, 2.80 ns).
+- TEST_MODE's release misses in all four lanes: -0.123 to -0.040 ns of recovery at the slow corner, at the dump's `dump_data_q[6]`, worse than the -0.10 to -0.11 ns in three lanes before, against the flow's bound on the lane's own release path (`::reset_feed(lane_release_path)`, 2.80 ns from release 1.2's lane), which was not measured again for the lane of this state. The lanes' accumulator read paths keep 0.628 ns of setup, above the 0.4 ns limit but below the 0.793 ns before. The metal-only change routes 163 nets again against the goal of 151 that the earlier layout set.
 - The metal-only chip misses setup by 0.132 ns on the command address into the transfer register, through the product chip's command decode; on the ECO chip that path meets timing, and which of the 163 nets that the change alters or routes again slows it was not traced (the mapping takes the nearest free spare of each kind and does not weigh timing). Its clock trees are the ECO chip's, and its registers behind the clock muxes sit at +0.034 ns in scan shift. Sign-off's `goals` counted one cell added on the earlier metal-only chip that its own instance lists of the start and final layouts do not show (a `tool:` row in `signoff/pending`), with the flow's own count (nothing added, removed, moved or resized) and `make metal-xor` standing in. Its hand-off was run only on a stand-in layout.
 - The lane's equivalence job lets off logic that can pulse a clock or reset alike in both designs (a key of the job that the reset synchronizer's clear select with equal arms needs), so an AND-OR TEST_MODE bypass with a static hazard passes it (`tools/README.rst`).
 - A trunk along the lane was weighed only at the placement estimate, as a first cut without repeaters, and not routed.
