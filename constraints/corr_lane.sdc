@@ -67,3 +67,13 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n release is synchronized again inside the lane, so its paths have no hold check.
 set_false_path -hold -from [get_ports rst_n]
+# In scan shift the lane's reset bypass passes rst_n to every register, and
+# this path also carries TEST_MODE's release of the tracking reset, which
+# every lane register must take on the rising edge after TEST_MODE changes
+# (doc/specification.rst, Test, "TEST_MODE and the resets"). The chip's
+# reset feeds take the rest of that half period and leave the lane 2.80 ns
+# from rst_n to its latest register's reset pin, recovery time included
+# (::reset_feed(lane_release_path) in flow/osoyoos_corr/setup.tcl).
+if {$shift_mode} {
+    set_max_delay 2.80 -ignore_clock_latency -from [get_ports rst_n] -through [get_pins u_reset_sync.u_bypass/X]
+}

@@ -340,7 +340,7 @@ Test
 
 **Scan.** The chip has full scan in four chains of about equal length. Chain ``k`` runs from SCAN_IN[k] through a quarter of the top's flops and through lane ``k``'s own chain (``scan_in`` to ``scan_out``) to SCAN_OUT[k]. Every register group has a clock gate with a test enable (``clock_gate``, an sg13g2_slgcp_1). Scan flops are swapped in after the floorplan and stitched by location after a first placement. In scan shift CORE_CLK runs at 25 MHz, TEST_MODE is 1 and SCAN_EN is free, and the sample and SPI domains are clocked from CORE_CLK through a ``clock_mux`` at each domain root.
 
-**TEST_MODE and the resets.** TEST_MODE is a static test pin that every mode holds by case analysis. Where it changes while the chip runs, it takes effect on one clock edge: while TRACK_RESET holds the lanes, the vector engine and the epoch timer, raising TEST_MODE bypasses the tracking reset's synchronizer and releases them through its bypass mux (``u_core.u_track_reset_sync.u_bypass``) and each lane's own, and every one of those registers leaves reset on the same rising edge of CORE_CLK, so that the four lanes never leave reset a cycle apart. This holds for a change within the tester's budget of the other test pins, a quarter to a half period after CORE_CLK rises, at the slow and fast corners with sign-off's derates and uncertainty: ``make test-release`` times the release from TEST_MODE changed at the falling edge (recovery before the next rising edge) and a quarter period earlier (removal after the edge before) on flat timing of the routed layout. The lanes' ``rst_n`` and ``test_mode`` pins are fed by trees of their own after routing (``flow/osoyoos_corr/reset_feed.tcl``), since the repair on the placement had strung them along chains of buffers that released lane 0 up to 1.7 ns after lane 3 (``runs/test_release.rst``).
+**TEST_MODE and the resets.** TEST_MODE is a static test pin that every mode holds by case analysis. Where it changes while the chip runs, it takes effect on one clock edge: while TRACK_RESET holds the lanes, the vector engine and the epoch timer, raising TEST_MODE bypasses the tracking reset's synchronizer and releases them through its bypass mux (``u_core.u_track_reset_sync.u_bypass``) and each lane's own, and every one of those registers leaves reset on the same rising edge of CORE_CLK, so that the four lanes never leave reset a cycle apart. This holds for a change within the tester's budget of the other test pins, a quarter to a half period after CORE_CLK rises, at the slow and fast corners with sign-off's derates and uncertainty: ``make test-release`` times the release from TEST_MODE changed at the falling edge (recovery before the next rising edge) and a quarter period earlier (removal after the edge before) on flat timing of the routed layout. The lanes' ``rst_n`` and ``test_mode`` pins are fed by trees of their own after routing (``flow/osoyoos_corr/reset_feed.tcl``), since the repair on the placement had strung them along chains of buffers that released lane 0 up to 1.7 ns after lane 3 (``runs/test_release.rst``). The release shares the half period between the levels: the lane's scan-shift constraints bound its own path, from ``rst_n`` through its reset bypass to the reset pin of its latest register, to 2.80 ns at the slow corner with the recovery time (``constraints/corr_lane.sdc``), the chip's reset feeds are built to the rest (``::reset_feed(lane_release_path)``), and the lane's clock stage takes out the chain of eight levels that repair by fanout and load gave its reset net and builds a tree of three levels from the bypass in its place, leaf buffers over groups of at most 16 registers split by place (``flow/corr_lane/reset_tree.tcl``), which the later repair sizes within the bound.
 
 **Memory BIST.** The host starts BIST over SPI. The controller runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``, 10 operations an address) over all 11 macros at once, one operation a cycle. The top memories see addresses 0 to 255. The lane collars receive a narrow command (address, read and write strobes, one data bit and one expected bit repeated over the word, and a clear) and act only on addresses 0 to 63, which they see in the same order. Each collar compares the 64-bit read data with the expected word after the read-data register and keeps a sticky fail bit per macro. The run takes about 2,600 cycles against the specification's limit of 20,000, and BIST_DONE rises when it ends. The fail map names each failing macro by its index: state and accumulator memories of lanes 0 to 3 are 0 to 7 (state ``2k``, accumulator ``2k+1``), the parameter memory is 8, and the epoch memories 9 and 10.
 

@@ -70,7 +70,7 @@ $(LANE_DIR)/place.odb: $(LANE_DIR)/pdn.odb $(LANE_SETUP) $(FLOW)/corr_lane/place
 	$(call flow_run,corr_lane,place,$(FLOW)/corr_lane/place.tcl)
 	@grep '^wns\|^tns' $(LANE_DIR)/place_timing.rpt
 
-$(LANE_DIR)/cts.odb $(LANE_DIR)/clock.rpt &: $(LANE_DIR)/place.odb $(LANE_SETUP) $(FLOW)/corr_lane/cts.tcl
+$(LANE_DIR)/cts.odb $(LANE_DIR)/clock.rpt &: $(LANE_DIR)/place.odb $(LANE_SETUP) $(FLOW)/corr_lane/cts.tcl $(FLOW)/corr_lane/reset_tree.tcl
 	$(call flow_run,corr_lane,cts,$(FLOW)/corr_lane/cts.tcl)
 	@grep '^wns\|^tns' $(LANE_DIR)/cts_timing.rpt
 

@@ -171,3 +171,21 @@ memories' leads inside their tolerance.
 The lane's inner path (2.8 ns from its ``rst_n`` pin to
 ``u_sequencer.slot_start_q`` at slow) is the lane layout's, unchanged in this
 release; it leaves 0.16 ns of the margin.
+
+The lane's share, bounded in the lane
+-------------------------------------
+
+On the layouts of ``runs/grid_clock_trees.rst`` the check failed again in
+all four lanes (recovery -0.123 to -0.040 ns at slow): the chip's feeds met
+their bound with 0.40 ns to spare, but the lane's own path from ``rst_n`` to
+its latest register had grown to 3.47 ns, through a chain of nine buffers
+that repair by fanout and load had built on its reset net, against the
+2.80 ns that the bound leaves it. The lane's constraints now hold that share
+in scan shift (``constraints/corr_lane.sdc``), and the lane's clock stage
+builds its reset tree in three levels in place of the chain
+(``flow/corr_lane/reset_tree.tcl``, ``runs/reset_and_express_trees.rst``).
+The lane of this state keeps 0.613 ns of slack on that bound in sign-off's
+scan-shift mode at slow (its whole sign-off run), and on the chip of this
+state ``make test-release`` passes with the lanes' recovery at +1.051 to
++1.362 ns at slow and +2.495 to +2.657 ns at fast, the top's at +0.792 and
++2.515 ns (build 6 of ``runs/reset_and_express_trees.rst``).

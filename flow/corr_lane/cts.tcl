@@ -29,6 +29,11 @@ foreach memory [insts_of_master RM_IHPSG13_*] {
 }
 
 # Build the tree; the cells' fanout limit of 8 also binds its leaves
+# Build the reset tree before the clock tree, so that legalization takes both
+source [file join [file dirname [file normalize [info script]]] reset_tree.tcl]
+build_lane_reset_tree [file join [level_dir corr_lane] reset_tree.rpt]
+detailed_placement
+
 clock_tree_synthesis {*}$::cts(options) {*}$::pnr_lane_cts_options
 set_propagated_clock [all_clocks]
 
@@ -96,6 +101,7 @@ write_report [file join [level_dir corr_lane] clock.rpt] "lane clock arrivals fr
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_constraints corr_lane $::sdc
+bound_lane_release
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > [file join [level_dir corr_lane] cts_skew.rpt]

@@ -7,6 +7,7 @@ read_timing_corners $::repair(corners) $::macros
 load_stage corr_lane cts
 set ::clock_tree_built 1
 read_constraints corr_lane $::sdc
+bound_lane_release
 set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $::dont_use

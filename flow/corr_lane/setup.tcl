@@ -109,6 +109,25 @@ set ::repair(hold_margin) 0.11
 set ::repair(slew_margin) 20
 set ::repair(cap_margin) 50
 
+# TEST_MODE's release of the tracking reset runs from rst_n through the
+# lane's reset bypass and its reset tree to every register, and scan shift
+# bounds it to 2.80 ns (constraints/corr_lane.sdc), the share that the chip's
+# reset feeds leave the lane. The functional constraints hold test_mode at
+# 0, so from the clock tree on the repair bounds the same tree from the
+# synchronizer's register through the bypass to the same figure; placement
+# sees the functional constraints alone.
+set ::lane(release_path) 2.80
+# The reset tree that the clock stage builds for it (reset_tree.tcl)
+set ::lane(reset_bypass) u_reset_sync.u_bypass
+set ::lane(reset_leaf_fanout) 16
+set ::lane(reset_branch_fanout) 4
+set ::lane(reset_leaf_cell) sg13g2_buf_4
+set ::lane(reset_branch_cell) sg13g2_buf_8
+set ::lane(reset_root_cell) sg13g2_buf_16
+proc bound_lane_release {} {
+  set_max_delay $::lane(release_path) -ignore_clock_latency -through [get_pins u_reset_sync.u_bypass/X]
+}
+
 # Routing
 set ::route(signal_layers) Metal2-Metal5
 set ::route(clock_layers) Metal2-Metal5

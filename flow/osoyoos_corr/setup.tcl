@@ -271,10 +271,11 @@ set ::reset_feed(feeds) {
 }
 # The release to the lanes' pins is bounded by half a period, from the
 # falling edge at which TEST_MODE changes, plus the clock target, less the
-# lane's own path from its pins to its latest register (2.8 ns at the slow
-# corner, which the lane's timing view does not hold) and a margin for the
-# setup uncertainty, the lane registers' recovery and the derates over that
-# path
+# lane's own path from its pins to its latest register (2.80 ns at the slow
+# corner, recovery included, the bound of the lane's scan-shift constraints
+# in constraints/corr_lane.sdc, which the lane's timing view does not hold)
+# and a margin for the setup uncertainty, the lane registers' recovery and
+# the derates over that path
 set ::reset_feed(lane_release_path) 2.80
 set ::reset_feed(release_margin) 1.00
 
