@@ -375,7 +375,7 @@ The lane height follows from its area at 70% final row density. The west channel
 
 CORE_CLK enters at the lower-left corner. An entry buffer at the pad drives one wire up the west channel to the root point, at the mean height of the four lanes' clock pins. The root point drives two pair buffers, each half way between two lanes' clock pins, and each pair drives the taps of its two lanes, so that the four lanes hang at equal depth and equal wire length from one point and match at every corner without delay chains. The lane's clock port sits at the middle of its west edge, so the lanes' pins are one lane pitch apart and the two pairs are equally far from the root point. The same point drives the top's branch, which runs up the channel to the top region. There it feeds the top's tree and a feed that carries the clock across the top region to a tap at each of the three top memories' clock pins, so that the small cells that trim a memory's lead drive no long wire. These distribution wires run on Metal4 and Metal5 at double width and spacing. The test inputs of the sample and SPI clock muxes take taps of their own at the entry, because in scan shift the registers behind the muxes sit behind the mux and a tree of their own and can only be delayed.
 
-Below its tap the top's clock is split three ways: the clock gates, the free registers, and the read-data gates of the three top memories, each on a tap of its own. The read-data registers stretch along the 784 um pin edge of their macro, and behind the gates' tree they came 0.15 to 0.3 ns after the top's median, so their gates take the shorter path. The domains behind the two clock muxes are split into gates and free registers the same way. Each lane's two memories hang on taps of their own at the lane's clock port.
+Below its tap the top's clock is split three ways: the clock gates, the free registers, and the read-data gates of the three top memories, each on a tap of its own. The read-data registers stretch along the 784 um pin edge of their macro, and behind the gates' tree they came 0.15 to 0.3 ns after the top's median, so their gates take the shorter path, and the clock stage builds each of their trees again in three levels, a root buffer at the gate, branch buffers and leaf buffers over groups of at most seven registers cut by place (the builder had given six), so that the gate itself can be delayed to the top's median. The domains behind the two clock muxes are split into gates and free registers the same way. Each lane's two memories hang on taps of their own at the lane's clock port.
 
 .. figure:: chip_clock.png
    :width: 640

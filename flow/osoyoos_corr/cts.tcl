@@ -324,6 +324,128 @@ foreach root [concat [list $top_net] [lmap mux [dict keys $muxes] {[$mux findITe
   }
 }
 flow_note "split wide clock nets with $added buffers"
+
+# Build the tree behind each express gate again in three levels: the
+# builder gave the 64 read-data registers along a top memory's pin edge six
+# levels behind the gate, which came 0.15 to 0.3 ns after the top's median
+# with nothing in front of the gate to take out. The registers are cut by
+# place in two again and again, along the side that leaves the two halves
+# the smaller spans (they stand in two rows along the edge), into as few
+# groups of at most the tree's fanout as hold them, each on a leaf buffer at
+# its center, the leaf buffers likewise onto branch
+# buffers, and a root buffer at the gate drives the branches; the balance
+# below then delays the gate itself to the target.
+proc chunk_span {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc chunk_by_place {items limit} {
+  set groups [expr {int(ceil(double([llength $items]) / $limit))}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {round(double([llength $items]) * $first_groups / $groups)}]
+  set best {}
+  foreach index {1 2} {
+    set sorted [lsort -integer -index $index $items]
+    set low [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+    set span [expr {[chunk_span $low] + [chunk_span $high]}]
+    if {$best eq {} || $span < [lindex $best 0]} {
+      set best [list $span $low $high]
+    }
+  }
+  return [concat [chunk_by_place [lindex $best 1] $limit] [chunk_by_place [lindex $best 2] $limit]]
+}
+proc chunk_center {chunk} {
+  set x 0.0
+  set y 0.0
+  foreach item $chunk {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / [llength $chunk] / $dbu}] [expr {$y / [llength $chunk] / $dbu}]]
+}
+proc rebuild_gate_tree {gate limit} {
+  set block [ord::get_db_block]
+  set name [string map {. _} [$gate getName]]
+  set out_net [[$gate findITerm GCLK] getNet]
+  set leaves {}
+  set buffers {}
+  set nets {}
+  set queue [list $out_net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+        lappend buffers $inst
+        lappend nets $next
+        lappend queue $next
+      } else {
+        lappend leaves [list $iterm {*}[iterm_center $iterm]]
+      }
+    }
+  }
+  foreach leaf $leaves {
+    [lindex $leaf 0] disconnect
+  }
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_buffers {}
+  set index 0
+  foreach chunk [chunk_by_place $leaves $limit] {
+    set net [odb::dbNet_create $block ${name}_leaf${index}]
+    $net setSigType CLOCK
+    foreach item $chunk {
+      [lindex $item 0] connect $net
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $::clock(express_tree) leaf]] \
+      ${name}_leaf${index}_buffer]
+    [$inst findITerm X] connect $net
+    lassign [chunk_center $chunk] x y
+    $inst setLocation [expr {round([snap_down $x 0.48] * $dbu)}] [expr {round([snap_down $y 3.78] * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend leaf_buffers [list [$inst findITerm A] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    incr index
+  }
+  set trunk [odb::dbNet_create $block ${name}_trunk]
+  $trunk setSigType CLOCK
+  set branches 0
+  foreach chunk [chunk_by_place $leaf_buffers $limit] {
+    set net [odb::dbNet_create $block ${name}_branch${branches}]
+    $net setSigType CLOCK
+    foreach item $chunk {
+      [lindex $item 0] connect $net
+    }
+    place_buffer [dict get $::clock(express_tree) branch] ${name}_branch${branches}_buffer $trunk $net \
+      {*}[chunk_center $chunk]
+    incr branches
+  }
+  lassign [inst_center $gate] x y
+  place_buffer [dict get $::clock(express_tree) root] ${name}_root_buffer $out_net $trunk \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+  flow_note "[$gate getName]: [llength $leaves] sinks, [llength $buffers] tree buffers replaced by a root, $branches branch and $index leaf buffers"
+}
+foreach split $splits {
+  foreach gate [dict get $split express_gates] {
+    rebuild_gate_tree $gate $::cts(tree_fanout)
+  }
+}
 set_max_fanout $::cts(fanout_limit) [current_design]
 detailed_placement
 flow_note "built trees on [llength $names] nets"

@@ -158,54 +158,60 @@ set ::clock(memory_lead) 0.30
 set ::clock(lead_tolerance) 0.02
 set ::clock(shift_allowance) 0.0
 set ::clock(offsets) {
-  core_clk_top_free -0.023
-  top 0.028
-  u_core.u_block_issue.u_drop_gate.u_cell 0.027
-  u_core.u_block_receiver.u_data_gate.u_cell 0.079
-  u_core.u_block_receiver.u_index_gate.u_cell 0.055
-  u_core.u_dump_stage.g_lane\[1\].u_gate.u_cell 0.016
-  u_core.u_dump_stage.g_lane\[2\].u_gate.u_cell 0.010
-  u_core.u_epoch_ram0.u_capture_gate.u_cell 0.099
-  u_core.u_epoch_ram1.u_capture_gate.u_cell 0.097
-  u_core.u_epoch_timer.u_enable_gate.u_cell 0.038
-  u_core.u_lane0 -0.012
+  core_clk_top_free 0.015
+  top 0.029
+  u_core.u_block_issue.u_drop_gate.u_cell 0.036
+  u_core.u_block_receiver.u_data_gate.u_cell 0.034
+  u_core.u_block_receiver.u_index_gate.u_cell 0.023
+  u_core.u_dump_stage.g_lane\[0\].u_gate.u_cell -0.022
+  u_core.u_dump_stage.g_lane\[2\].u_gate.u_cell 0.015
+  u_core.u_epoch_ram0.u_capture_gate.u_cell 0.190
+  u_core.u_epoch_ram1.u_capture_gate.u_cell 0.181
+  u_core.u_epoch_timer.u_enable_gate.u_cell 0.016
+  u_core.u_lane0 -0.011
   u_core.u_lane1 -0.012
-  u_core.u_param_ram.u_capture_gate.u_cell 0.180
-  u_core.u_reg_file.u_chan_gate.u_cell 0.042
-  u_core.u_reg_file.u_gains_gate.u_cell 0.070
-  u_core.u_reg_file.u_setup_gate.u_cell 0.092
-  u_core.u_reg_file.u_xfer_gate.u_cell 0.121
-  u_core.u_sample_capture.u_pack_gate.u_cell 0.018
-  u_core.u_spi_port.u_addr_gate.u_cell -0.034
-  u_core.u_vector_engine.u_accumulate_gate.u_cell 0.015
-  u_core.u_vector_engine.u_block_gate.u_cell 0.072
-  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_prompt_gate.u_cell 0.028
-  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_error_gate.u_cell -0.017
-  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_error_gate.u_cell -0.009
-  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_prompt_gate.u_cell 0.034
-  u_core.u_vector_engine.u_discriminator.u_capture_gate.u_cell 0.058
-  u_core.u_vector_engine.u_discriminator.u_early_gate.u_cell 0.033
-  u_core.u_vector_engine.u_doppler_gate.u_cell 0.033
-  u_core.u_vector_engine.u_mask_gate.u_cell 0.029
-  u_core.u_vector_engine.u_multiplier0.u_operand_gate.u_cell 0.013
-  u_core.u_vector_engine.u_multiplier0.u_product_gate.u_cell 0.012
-  u_core.u_vector_engine.u_multiplier1.u_operand_gate.u_cell -0.017
-  u_core.u_vector_engine.u_multiplier1.u_product_gate.u_cell 0.011
-  u_core.u_vector_engine.u_rate_bus.u_word_gate.u_cell 0.071
-  u_core.u_vector_engine.u_residual_gate.u_cell 0.016
-  u_core.u_vector_engine.u_stage_a_gate.u_cell 0.012
-  u_core.u_vector_engine.u_stage_b_gate.u_cell -0.005
-  u_core.u_vector_engine.u_sum_b_gate.u_cell 0.068
-  u_core.u_vector_engine.u_sum_x_gate.u_cell 0.008
-  u_core.u_vector_engine.u_sum_y_gate.u_cell 0.015
-  u_core.u_vector_engine.u_sum_z_gate.u_cell 0.014
-  u_epoch_ram0 0.033
-  u_epoch_ram1 0.035
-  u_param_ram 0.010
-  u_sample_clock_mux -0.080
-  u_sample_clock_mux_free 0.019
-  u_spi_clock_mux -0.075
-  u_spi_clock_mux_free -0.025
+  u_core.u_param_ram.u_capture_gate.u_cell 0.175
+  u_core.u_reg_file.u_chan_gate.u_cell 0.047
+  u_core.u_reg_file.u_cmd_gate.u_cell 0.045
+  u_core.u_reg_file.u_gains_gate.u_cell 0.031
+  u_core.u_reg_file.u_setup_gate.u_cell 0.055
+  u_core.u_reg_file.u_xfer_gate.u_cell 0.075
+  u_core.u_sample_capture.u_block_gate.u_cell -0.010
+  u_core.u_sample_capture.u_pack_gate.u_cell 0.007
+  u_core.u_spi_port.u_addr_gate.u_cell -0.014
+  u_core.u_spi_port.u_data_gate.u_cell 0.040
+  u_core.u_vector_engine.u_accumulate_gate.u_cell -0.018
+  u_core.u_vector_engine.u_block_gate.u_cell 0.027
+  u_core.u_vector_engine.u_depth_gate.u_cell 0.021
+  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_error_gate.u_cell -0.034
+  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_prompt_gate.u_cell 0.020
+  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_error_gate.u_cell -0.013
+  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_prompt_gate.u_cell 0.039
+  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_error_gate.u_cell -0.014
+  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_prompt_gate.u_cell 0.009
+  u_core.u_vector_engine.u_discriminator.u_capture_gate.u_cell 0.036
+  u_core.u_vector_engine.u_discriminator.u_early_gate.u_cell 0.030
+  u_core.u_vector_engine.u_doppler_gate.u_cell 0.014
+  u_core.u_vector_engine.u_dump_writer.u_skid_gate.u_cell 0.053
+  u_core.u_vector_engine.u_mask_gate.u_cell 0.048
+  u_core.u_vector_engine.u_multiplier0.u_operand_gate.u_cell 0.046
+  u_core.u_vector_engine.u_multiplier0.u_product_gate.u_cell -0.010
+  u_core.u_vector_engine.u_multiplier1.u_operand_gate.u_cell -0.058
+  u_core.u_vector_engine.u_multiplier1.u_product_gate.u_cell 0.028
+  u_core.u_vector_engine.u_rate_bus.u_word_gate.u_cell 0.063
+  u_core.u_vector_engine.u_residual_gate.u_cell 0.026
+  u_core.u_vector_engine.u_stage_a_gate.u_cell 0.021
+  u_core.u_vector_engine.u_stage_b_gate.u_cell -0.011
+  u_core.u_vector_engine.u_sum_b_gate.u_cell 0.031
+  u_core.u_vector_engine.u_sum_x_gate.u_cell 0.007
+  u_core.u_vector_engine.u_sum_y_gate.u_cell -0.011
+  u_core.u_vector_engine.u_sum_z_gate.u_cell -0.019
+  u_epoch_ram0 0.042
+  u_epoch_ram1 0.045
+  u_param_ram 0.029
+  u_sample_clock_mux -0.026
+  u_sample_clock_mux_free 0.011
+  u_spi_clock_mux -0.104
 }
 
 # Clock tree and repair
@@ -222,6 +228,12 @@ set ::cts(leaf_tolerance) 0.06
 # Feed the read-data gates of the top memories from a tap of their own:
 # their 64 registers stretch along the 784 um pin edge of the macro, and
 # behind the gates' tree they came 0.15 to 0.3 ns after the top's median
+# The tree behind each express gate, built again after the builder's
+# (cts.tcl): a root buffer at the gate, branch buffers and leaf buffers. The
+# leaves are buf_8: the registers stand in two rows 140 um apart along the
+# macro's edge, and a buf_4 leaf with 175 fF came to 213 ps of slew at the
+# typical corner (limit 150 ps)
+set ::clock(express_tree) {root sg13g2_buf_16 branch sg13g2_buf_8 leaf sg13g2_buf_8}
 set ::cts(express_gates) {*u_param_ram.u_capture_gate.u_cell *u_epoch_ram0.u_capture_gate.u_cell *u_epoch_ram1.u_capture_gate.u_cell}
 set ::repair(corners) {slow fast}
 # Keep 0.13 ns of hold slack in hand at the estimate: the SRAM data inputs
