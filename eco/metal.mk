@@ -139,7 +139,7 @@ $(METAL_CHIP_DIR)/patch.tcl $(METAL_CHIP_DIR)/patch.rpt &: $(METAL_MAP_NETLIST) 
 # edit made again, at most six times.
 METAL_ROUNDS := 1 2 3 4 5 6
 $(METAL_CHIP_DIR)/routed.def $(METAL_CHIP_DIR)/patched.def $(METAL_CHIP_DIR)/changed_nets.txt &: $(METAL_CHIP_DIR)/patch.tcl \
-		$(ECO_CHIP_DIR)/route.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/metal.tcl $(FLOW)/def_hold.py $(FLOW)/osoyoos_corr/metal_route.tcl \
+		$(ECO_CHIP_DIR)/route.odb $(CHIP_SETUP) $(FLOW)/osoyoos_corr/metal_setup.tcl $(FLOW)/osoyoos_corr/metal.tcl $(FLOW)/def_hold.py $(FLOW)/osoyoos_corr/metal_route.tcl \
 		$(FLOW)/metal_blame.py
 	@rm -f $(METAL_CHIP_DIR)/excluded_spares.txt $(METAL_CHIP_DIR)/routed.def
 	@for round in $(METAL_ROUNDS); do \

@@ -1,6 +1,7 @@
 # Chip metal-only ECO routing
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join [file dirname [file normalize [info script]]] metal_setup.tcl]
 
 set metal_level [env_or METAL_LEVEL metal/osoyoos_corr]
 set path [level_dir $metal_level]
