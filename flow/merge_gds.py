@@ -25,9 +25,14 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 
-# Fill them from the cell libraries
+# Fill them from the cell libraries. A cell that the layout already has is
+# taken once, from the library: the DEF and a routed level's GDS both hold the
+# via cells of the technology LEF, and adding the second to the first drew a
+# via that both levels use twice over
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in gds.split():
-    layout.read(path)
+    layout.read(path, gds_options)
     print(f"merge: read {path}")
 
 # Keep the top's tree alone, and fail on any cell that found no layout
