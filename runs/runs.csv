@@ -97,3 +97,7 @@ clock trees on the lane grid (28d5dec flow),corr_lane,3,sign-off,0.403,0,0.110,,
 clock trees on the lane grid (28d5dec flow),osoyoos_corr,3,sign-off,0.398,0,0.135,,0,342330,runs/grid_clock_trees.rst
 clock trees on the lane grid (28d5dec flow),osoyoos_corr_eco,3,sign-off,0.397,0,0.135,,0,344070,runs/grid_clock_trees.rst
 clock trees on the lane grid (28d5dec flow),osoyoos_corr_metal,3,sign-off,-0.132,,0.123,,0,344070,runs/grid_clock_trees.rst
+lane reset tree and express trees (b2e6e8b flow),corr_lane,3,sign-off,0.613,0,0.107,,0,151163,runs/reset_and_express_trees.rst
+lane reset tree and express trees (b2e6e8b flow),osoyoos_corr,3,sign-off,0.346,0,0.074,,0,342363,runs/reset_and_express_trees.rst
+lane reset tree and express trees (b2e6e8b flow),osoyoos_corr_eco,3,sign-off,0.346,0,0.074,,0,344103,runs/reset_and_express_trees.rst
+lane reset tree and express trees (b2e6e8b flow),osoyoos_corr_metal,3,sign-off,-0.061,,0.074,,0,344103,runs/reset_and_express_trees.rst
