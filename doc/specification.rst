@@ -373,7 +373,7 @@ The core is square and its side ``W`` follows from the 53% starting utilization,
 
 The lane height follows from its area at 70% final row density. The west channel is 250 um wide because the 430 lane wires need about 620 usable vertical tracks below the top region. No lane bus crosses a macro. The macros are 784 um strips with their pins on one long edge and stay in R0 or MX, because their supply pins run up Metal4 and are joined by Metal5 straps.
 
-CORE_CLK enters at the lower-left corner. An entry buffer at the pad drives one wire up the west channel to the root point, at the mean height of the four lanes' clock pins. The root point drives two pair buffers, each half way between two lanes' clock pins, and each pair drives the taps of its two lanes, so that the four lanes hang at equal depth and equal wire length from one point and match at every corner without delay chains. The lane's clock port sits at the middle of its west edge, so the lanes' pins are one lane pitch apart and the two pairs are equally far from the root point. The same point drives the top's branch, which runs up the channel to the top region. There it feeds the top's tree and a feed that carries the clock across the top region to a tap at each of the three top memories' clock pins, so that the small cells that trim a memory's lead drive no long wire. These distribution wires run on Metal4 and Metal5 at double width and spacing. The test inputs of the sample and SPI clock muxes take taps of their own at the entry, because in scan shift the registers behind the muxes sit behind the mux and a tree of their own and can only be delayed.
+CORE_CLK enters at the lower-left corner. An entry buffer at the pad drives one wire up the west channel to the root point, at the mean height of the four lanes' clock pins. The root point drives two pair buffers, each half way between two lanes' clock pins, and each pair drives the taps of its two lanes, so that the four lanes hang at equal depth and equal wire length from one point and match at every corner without delay chains. The lane's clock port sits at the middle of its west edge, so the lanes' pins are one lane pitch apart and the two pairs are equally far from the root point. The same point drives the top's branch, which runs up the channel to the top region. There it feeds the top's tree and a feed that carries the clock across the top region to a tap at each of the three top memories' clock pins, so that the small cells that trim a memory's lead drive no long wire. These distribution wires run on Metal4 and Metal5 at double width and spacing. The test inputs of the sample and SPI clock muxes are fed from the entry, because in scan shift the registers behind the muxes sit behind the mux and a tree of their own and can only be delayed. Each feed starts at the entry with a NAND of the clock and TEST_MODE (the muxes' own select, brought by a buffer from the select of the mux nearest the entry) and an inverter that drives the long wire to the mux on the distribution's rule; the mux's delay cells and tap stand at its test input, as at the memories, so that no cell that the routed trim resizes drives the long wire. In function mode TEST_MODE is 0, the muxes select their functional clocks and the feeds stand still: running, they cost 0.11 mW of the top's clock power. The mux passes A1 only while its select is 1, where the NAND and the inverter pass the clock, so every mode sees the same clocks. The repairs leave the gates, the feeds and the enable buffer alone (``dont_touch``).
 
 Below its tap the top's clock is split three ways: the clock gates, the free registers, and the read-data gates of the three top memories, each on a tap of its own. The read-data registers stretch along the 784 um pin edge of their macro, and behind the gates' tree they came 0.15 to 0.3 ns after the top's median, so their gates take the shorter path, and the clock stage builds each of their trees again in three levels, a root buffer at the gate, branch buffers and leaf buffers over groups of at most seven registers cut by place (the builder had given six), so that the gate itself can be delayed to the top's median. The domains behind the two clock muxes are split into gates and free registers the same way. Each lane's two memories hang on taps of their own at the lane's clock port.
 
@@ -418,9 +418,9 @@ The lower bound of the lead comes from the SRAM read paths, which must keep 0.4 
 
 At the fast corner every link is shorter (0.36 to 0.52 of its slow figure on release 1.1), and the same target and trims hold. In scan shift the registers behind the clock muxes form a group of their own: their undelayed arrival is a lower bound on the target, and the registers behind each mux are then delayed to the target by their own median, within the same 0.02 ns. Of a mux domain's two clock gates, the later one sets the domain's target.
 
-Each share is set in the flow at the placement estimate, less that item's measured offset between the estimate and flat timing of the routed layout with sign-off's parasitics: ``::clock(offsets)`` in the chip's settings (each lane, the top, each memory, each clock-mux domain and each branch of the top's tree) and ``::clock(memory_offsets)`` in the lane's settings. Every chip build measures them on its own routed layout before the trim changes a cell: the trim stage times the route stage flat with sign-off's parasitics in function and scan shift at the slow corner, and ``flow/clock_offsets.py`` writes the settings that this layout gives to ``build/osoyoos_corr/clock_offsets.rpt``. The settings hold the offsets of the last build that was measured. The offsets follow the cells ahead of each branch, so the tree stage sizes the memories' and the clock muxes' taps alone and leaves their chains of ``sg13g2_buf_2``, which keeps the chains alike from build to build.
+Each share is set in the flow at the placement estimate, less that item's measured offset between the estimate and flat timing of the routed layout with sign-off's parasitics: ``::clock(offsets)`` in the chip's settings (each lane, the top, each memory, each clock-mux domain and each branch of the top's tree) and ``::clock(memory_offsets)`` in the lane's settings. Every chip build measures them on its own routed layout before the trim changes a cell: the trim stage times the route stage flat with sign-off's parasitics in function and scan shift at the slow corner, and ``flow/clock_offsets.py`` writes the settings that this layout gives to ``build/osoyoos_corr/clock_offsets.rpt``. The chip's settings hold the offsets measured on build 1 of ``runs/mux_feeds.rst``; the lane's stand within the trim's resolution of what the chip of this state measures for its memories (0.089 and 0.086 ns against 0.091 and 0.091 ns), and the lane was not built again for them. The offsets follow the cells ahead of each branch, and a build taken on the offsets of another moved the branches whose trees changed between the two by up to 0.14 ns (``runs/mux_feeds.rst``), so the tree stage sizes the memories' and the clock muxes' taps alone and leaves their chains of ``sg13g2_buf_2``, which keeps the chains alike from build to build.
 
-The trim stage then sizes cells on the routed chip against flat timing with sign-off's parasitics, in two rounds: the buffers between the pair buffers' delay cells and the pair buffers, to bring the five register medians together; each top memory's tap and the three buffers ahead of it, to hold its lead within 0.01 ns of 0.30 ns and bring its fast lead nearest the lanes' proportion; and each clock mux's tap and the buffers and delay cells of its chain, to bring the registers behind that mux to the target. It resizes a cell only where each of its nets joins it to one other cell, because it routes a resized cell's nets again, and a shared distribution net that was routed again moved every arrival behind it (the top memories' by 0.14 ns). The stage ends with a repair of setup and hold on the routed wires, because the trim moves the memories' clocks after the route stage's hold repair. ``make flat-timing`` judges each lane's and the top's register median against the target, each SRAM's lead against 0.30 ns, within 0.02 ns at the slow corner, and the skew against 0.50 ns as well as the 0.6 ns limit.
+The trim stage then sizes cells on the routed chip against flat timing with sign-off's parasitics, in two rounds: the buffers between the pair buffers' delay cells and the pair buffers, to bring the five register medians together; each top memory's tap and the three buffers ahead of it, to hold its lead within 0.01 ns of 0.30 ns and bring its fast lead nearest the lanes' proportion; and each clock mux's tap and the buffers and delay cells of its chain, to bring the registers behind that mux to the target. It resizes a cell only where each of its nets joins it to one other cell and none of them is a feed's long wire, because it routes a resized cell's nets again: a shared distribution net that was routed again moved every arrival behind it (the top memories' by 0.14 ns), and a clock mux's tap that drove its long wire moved its domain by up to 0.04 ns after the trim. A mux domain with no such cell ahead of its mux is kept as the tree stage built it, and the other mux brings the two domains' joint median to the target. The stage ends with a repair of setup and hold on the routed wires, because the trim moves the memories' clocks after the route stage's hold repair. ``make flat-timing`` judges each lane's and the top's register median against the target, each SRAM's lead against 0.30 ns, within 0.02 ns at the slow corner, and the skew against 0.50 ns as well as the 0.6 ns limit.
 
 Clock power budget
 ~~~~~~~~~~~~~~~~~~

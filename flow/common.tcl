@@ -1218,6 +1218,9 @@ proc delay_branch_cells {name driver masters} {
 # that the cell next to the driver can be trimmed in size. Each cell's
 # delay is its estimate at the slow corner driving the next one.
 proc delay_cells_for {delay} {
+  if {![string is double -strict $delay] || $delay > 5.0} {
+    flow_fail "a delay of $delay ns is beyond any branch: an arrival is missing"
+  }
   set masters {}
   set least [lindex $::clock(delay_cells) end]
   set left $delay

@@ -185,18 +185,65 @@ dict for {memory net} $memory_nets {
     $feed_net $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu - $::clock(tap_offset)}]]
 }
 
-# The test inputs of the clock muxes take taps at the entry: in scan shift
+# The test inputs of the clock muxes are fed from the entry: in scan shift
 # the sample and SPI registers sit behind the mux and a tree of their own,
-# and can only be delayed
+# and can only be delayed. Each feed starts at the entry with a NAND of the
+# clock and the muxes' own select, TEST_MODE, and an inverter that drives
+# the long wire to the mux on the distribution's rule; the mux's tap and
+# delay cells stand at its test input, as at the memories, so that no cell
+# that the routed trim resizes drives the long wire.
+# - The gate: in function mode the muxes select their functional clocks,
+#   and the feeds switched their long wires for nothing (0.11 mW of the
+#   top's clock power). A1 AND S under S is A1, so each mux passes the same
+#   clocks in every mode. TEST_MODE comes to the gates by a buffer from the
+#   select of the mux nearest the entry. A NAND and an inverter take two
+#   stages where an AND and a buffer took four and left the SPI domain
+#   0.04 ns after the target at its least delay.
+# - The tap at the mux: a trimmed tap that drove the wire itself (0.08 and
+#   0.18 pF) took a new route whenever the routed trim resized it, which
+#   moved the domain by up to 0.04 ns after the trim.
+set nearest ""
+dict for {mux mux_net} $muxes {
+  lassign [iterm_center [$mux findITerm S]] x y
+  set distance [expr {abs(double($x) / $dbu - $core_left) + abs(double($y) / $dbu - $entry_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+    set nearest [list $mux $distance]
+  }
+}
+set select_mux [lindex $nearest 0]
+lassign [iterm_center [$select_mux findITerm S]] x y
+set enable [place_buffer $::clock(mux_enable_cell) clock_mux_enable [[$select_mux findITerm S] getNet] \
+  [odb::dbNet_create $block clock_mux_enable_net] [expr {double($x) / $dbu - $::clock(tap_offset)}] [expr {double($y) / $dbu}]]
+set enable_net [[$enable findITerm X] getNet]
 set mux_taps {}
 set column 2
 dict for {mux mux_net} $muxes {
-  set tap [place_buffer $::clock(tap_cell) clock_tap_[string map {. _} [$mux getName]] $entry_net $mux_net \
-    [expr {$core_left + 4.0 + $column * $::clock(tap_offset)}] $entry_y]
-  incr column
+  set name [string map {. _} [$mux getName]]
+  set gate_net [odb::dbNet_create $block clock_mux_gate_${name}_net]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::clock(mux_gate_cell)] clock_mux_gate_$name]
+  [$gate findITerm A] connect $entry_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gate_net
+  set mux_feed_net [odb::dbNet_create $block clock_mux_feed_${name}_net]
+  set mux_feed [odb::dbInst_create $block [[ord::get_db] findMaster $::clock(mux_feed_cell)] clock_mux_feed_$name]
+  [$mux_feed findITerm A] connect $gate_net
+  [$mux_feed findITerm Y] connect $mux_feed_net
+  foreach inst [list $gate $mux_feed] {
+    $inst setLocation [expr {round([snap_down [expr {$core_left + 4.0 + $column * $::clock(tap_offset)}] 0.48] * $dbu)}] \
+      [expr {round([snap_down $entry_y 3.78] * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr column
+  }
+  lassign [iterm_center [$mux findITerm A1]] x y
+  set tap [place_buffer $::clock(tap_cell) clock_tap_$name $mux_feed_net $mux_net \
+    [expr {double($x) / $dbu - $::clock(tap_offset)}] [expr {double($y) / $dbu}]]
   dict set mux_taps $mux $tap
-  lappend distribution_nets $mux_net
+  lappend distribution_nets $mux_feed_net
 }
+# The function mode's constraints hold TEST_MODE at 0, which stops the
+# feeds at their gates; the tree stage times them as scan shift does, and
+# gives the gates back to the constraints before repair
+set_case_analysis 1 [get_pins clock_mux_gate_*/B]
 flow_note [format "root point at %.1f, %.1f um; pairs at %.1f and %.1f um; %d distribution nets" \
   $channel_x $root_y {*}$pair_y [llength $distribution_nets]]
 
@@ -672,8 +719,19 @@ proc shift_error {mux target} {
   return [expr {abs([shift_group_median $mux] + [clock_offset [mux_key $mux]] - $target)}]
 }
 dict for {mux tap} $mux_taps {
-  set result [trim_sizes [list [list $tap $::clock(tap_trim_cells)]] [list shift_error $mux $target]]
+  set result [trim_sizes [list [list $tap $::clock(mux_tap_trim_cells)]] [list shift_error $mux $target]]
   flow_note [format "%s: %s, error %.3f ns, was %.3f" [$tap getName] [lindex $result 2] [lindex $result 1] [lindex $result 0]]
+}
+# Repair leaves the gates, the feeds and the enable buffer alone: it took
+# the buffer out and hung the gates' long wire on the net of TEST_MODE's
+# bypass selects, which then reached the lanes 0.66 ns later
+foreach inst [concat [list $enable] [lmap mux [dict keys $muxes] {
+  set name [string map {. _} [$mux getName]]
+  list [$block findInst clock_mux_gate_$name] [$block findInst clock_mux_feed_$name]
+}]] {
+  foreach one $inst {
+    $one setDoNotTouch 1
+  }
 }
 detailed_placement
 
@@ -727,6 +785,7 @@ build_reset_feed [file join [level_dir osoyoos_corr] reset_feed.rpt]
 
 # Read the constraints again behind the tree, so that the port budgets
 # count from the registers' mean clock arrival
+unset_case_analysis [get_pins clock_mux_gate_*/B]
 set ::clock_tree_built 1
 read_constraints osoyoos_corr $::sdc
 set_propagated_clock [all_clocks]

@@ -124,6 +124,12 @@ set ::clock(split_tap_cell) sg13g2_buf_16
 # The domains behind the clock muxes hold about 150 registers each
 set ::clock(mux_split_tap_cell) sg13g2_buf_8
 set ::clock(tap_cell) sg13g2_buf_8
+# The feed from the entry to each clock mux's tap, an inverter after the
+# NAND that stops it outside the test modes, and the buffer that brings the
+# NAND TEST_MODE from a mux's select; no trim resizes them
+set ::clock(mux_gate_cell) sg13g2_nand2_2
+set ::clock(mux_feed_cell) sg13g2_inv_8
+set ::clock(mux_enable_cell) sg13g2_buf_4
 set ::clock(tap_offset) 8.0
 set ::clock(distribution_layers) Metal4-Metal5
 # Delay cells and their delay at the slow corner, longest first: one
@@ -134,6 +140,10 @@ set ::clock(delay_cells) {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg
 set ::clock(delay_reserve) 0.15
 set ::clock(split_cell) sg13g2_buf_4
 set ::clock(tap_trim_cells) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A clock mux's tap at the tree stage may also be a buf_1: a domain that
+# needs less delay than one delay buffer gives has only the tap's size to
+# reach the target with
+set ::clock(mux_tap_trim_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock(lane_tap_trim_cells) {sg13g2_buf_8 sg13g2_buf_16}
 set ::clock(delay_trim_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 # The top memories' taps are delayed by buffers alone, and their feed is
@@ -158,60 +168,57 @@ set ::clock(memory_lead) 0.30
 set ::clock(lead_tolerance) 0.02
 set ::clock(shift_allowance) 0.0
 set ::clock(offsets) {
-  core_clk_top_free 0.015
-  top 0.029
-  u_core.u_block_issue.u_drop_gate.u_cell 0.036
-  u_core.u_block_receiver.u_data_gate.u_cell 0.034
-  u_core.u_block_receiver.u_index_gate.u_cell 0.023
-  u_core.u_dump_stage.g_lane\[0\].u_gate.u_cell -0.022
-  u_core.u_dump_stage.g_lane\[2\].u_gate.u_cell 0.015
-  u_core.u_epoch_ram0.u_capture_gate.u_cell 0.190
-  u_core.u_epoch_ram1.u_capture_gate.u_cell 0.181
-  u_core.u_epoch_timer.u_enable_gate.u_cell 0.016
-  u_core.u_lane0 -0.011
+  top 0.018
+  u_core.u_block_issue.u_drop_gate.u_cell 0.032
+  u_core.u_block_receiver.u_data_gate.u_cell 0.025
+  u_core.u_block_receiver.u_index_gate.u_cell 0.022
+  u_core.u_dump_stage.g_lane\[0\].u_gate.u_cell -0.028
+  u_core.u_dump_stage.g_lane\[1\].u_gate.u_cell -0.030
+  u_core.u_dump_stage.g_lane\[3\].u_gate.u_cell -0.006
+  u_core.u_epoch_ram0.u_capture_gate.u_cell -0.040
+  u_core.u_epoch_ram1.u_capture_gate.u_cell -0.045
+  u_core.u_epoch_timer.u_enable_gate.u_cell 0.026
+  u_core.u_lane0 -0.012
   u_core.u_lane1 -0.012
-  u_core.u_param_ram.u_capture_gate.u_cell 0.175
-  u_core.u_reg_file.u_chan_gate.u_cell 0.047
-  u_core.u_reg_file.u_cmd_gate.u_cell 0.045
-  u_core.u_reg_file.u_gains_gate.u_cell 0.031
-  u_core.u_reg_file.u_setup_gate.u_cell 0.055
-  u_core.u_reg_file.u_xfer_gate.u_cell 0.075
-  u_core.u_sample_capture.u_block_gate.u_cell -0.010
-  u_core.u_sample_capture.u_pack_gate.u_cell 0.007
-  u_core.u_spi_port.u_addr_gate.u_cell -0.014
-  u_core.u_spi_port.u_data_gate.u_cell 0.040
-  u_core.u_vector_engine.u_accumulate_gate.u_cell -0.018
-  u_core.u_vector_engine.u_block_gate.u_cell 0.027
-  u_core.u_vector_engine.u_depth_gate.u_cell 0.021
-  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_error_gate.u_cell -0.034
-  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_prompt_gate.u_cell 0.020
-  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_error_gate.u_cell -0.013
-  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_prompt_gate.u_cell 0.039
-  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_error_gate.u_cell -0.014
-  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_prompt_gate.u_cell 0.009
-  u_core.u_vector_engine.u_discriminator.u_capture_gate.u_cell 0.036
-  u_core.u_vector_engine.u_discriminator.u_early_gate.u_cell 0.030
-  u_core.u_vector_engine.u_doppler_gate.u_cell 0.014
-  u_core.u_vector_engine.u_dump_writer.u_skid_gate.u_cell 0.053
-  u_core.u_vector_engine.u_mask_gate.u_cell 0.048
-  u_core.u_vector_engine.u_multiplier0.u_operand_gate.u_cell 0.046
-  u_core.u_vector_engine.u_multiplier0.u_product_gate.u_cell -0.010
-  u_core.u_vector_engine.u_multiplier1.u_operand_gate.u_cell -0.058
-  u_core.u_vector_engine.u_multiplier1.u_product_gate.u_cell 0.028
-  u_core.u_vector_engine.u_rate_bus.u_word_gate.u_cell 0.063
-  u_core.u_vector_engine.u_residual_gate.u_cell 0.026
-  u_core.u_vector_engine.u_stage_a_gate.u_cell 0.021
-  u_core.u_vector_engine.u_stage_b_gate.u_cell -0.011
-  u_core.u_vector_engine.u_sum_b_gate.u_cell 0.031
-  u_core.u_vector_engine.u_sum_x_gate.u_cell 0.007
-  u_core.u_vector_engine.u_sum_y_gate.u_cell -0.011
-  u_core.u_vector_engine.u_sum_z_gate.u_cell -0.019
-  u_epoch_ram0 0.042
-  u_epoch_ram1 0.045
-  u_param_ram 0.029
-  u_sample_clock_mux -0.026
-  u_sample_clock_mux_free 0.011
-  u_spi_clock_mux -0.104
+  u_core.u_lane3 0.007
+  u_core.u_param_ram.u_capture_gate.u_cell 0.035
+  u_core.u_reg_file.u_chan_gate.u_cell 0.039
+  u_core.u_reg_file.u_cmd_gate.u_cell 0.032
+  u_core.u_reg_file.u_gains_gate.u_cell 0.034
+  u_core.u_reg_file.u_setup_gate.u_cell 0.053
+  u_core.u_reg_file.u_xfer_gate.u_cell 0.045
+  u_core.u_sample_capture.u_block_gate.u_cell -0.006
+  u_core.u_sample_capture.u_pack_gate.u_cell -0.019
+  u_core.u_spi_port.u_addr_gate.u_cell -0.023
+  u_core.u_spi_port.u_data_gate.u_cell 0.033
+  u_core.u_vector_engine.u_accumulate_gate.u_cell -0.024
+  u_core.u_vector_engine.u_block_gate.u_cell 0.022
+  u_core.u_vector_engine.u_depth_gate.u_cell 0.023
+  u_core.u_vector_engine.u_discriminator.g_entry\[0\].u_error_gate.u_cell -0.038
+  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_error_gate.u_cell -0.019
+  u_core.u_vector_engine.u_discriminator.g_entry\[1\].u_prompt_gate.u_cell 0.025
+  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_error_gate.u_cell -0.058
+  u_core.u_vector_engine.u_discriminator.g_entry\[2\].u_prompt_gate.u_cell 0.017
+  u_core.u_vector_engine.u_discriminator.u_capture_gate.u_cell 0.051
+  u_core.u_vector_engine.u_doppler_gate.u_cell 0.007
+  u_core.u_vector_engine.u_dump_writer.u_skid_gate.u_cell 0.042
+  u_core.u_vector_engine.u_mask_gate.u_cell 0.025
+  u_core.u_vector_engine.u_multiplier0.u_operand_gate.u_cell 0.021
+  u_core.u_vector_engine.u_multiplier1.u_operand_gate.u_cell -0.054
+  u_core.u_vector_engine.u_multiplier1.u_product_gate.u_cell 0.010
+  u_core.u_vector_engine.u_rate_bus.u_word_gate.u_cell 0.062
+  u_core.u_vector_engine.u_residual_gate.u_cell -0.020
+  u_core.u_vector_engine.u_stage_b_gate.u_cell -0.014
+  u_core.u_vector_engine.u_sum_b_gate.u_cell 0.009
+  u_core.u_vector_engine.u_sum_x_gate.u_cell -0.014
+  u_core.u_vector_engine.u_sum_y_gate.u_cell -0.036
+  u_core.u_vector_engine.u_sum_z_gate.u_cell -0.033
+  u_epoch_ram0 0.013
+  u_epoch_ram1 0.017
+  u_param_ram 0.007
+  u_sample_clock_mux -0.115
+  u_sample_clock_mux_free -0.016
+  u_spi_clock_mux -0.182
 }
 
 # Clock tree and repair

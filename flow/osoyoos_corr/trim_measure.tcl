@@ -135,7 +135,9 @@ proc median {pins} {
 # A cell may be resized only if each of its nets joins it to one other
 # cell: the trim routes a resized cell's nets again, and rerouting a shared
 # distribution net (the entry, the root, a pair or the memory feed) moved
-# every arrival behind it, the top memories' by 0.14 ns
+# every arrival behind it, the top memories' by 0.14 ns. Nor is a cell
+# resized that a feed drives (the memories' and the clock muxes' feeds,
+# clock_*feed*): its input net is the feed's long wire
 proc local_cell {cell} {
   set name [get_full_name $cell]
   foreach pin [get_pins -of_objects $cell] {
@@ -152,6 +154,11 @@ proc local_cell {cell} {
     }
     if {[llength $others] > 1} {
       return 0
+    }
+    foreach owner $others {
+      if {[string match clock_*feed* $owner]} {
+        return 0
+      }
     }
   }
   return 1
@@ -409,7 +416,7 @@ proc trim_cells {pin tap_sizes {delay_cells 0} {depth_limit {}}} {
     }
   }
   if {[llength $choices] == 0} {
-    fail "no cell ahead of [get_full_name $pin] may be resized"
+    error "no cell ahead of [get_full_name $pin] may be resized"
   }
   return $choices
 }
@@ -460,7 +467,9 @@ foreach pin $memory_pins {
     continue
   }
   incr top_memories
-  set choices [trim_cells $pin $::clock(memory_tap_trim_cells) 0 $::clock(memory_trim_depth)]
+  if {[catch {trim_cells $pin $::clock(memory_tap_trim_cells) 0 $::clock(memory_trim_depth)} choices]} {
+    fail $choices
+  }
   set start [current_combo $choices]
   puts $candidates [format "%s\tstart %s\t%.6f" $memory [join $start { }] [arrival $pin]]
   foreach combo [combinations $choices] {
@@ -489,8 +498,17 @@ if {$mode eq "shift"} {
     if {[llength $group] == 0} {
       fail "no register behind $mux_name"
     }
+    # A mux whose tap hangs on its feed alone, with no delay cell between,
+    # has nothing to resize: its domain is measured and kept as built, and
+    # the other mux brings the joint median to the target
     set test_input [get_pins $mux_name/A1]
-    set choices [trim_cells $test_input $::clock(tap_trim_cells) 1]
+    if {[catch {trim_cells $test_input $::clock(mux_tap_trim_cells) 1} choices]} {
+      if {![string match "no cell ahead of *" $choices]} {
+        fail $choices
+      }
+      puts "trim: $mode $corner: $mux_name: $choices, its domain is kept as built"
+      set choices {}
+    }
     set start [current_combo $choices]
     set before [expr {[median $group] - $target}]
     set tried {}
