@@ -101,3 +101,7 @@ lane reset tree and express trees (b2e6e8b flow),corr_lane,3,sign-off,0.613,0,0.
 lane reset tree and express trees (b2e6e8b flow),osoyoos_corr,3,sign-off,0.346,0,0.074,,0,342363,runs/reset_and_express_trees.rst
 lane reset tree and express trees (b2e6e8b flow),osoyoos_corr_eco,3,sign-off,0.346,0,0.074,,0,344103,runs/reset_and_express_trees.rst
 lane reset tree and express trees (b2e6e8b flow),osoyoos_corr_metal,3,sign-off,-0.061,,0.074,,0,344103,runs/reset_and_express_trees.rst
+clock muxes' gated feeds (66c299b flow),corr_lane,3,sign-off,0.613,0,0.107,,0,151163,runs/mux_feeds.rst
+clock muxes' gated feeds (66c299b flow),osoyoos_corr,3,sign-off,0.362,0,0.140,,0,345257,runs/mux_feeds.rst
+clock muxes' gated feeds (66c299b flow),osoyoos_corr_eco,3,sign-off,0.362,0,0.090,,0,347004,runs/mux_feeds.rst
+clock muxes' gated feeds (66c299b flow),osoyoos_corr_metal,3,sign-off,0.041,0,0.104,,0,347004,runs/mux_feeds.rst

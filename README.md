@@ -8,7 +8,7 @@ On a clean clone of the release commit, one `make signoff` ended in SIGNOFF PASS
 
 ## Release 1.3, in work
 
-Release 1.3 is not cut yet, and release 1.2 stays the signed-off state. The layouts of this state carry spare cells in both levels ([doc/specification.rst](doc/specification.rst), Spare cells; [runs/spare_cells.rst](runs/spare_cells.rst)), build the lanes' reset feeds at the clock stage, tap the top memories from buffers, and give the lane a power grid of TopMetal1 straps joined straight to its Metal1 rails, with Metal5 only over its memories ([runs/lane_grid.rst](runs/lane_grid.rst)). The lane's scan-shift constraints bound its share of TEST_MODE's release, and its clock stage builds its reset tree in three levels; the chip's clock stage builds the trees behind the top memories' read-data gates in three levels ([runs/reset_and_express_trees.rst](runs/reset_and_express_trees.rst)). Every chip build measures its clock offsets on its own route stage, and a trim stage sizes the clock cells on the routed chip against sign-off's parasitics and then repairs setup and hold ([runs/grid_clock_trees.rst](runs/grid_clock_trees.rst)). On the ECO chip made on them, the POLARITY register and ID revision 0x0002 are made on metal and via layers alone (`make metal-chip`, [runs/metal_polarity.rst](runs/metal_polarity.rst)). Whole sign-off runs of these layouts end in SIGNOFF PASS at the lane, the chip and the ECO chip; the metal-only chip ends OPEN, with setup missed by 0.061 ns on the register file's state into the transfer register, 152 nets routed against its goal of 151, and one cell added in sign-off's count that its own instance lists do not show (a `tool:` row in `signoff/pending`). Flat timing meets the budget's skew of 0.50 ns in every mode (0.487 ns) and TEST_MODE's release passes in every lane, but the registers behind the clock muxes sit 0.044 ns from the levels' mean in scan shift, three top memories' fast-corner leads are short of their share, and the chip's clock power is 0.027 mW over its allowance; the targets table gives every figure. No release run has been made.
+Release 1.3 is not cut yet, and release 1.2 stays the signed-off state. The layouts of this state carry spare cells in both levels ([doc/specification.rst](doc/specification.rst), Spare cells; [runs/spare_cells.rst](runs/spare_cells.rst)), build the lanes' reset feeds at the clock stage, tap the top memories from buffers, and give the lane a power grid of TopMetal1 straps joined straight to its Metal1 rails, with Metal5 only over its memories ([runs/lane_grid.rst](runs/lane_grid.rst)). The lane's scan-shift constraints bound its share of TEST_MODE's release, and its clock stage builds its reset tree in three levels; the chip's clock stage builds the trees behind the top memories' read-data gates in three levels ([runs/reset_and_express_trees.rst](runs/reset_and_express_trees.rst)). The clock muxes' test inputs are fed from the entry through a NAND with TEST_MODE, which stops the feeds in function mode, and an inverter that drives the long wire, with each mux's tap at the mux ([runs/mux_feeds.rst](runs/mux_feeds.rst)). Every chip build measures its clock offsets on its own route stage, and a trim stage sizes the clock cells on the routed chip against sign-off's parasitics and then repairs setup and hold ([runs/grid_clock_trees.rst](runs/grid_clock_trees.rst)). On the ECO chip made on them, the POLARITY register and ID revision 0x0002 are made on metal and via layers alone (`make metal-chip`, [runs/metal_polarity.rst](runs/metal_polarity.rst)). Whole sign-off runs of these layouts end in SIGNOFF PASS at the lane, the chip and the ECO chip; the metal-only chip, which now meets setup and its goal of rerouted nets, ends OPEN on one cell added in sign-off's count that its own instance lists do not show (a `tool:` row in `signoff/pending`). Flat timing puts the registers behind the clock muxes 0.004 ns from the levels' mean and TEST_MODE's release passes in every lane, and the chip's clock power is 7.021 mW, under its budget; but the budget's skew of 0.50 ns is missed in scan shift (0.538 ns, 0.466 ns in function and BIST), where the SPI domain stands 0.038 ns early with no cell left to trim, and the three top memories' fast-corner leads are short of their share; the targets table gives every figure. No release run has been made.
 
 ## Release 1.2
 
@@ -26,17 +26,17 @@ Since release 1.0, every step that times the design or writes a view reads one s
 
 ## Targets
 
-Measured figures come from whole sign-off runs with `--record` of the layouts of this state (release 1.3 in work, not a release), made on 2026-12-27 with the flow at commit b2e6e8b, and from the project's own checks on them ([runs/reset_and_express_trees.rst](runs/reset_and_express_trees.rst)); the release 1.2 figure stands beside a changed one where it helps. `runs/` has the records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
+Measured figures come from whole sign-off runs with `--record` of the layouts of this state (release 1.3 in work, not a release), made on 2026-12-27 with the flow at commit 66c299b, and from the project's own checks on them ([runs/mux_feeds.rst](runs/mux_feeds.rst)); the release 1.2 figure stands beside a changed one where it helps. `runs/` has the records and [runs/runs.csv](runs/runs.csv) the table of layout runs. Timing figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, unless a corner is named.
 
 | target (specification) | limit | measured | from |
 | --- | --- | --- | --- |
 | core clock, lane | 133 MHz (7.518 ns) | +0.613 ns setup (TEST_MODE's release path in scan shift), +0.107 ns hold (release 1.2: +0.462, +0.100) | lane sign-off |
-| core clock, chip | 133 MHz (7.518 ns) | +0.346 ns setup, +0.074 ns hold at the fast corner (release 1.2: +0.358, +0.019) | chip sign-off |
-| flat timing, both levels | no failing path, every mode and corner | setup +0.370 ns, hold +0.074 ns (an epoch memory's data input at the fast corner) | `make flat-timing` |
-| clock insertion, pad to any flop or macro | at most 3.5 ns | 2.881 ns in every mode | `make flat-timing` |
-| clock skew over all flops and macros | at most 0.6 ns; 0.50 ns in the budget | 0.487 ns in every mode (0.285 ns fast); the level medians within 0.015 ns of their mean; **the registers behind the SPI and sample clock muxes not met**, +0.044 ns from the levels' mean in scan shift against 0.02 ns (+0.019 ns before); open in `signoff/pending` | `make flat-timing`, `runs/reset_and_express_trees.rst` |
-| SRAM clocks ahead of their level's registers | 0.30 ns within 0.02 ns | 0.294 to 0.315 ns (lanes' accumulator memories 0.300, state memories 0.305, epoch memories 0.294 and 0.295, parameter memory 0.315); at the fast corner **the three top memories not met**, 0.109, 0.100 and 0.109 ns against 0.455 of their slow lead within 0.02 ns, 0.025 to 0.034 ns short; open in `signoff/pending` | `make flat-timing` |
-| macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.728 ns (the lanes' accumulator read paths) | `make flat-timing` |
+| core clock, chip | 133 MHz (7.518 ns) | +0.362 ns setup, +0.140 ns hold at the fast corner (release 1.2: +0.358, +0.019) | chip sign-off |
+| flat timing, both levels | no failing path, every mode and corner | setup +0.386 ns, hold +0.112 ns (fast corner) | `make flat-timing` |
+| clock insertion, pad to any flop or macro | at most 3.5 ns | 2.886 ns in every mode | `make flat-timing` |
+| clock skew over all flops and macros | at most 0.6 ns; 0.50 ns in the budget | 0.466 ns in function and BIST (0.243 ns fast); **the budget not met in scan shift**, 0.538 ns, where the SPI domain's earliest register is the least sink (the domain's median 0.038 ns before the levels' mean, with no cell left to trim; 0.487 ns before); open in `signoff/pending`; the level medians within 0.008 ns of their mean; the registers behind the SPI and sample clock muxes +0.004 ns from it in scan shift (+0.044 ns before) | `make flat-timing`, `runs/mux_feeds.rst` |
+| SRAM clocks ahead of their level's registers | 0.30 ns within 0.02 ns | 0.298 to 0.307 ns (lanes' accumulator memories 0.300 and 0.302, state memories 0.305 and 0.307, epoch memories 0.298 and 0.307, parameter memory 0.300); at the fast corner **the three top memories not met**, 0.109, 0.111 and 0.106 ns against 0.449 of their slow lead within 0.02 ns, 0.025 to 0.028 ns short (the parameter memory's 0.003 ns shorter than the 0.109 ns before); open in `signoff/pending` | `make flat-timing` |
+| macro paths keep 0.4 ns of setup slack | 0.4 ns | at least 0.545 ns (the parameter memory's read path; the lanes' accumulator read paths 0.728 ns) | `make flat-timing` |
 | lane block time | at most 120 core cycles | 110 cycles | bench run `test=workload`, in sign-off's bench and gate simulation |
 | BIST, March C- over 11 macros | within 20,000 cycles, names a failing macro | 2,573 cycles on the routed netlist, also with the layout's delays at both corners on the chip, the ECO chip and the metal-only chip | sign-off `gatesim`, `make sdf-sim`, `runs/test_results.rst` |
 | cells | about 31,000 at NUM_TAPS 5, about 25,900 corrected to NUM_TAPS 3 | 36,230 after synthesis (four lanes of 5,611 and a top of 13,786); 35,097 counted over the levels by sign-off | `make cells-by-unit`, sign-off `size` and `levels`, `runs/num_taps.rst` |
@@ -44,15 +44,15 @@ Measured figures come from whole sign-off runs with `--record` of the layouts of
 | die and core | at most 5,726,000 um2 chip and 345,300 um2 lane | die 2,392.74 um square (5,725,205 um2); lane 1,404.96 x 245.70 um (345,199 um2) | sign-off `goals` |
 | signal and grid layers | signals on Metal1 to Metal5; grid on TopMetal1 and TopMetal2, plus Metal5 over macros | lane: Metal1 rails joined to TopMetal1 straps, Metal5 straps over its two memories only; chip: TopMetal1 and TopMetal2 mesh and ring, Metal5 over its three memories; no supply strap elsewhere; signals routed on Metal2 to Metal5 (the metal-only change also on Metal1) | `make flow-check` (supply straps, failing on the lane's former grid in `flow-check-case`) |
 | static IR drop | 1.0% lane, 2.0% chip | chip 0.38% (4.60 mV); lane 0.03% (0.31 mV) | sign-off `ir` |
-| current density | the technology LEF's DC limits | worst 0.203 of the limit at the chip, 0.134 in the lane | `make current-density` |
+| current density | the technology LEF's DC limits | worst 0.193 of the limit at the chip, 0.134 in the lane | `make current-density` |
 | antennas across the lanes' edges | no marker | none with the stricter copy of the kit's deck | `make antenna` |
 | DRC and LVS | clean, no waiver | both levels and the ECO and metal-only chips clean with the chip's seal ring and fill; LVS 21 of 21 items at the chip, the ECO chip and the metal-only chip | sign-off `drc`, `lvs` |
-| power, workload at typical | below release 1.1's 31.37 mW | 30.62 mW (each lane 6.48 mW); ECO chip 30.72 mW | sign-off `power` |
-| clock power, top and four lanes | release 1.2's 6.45 mW plus the spare flops' share (0.59 mW), at most 0.05 mW over | **not met**: 7.117 mW (top 2.632, each lane 1.121), 0.077 mW over (7.088 mW before); no check of the project judges it, and it is listed under the open items | sign-off `clock_power_mw` |
+| power, workload at typical | below release 1.1's 31.37 mW | 30.52 mW (each lane 6.48 mW); ECO chip 30.62 mW | sign-off `power` |
+| clock power, top and four lanes | release 1.2's 6.45 mW plus the spare flops' share (0.59 mW), at most 0.05 mW over | 7.021 mW (top 2.537, each lane 1.121), under the 7.04 mW of the budget (7.117 mW before); the clock muxes' feeds stand still in function mode | sign-off `clock_power_mw`, `runs/mux_feeds.rst` |
 | scan | four chains, each shifts | 2,058, 2,057, 2,058 and 2,057 flops shift a pattern through, also with the layout's delays on the chip, the ECO chip and the metal-only chip | `make scan-sim`, `make sdf-sim` |
-| TEST_MODE's release of the tracking reset | every register on one clock edge | recovery of the four lanes +1.051 to +1.362 ns at slow and +2.495 to +2.657 ns at fast, the top +0.792 and +2.515 ns (-0.123 ns in the lanes before) | `make test-release`, `runs/test_release.rst` |
-| interrupt on a lost sample clock (release 1.1) | within a few microseconds, made as an ECO on the routed chip | IRQ at the 517th core edge (3.9 us) after the last block's toggle; made again on this chip: 143 cells added, 12 removed, no kept cell moved or resized; ECO chip setup +0.346 ns, hold +0.074 ns | ECO sign-off, `test=overrun` (its SAMPLE_LOST part), `runs/eco_sample_lost.rst` |
-| POLARITY on metal and via layers alone (release 1.3, in work) | no base layer changed, signs off | 48 spares used, 152 nets routed again on Metal1 to Metal5 (**goal of 151 not met**), base layers and TopMetal1 and TopMetal2 unchanged; **setup -0.061 ns, open**, on `u_reg_file.state_q[0]` into `xfer_q[17]` (-0.132 ns before) | metal-only sign-off, `make metal-xor`, `runs/reset_and_express_trees.rst` |
+| TEST_MODE's release of the tracking reset | every register on one clock edge | recovery of the four lanes +1.257 to +1.514 ns at slow and +2.560 to +2.711 ns at fast, the top +0.813 and +2.526 ns | `make test-release`, `runs/test_release.rst` |
+| interrupt on a lost sample clock (release 1.1) | within a few microseconds, made as an ECO on the routed chip | IRQ at the 517th core edge (3.9 us) after the last block's toggle; made again on this chip: 144 cells added, 12 removed, no kept cell moved or resized; ECO chip setup +0.362 ns, hold +0.090 ns, clock power 7.041 mW (top 2.556) | ECO sign-off, `test=overrun` (its SAMPLE_LOST part), `runs/eco_sample_lost.rst` |
+| POLARITY on metal and via layers alone (release 1.3, in work) | no base layer changed, signs off | 48 spares used, 150 nets routed again on Metal1 to Metal5 (goal 151), base layers and TopMetal1 and TopMetal2 unchanged; setup +0.041 ns, hold +0.104 ns; sign-off OPEN on the `tool:` row `cells_added` alone (-0.061 ns of setup and 152 nets before) | metal-only sign-off, `make metal-xor`, `runs/mux_feeds.rst` |
 | pin order and package | the previous part's sides | kept; 7 x 7 mm 56-lead QFN, wires 2.01 to 2.70 mm under an assumed 3.0 mm limit | `make pads`, `doc/pads.rst` |
 | flow against sign-off | within 50 ps | every hold and scan-shift endpoint of the worst ten within 50 ps; seven slow-corner setup endpoints 61 to 77 ps pessimistic in the flow, each explained | `make correlate`, `runs/flow_correlation.rst` (layout of f1a0bed) |
 
@@ -60,8 +60,8 @@ Sign-off's own `clock_skew_ns` figure for the chip counts only the top's registe
 
 ## Open items
 
-- Flat timing on this state's layouts (`runs/reset_and_express_trees.rst`): the registers behind the SPI and sample clock muxes sit +0.044 ns from the levels' mean in scan shift, where the trim had set them within 0.01 ns; the routing and repair that follow each trim round move them, and the rerouted nets that do were not traced. At the fast corner the three top memories lead their registers by 0.100 to 0.109 ns, 0.025 to 0.034 ns short of 0.455 of their slow lead, the lanes' proportion. The first two stand in `signoff/pending` with their figures and causes, and so do the ECO and metal-only chips' own figures. The chip's clock power is 7.117 mW, 0.077 mW over release 1.2's figure with the spare flops' share and 0.027 mW beyond the allowance (7.088 mW before), with the top's clock network at 2.632 mW (2.612 before); its cause was not traced.
-- The metal-only chip misses setup by 0.061 ns on the register file's state into the transfer register, through the product chip's decode and the patch's gates, and routes 152 nets again against its goal of 151; two other mappings of the patch onto the spares were routed and timed, and both were worse on setup (`runs/reset_and_express_trees.rst`). Its clock trees are the ECO chip's, and its own flat figures are listed: the nets that it routes again run beside the held clock wires at the least spacing and couple to them, so its flat skew is 0.534 ns against the budget's 0.50 ns (0.527 ns before), the parameter memory's lead 0.322 ns and the registers behind the clock muxes +0.051 ns. Sign-off's `goals` counted one cell added on the earlier metal-only chips that its own instance lists of the start and final layouts do not show (a `tool:` row in `signoff/pending`), with the flow's own count (nothing added, removed, moved or resized) and `make metal-xor` standing in. Its hand-off was run only on a stand-in layout.
+- Flat timing on this state's layouts (`runs/mux_feeds.rst`): the budget's skew is 0.538 ns in scan shift on the chip and the ECO chip and 0.537 ns on the metal-only chip, against 0.50 ns (0.487 ns before; 0.466 ns in function and BIST; the 0.6 ns limit is met). Its least sink is the SPI domain's earliest register: that domain's median stands 0.038 ns before the levels' mean, since its tap hangs on its gated feed with no delay cell that the routed trim could resize, and the clock stage's steps (a delay buffer is 0.13 ns on the layout) do not reach it; a landing buffer, a buffer ahead of the tap and smaller taps behind the mux left it 0.06 to 0.14 ns late, while the two domains' joint median, which flat timing judges, is within 0.004 ns. At the fast corner the three top memories lead their registers by 0.106 to 0.112 ns, 0.025 to 0.029 ns short of 0.449 of their slow lead; the parameter memory's 0.106 ns on the chip is 0.003 ns short of the 0.109 ns before, and on the metal-only chip epoch memory 0 and the parameter memory come 0.004 and 0.007 ns short of the figures before. Both stand in `signoff/pending` with their figures and causes, for each of the three chips.
+- The metal-only chip meets setup now (+0.041 ns, hold +0.104 ns) and routes 150 nets again against its goal of 151. Sign-off's `goals` counts one cell added on it that its own instance lists of the start and final layouts do not show (a `tool:` row in `signoff/pending`, tried again in this state's whole run), with the flow's own count (nothing added, removed, moved or resized) and `make metal-xor` standing in. Its hand-off was run only on a stand-in layout. Two attempts to keep the changed nets at the clock rule's spacing from the held clock wires (widening the held wires in the routing session) left violations among the held wires and were not kept (`runs/mux_feeds.rst`).
 - The four levels were signed off by whole runs started by hand, and the own checks ran by their own targets, not by one `make signoff`; no release run was made.
 - The lane's equivalence job lets off logic that can pulse a clock or reset alike in both designs (a key of the job that the reset synchronizer's clear select with equal arms needs), so an AND-OR TEST_MODE bypass with a static hazard passes it (`tools/README.rst`).
 - A trunk along the lane was weighed only at the placement estimate, as a first cut without repeaters, and not routed.
